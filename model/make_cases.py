@@ -180,6 +180,8 @@ def build_cases():
     stream.subframes(4)
     stream.config(hops=4, reps=4, pilot_shift=3, first_hop=0)
     stream.subframes(4)
+    stream.config(hops=4, reps=4, pilot_shift=3, first_hop=0, new_channel=1)
+    stream.subframes(4)
     cases.append(stream)
 
     # Core reset at beat 130 of subframe 3
@@ -207,6 +209,10 @@ def build_cases():
     stream.subframes(3, stop_after=150)
     stream.config(hops=2, reps=2, pilot_shift=0, first_hop=1)
     stream.subframes(2)
+    stream.config(hops=2, reps=3, pilot_shift=0, first_hop=0)
+    stream.subframes(2, stop_after=1)
+    stream.config(hops=2, reps=2, pilot_shift=0, first_hop=0)
+    stream.subframes(2)
     cases.append(stream)
 
     return cases
@@ -219,7 +225,7 @@ def main():
     os.makedirs(arguments.out, exist_ok=True)
     for stream in build_cases():
         stream.write(arguments.out)
-        if stream.name in ("workload", "blocks"):
+        if stream.name == "workload":
             errors, total = quality(stream)
             print("%-12s last subframe: %d sign errors in %d elements" % (stream.name, errors, total))
 
