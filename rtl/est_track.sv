@@ -1,0 +1,253 @@
+// Estimate track update
+
+module est_track (
+  input  logic          clk,
+  input  logic          reset_n,
+  input  logic          scan_enable,
+  input  logic          clear,
+
+  // Launch after a complete subframe
+  input  logic          launch,
+  input  logic [1:0]    launch_hop,
+  input  logic          launch_parity,
+  input  logic [23:0]   middle_phase,
+  input  logic [2:0]    pilot_shift,
+
+  // Pilot sums of the subframe
+  output logic          read_bank,
+  input  logic [1151:0] sums,
+
+  // Port 0 of the estimate macros
+  output logic          read_select,
+  output logic          write_select,
+  output logic          select_high,
+  output logic [7:0]    address,
+  output logic [31:0]   write_data,
+  input  logic [31:0]   read_low,
+  input  logic [31:0]   read_high,
+
+  // Drift estimator
+  output logic          drift_start,
+  output logic          drift_accumulate,
+  output logic signed [17:0] drift_product_i,
+  output logic signed [17:0] drift_product_q,
+  output logic          drift_finish,
+  input  logic          drift_result,
+
+  // Status
+  output logic [3:0]    track_valid,
+  output logic          done,
+  output logic          done_parity
+);
+
+  logic       gated_clock;
+  logic       busy;
+  logic       waiting;
+  logic [7:0] cycle;
+  logic [1:0] hop;
+  logic [1:0] grid_offset;
+  logic [1:0] count [4];
+  logic [1:0] hop_count;
+  logic [1:0] average_shift;
+  logic signed [8:0] cosine;
+  logic signed [8:0] sine;
+  logic signed [8:0] lut_cosine;
+  logic signed [8:0] lut_sine;
+
+  clock_gate u_gate (
+    .clk         (clk),
+    .enable      (clear | launch | busy | done),
+    .test_enable (scan_enable),
+    .gated_clock (gated_clock)
+  );
+
+  rotate_lut u_lut (
+    .index  (middle_phase[23:14]),
+    .cosine (lut_cosine),
+    .sine   (lut_sine)
+  );
+
+  assign hop_count = count[hop];
+  assign average_shift = hop_count;
+
+  // Stage A: read the old word and interpolate the new one
+  logic       read_cycle;
+  logic [6:0] read_subcarrier;
+  logic [39:0] interpolated;
+  logic       valid_b;
+  logic [6:0] subcarrier_b;
+  logic [39:0] interpolated_b;
+
+  assign read_cycle = busy && !waiting && !cycle[0] && cycle < 8'd144;
+  assign read_subcarrier = cycle[7:1];
+
+  freq_interp u_interp (
+    .sums        (sums),
+    .subcarrier  (read_subcarrier),
+    .grid_offset (grid_offset),
+    .estimate    (interpolated)
+  );
+
+  always_ff @(posedge gated_clock) begin
+    valid_b <= read_cycle;
+    subcarrier_b <= read_subcarrier;
+    interpolated_b <= interpolated;
+  end
+
+  // Stage B: old word from the macro, derotate the new estimate
+  logic       valid_c;
+  logic [6:0] subcarrier_c;
+  logic [31:0] old_c;
+  logic [31:0] new_c;
+  logic [31:0] derotated;
+
+  for (genvar antenna = 0; antenna < 2; antenna++) begin : g_derotate
+    logic signed [9:0]  estimate_i;
+    logic signed [9:0]  estimate_q;
+    logic signed [20:0] rotated_i;
+    logic signed [20:0] rotated_q;
+    logic signed [10:0] scaled_i;
+    logic signed [10:0] scaled_q;
+
+    assign estimate_i = interpolated_b[20*antenna +: 10];
+    assign estimate_q = interpolated_b[20*antenna + 10 +: 10];
+    assign rotated_i = estimate_i * cosine + estimate_q * sine;
+    assign rotated_q = estimate_q * cosine - estimate_i * sine;
+    assign scaled_i = 11'(rotated_i >>> 10);
+    assign scaled_q = 11'(rotated_q >>> 10);
+
+    // Saturate to the 8-bit track format
+    always_comb begin
+      derotated[16*antenna +: 8] = scaled_i[7:0];
+      if (scaled_i > 11'sd127) begin
+        derotated[16*antenna +: 8] = 8'h7f;
+      end else if (scaled_i < -11'sd128) begin
+        derotated[16*antenna +: 8] = 8'h80;
+      end
+      derotated[16*antenna + 8 +: 8] = scaled_q[7:0];
+      if (scaled_q > 11'sd127) begin
+        derotated[16*antenna + 8 +: 8] = 8'h7f;
+      end else if (scaled_q < -11'sd128) begin
+        derotated[16*antenna + 8 +: 8] = 8'h80;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clock) begin
+    valid_c <= valid_b;
+    subcarrier_c <= subcarrier_b;
+    old_c <= hop[1] ? read_high : read_low;
+    new_c <= derotated;
+  end
+
+  // Stage C: average into the track, correlate with the old track
+  logic       valid_d;
+  logic [6:0] subcarrier_d;
+  logic [31:0] averaged;
+  logic signed [17:0] product_i;
+  logic signed [17:0] product_q;
+
+  always_comb begin
+    product_i = '0;
+    product_q = '0;
+    for (int part = 0; part < 4; part++) begin
+      logic signed [7:0] new_value;
+      logic signed [7:0] old_value;
+      logic signed [8:0] difference;
+      new_value = new_c[8*part +: 8];
+      old_value = old_c[8*part +: 8];
+      difference = 9'(new_value) - 9'(old_value);
+      averaged[8*part +: 8] = hop_count == 2'd0 ? new_value : 8'(old_value + 8'(difference >>> average_shift));
+    end
+    for (int antenna = 0; antenna < 2; antenna++) begin
+      logic signed [7:0] new_i;
+      logic signed [7:0] new_q;
+      logic signed [7:0] old_i;
+      logic signed [7:0] old_q;
+      new_i = new_c[16*antenna +: 8];
+      new_q = new_c[16*antenna + 8 +: 8];
+      old_i = old_c[16*antenna +: 8];
+      old_q = old_c[16*antenna + 8 +: 8];
+      product_i = product_i + 18'(new_i * old_i) + 18'(new_q * old_q);
+      product_q = product_q + 18'(new_q * old_i) - 18'(new_i * old_q);
+    end
+  end
+
+  always_ff @(posedge gated_clock) begin
+    valid_d <= valid_c;
+    subcarrier_d <= subcarrier_c;
+    write_data <= averaged;
+    drift_product_i <= product_i;
+    drift_product_q <= product_q;
+  end
+
+  // Stage D: write the track word to both lanes
+  assign write_select = valid_d;
+  assign read_select = read_cycle;
+  assign select_high = hop[1];
+  assign address = valid_d ? {hop[0], subcarrier_d} : {hop[0], read_subcarrier};
+  assign drift_accumulate = valid_d && hop_count != 2'd0;
+  assign read_bank = done_parity;
+
+  // Sequence the update
+  always_ff @(posedge gated_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      busy <= 1'b0;
+      waiting <= 1'b0;
+      cycle <= '0;
+      hop <= '0;
+      done <= 1'b0;
+      done_parity <= 1'b0;
+      drift_start <= 1'b0;
+      drift_finish <= 1'b0;
+      grid_offset <= '0;
+      cosine <= '0;
+      sine <= '0;
+      for (int track = 0; track < 4; track++) begin
+        count[track] <= '0;
+      end
+    end else begin
+      done <= 1'b0;
+      drift_start <= 1'b0;
+      drift_finish <= 1'b0;
+      if (clear) begin
+        busy <= 1'b0;
+        waiting <= 1'b0;
+        for (int track = 0; track < 4; track++) begin
+          count[track] <= '0;
+        end
+      end else if (launch) begin
+        busy <= 1'b1;
+        waiting <= 1'b0;
+        cycle <= '0;
+        hop <= launch_hop;
+        done_parity <= launch_parity;
+        grid_offset <= pilot_shift >= 3'd3 ? 2'(pilot_shift - 3'd3) : pilot_shift[1:0];
+        cosine <= lut_cosine;
+        sine <= lut_sine;
+        drift_start <= 1'b1;
+      end else if (busy && !waiting) begin
+        cycle <= cycle + 8'd1;
+        if (cycle == 8'd146) begin
+          count[hop] <= hop_count == 2'd3 ? 2'd3 : hop_count + 2'd1;
+          if (hop_count == 2'd0) begin
+            busy <= 1'b0;
+            done <= 1'b1;
+          end else begin
+            waiting <= 1'b1;
+            drift_finish <= 1'b1;
+          end
+        end
+      end else if (waiting && drift_result) begin
+        busy <= 1'b0;
+        waiting <= 1'b0;
+        done <= 1'b1;
+      end
+    end
+  end
+
+  for (genvar track = 0; track < 4; track++) begin : g_valid
+    assign track_valid[track] = count[track] != 2'd0;
+  end
+
+endmodule

@@ -1,0 +1,73 @@
+// Demapper output stream
+
+module out_stream #(
+  parameter int DEPTH = 16
+) (
+  input  logic        clk,
+  input  logic        reset_n,
+
+  // Combined pair at row 11
+  input  logic        push,
+  input  logic        push_last,
+  input  logic [63:0] push_data,
+
+  // Demapper port
+  output logic        dm_valid,
+  input  logic        dm_ready,
+  output logic        dm_last,
+  output logic [63:0] dm_data,
+  output logic        credit_return
+);
+
+  logic [64:0] entry [DEPTH];
+  logic [3:0]  write_index;
+  logic [3:0]  read_index;
+  logic [4:0]  stored;
+  logic        head_load;
+  logic        pop;
+
+  assign pop = dm_valid & dm_ready;
+  assign head_load = stored != 5'd0 && (!dm_valid || pop);
+  assign credit_return = pop;
+
+  // Queue behind the output register
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entry[write_index] <= {push_last, push_data};
+    end
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      write_index <= '0;
+      read_index <= '0;
+      stored <= '0;
+    end else begin
+      if (push) begin
+        write_index <= write_index + 4'd1;
+      end
+      if (head_load) begin
+        read_index <= read_index + 4'd1;
+      end
+      stored <= stored + {4'd0, push} - {4'd0, head_load};
+    end
+  end
+
+  // Output register at the pins
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      dm_valid <= 1'b0;
+    end else if (head_load) begin
+      dm_valid <= 1'b1;
+    end else if (pop) begin
+      dm_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      {dm_last, dm_data} <= entry[read_index];
+    end
+  end
+
+endmodule

@@ -1,0 +1,144 @@
+// Phase accumulator with per-hop offsets
+
+module phase_acc #(
+  parameter int LANES = 2
+) (
+  input  logic        clk,
+  input  logic        reset_n,
+
+  // Block start
+  input  logic        block_start,
+  input  logic        clear_drift,
+  input  logic        clear_offsets,
+  input  logic [7:0]  gap,
+  output logic        busy,
+
+  // Subframe start
+  input  logic        subframe_start,
+  input  logic [1:0]  subframe_hop,
+  input  logic        subframe_parity,
+  output logic [23:0] middle_phase,
+
+  // Element pair at row 2
+  input  logic        pair_valid,
+  input  logic        pair_pad,
+  input  logic [1:0]  pair_hop,
+  output logic [23:0] lane_phase [LANES],
+
+  // Drift correction of a finished update
+  input  logic        result_valid,
+  input  logic        result_parity,
+  input  logic [1:0]  result_hop,
+  input  logic [23:0] result_offset_step,
+  input  logic [23:0] result_frequency_step
+);
+
+  logic [23:0] theta;
+  logic        theta_valid;
+  logic [23:0] frequency;
+  logic [23:0] offset [4];
+  logic [23:0] accumulator;
+  logic        prepare;
+  logic [1:0]  prepare_hop;
+  logic [3:0]  gap_step;
+  logic [7:0]  gap_bits;
+  logic        held_valid [2];
+  logic [1:0]  held_hop [2];
+  logic [23:0] held_offset_step [2];
+  logic [23:0] held_frequency_step [2];
+  logic [23:0] frequency_subframe;
+  logic [23:0] frequency_half;
+  logic [23:0] gap_term;
+
+  // Advance of one subframe (504 pairs) and of half a subframe
+  assign frequency_subframe = (frequency << 9) - (frequency << 3);
+  assign frequency_half = (frequency << 8) - (frequency << 2);
+  assign gap_term = gap_bits[0] ? frequency_subframe << gap_step : 24'd0;
+  assign busy = gap_step != 4'd8;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      theta <= '0;
+      theta_valid <= 1'b0;
+      frequency <= '0;
+      accumulator <= '0;
+      middle_phase <= '0;
+      prepare <= 1'b0;
+      prepare_hop <= '0;
+      gap_step <= 4'd8;
+      gap_bits <= '0;
+      for (int hop = 0; hop < 4; hop++) begin
+        offset[hop] <= '0;
+      end
+      for (int slot = 0; slot < 2; slot++) begin
+        held_valid[slot] <= 1'b0;
+        held_hop[slot] <= '0;
+        held_offset_step[slot] <= '0;
+        held_frequency_step[slot] <= '0;
+      end
+    end else begin
+      prepare <= 1'b0;
+
+      // Store a correction until the subframe two later starts
+      if (result_valid) begin
+        held_valid[result_parity] <= 1'b1;
+        held_hop[result_parity] <= result_hop;
+        held_offset_step[result_parity] <= result_offset_step;
+        held_frequency_step[result_parity] <= result_frequency_step;
+      end
+
+      if (block_start) begin
+        if (clear_drift) begin
+          theta <= '0;
+          theta_valid <= 1'b0;
+          frequency <= '0;
+        end
+        if (clear_drift || clear_offsets) begin
+          for (int hop = 0; hop < 4; hop++) begin
+            offset[hop] <= '0;
+          end
+          held_valid[0] <= 1'b0;
+          held_valid[1] <= 1'b0;
+        end
+        gap_bits <= gap;
+        gap_step <= (theta_valid && !clear_drift) ? 4'd0 : 4'd8;
+      end else if (busy) begin
+        // Advance the phase over idle subframe slots, one gap bit a cycle
+        theta <= theta + gap_term;
+        gap_bits <= gap_bits >> 1;
+        gap_step <= gap_step + 4'd1;
+      end
+
+      // Advance one subframe and apply the correction from two subframes ago
+      if (subframe_start) begin
+        theta <= theta_valid ? theta + frequency_subframe : 24'd0;
+        theta_valid <= 1'b1;
+        if (held_valid[subframe_parity]) begin
+          held_valid[subframe_parity] <= 1'b0;
+          frequency <= frequency + held_frequency_step[subframe_parity];
+          offset[held_hop[subframe_parity]] <= offset[held_hop[subframe_parity]] + held_offset_step[subframe_parity];
+        end
+        prepare <= 1'b1;
+        prepare_hop <= subframe_hop;
+      end
+
+      // Start the pair phase and the mid-subframe phase
+      if (prepare) begin
+        accumulator <= theta;
+        middle_phase <= theta + frequency_half + offset[prepare_hop];
+      end else if (pair_valid && !pair_pad) begin
+        accumulator <= accumulator + frequency;
+      end
+    end
+  end
+
+  // One copy of the pair phase at each lane
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_copy
+    always_ff @(posedge clk) begin
+      if (pair_valid) begin
+        lane_phase[lane] <= accumulator + frequency + offset[pair_hop];
+      end
+    end
+  end
+
+endmodule

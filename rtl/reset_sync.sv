@@ -1,0 +1,27 @@
+// Reset synchronizer
+
+module reset_sync (
+  input  logic clk,
+  input  logic reset_in_n,
+  input  logic test_mode,
+  output logic reset_out_n
+);
+
+  logic first;
+  logic second;
+
+  // Assert at once, release after two edges
+  always_ff @(posedge clk or negedge reset_in_n) begin
+    if (!reset_in_n) begin
+      first <= 1'b0;
+      second <= 1'b0;
+    end else begin
+      first <= 1'b1;
+      second <= first;
+    end
+  end
+
+  // Take the port's reset in test mode
+  assign reset_out_n = test_mode ? reset_in_n : second;
+
+endmodule
