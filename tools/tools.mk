@@ -1,0 +1,16 @@
+# Tool commands
+
+# Synthesis: gatesyn runs tools/synth.tcl, which takes its settings from the environment
+SYNTH_TOOL := gatesyn
+SYNTHESIZE = $(SYNTH_TOOL) tools/synth.tcl
+
+# Place and route: laypnr runs one flow script a session, from OpenROAD commands
+PNR_TOOL := laypnr
+pnr_run = $(PNR_TOOL) -exit -no_splash -threads $(THREADS) -log $(2) $(1)
+
+# Simulation and equivalence
+SIM_TOOL := poppy
+EQUIV_TOOL := eqcheck
+
+# Versions, for tools/README.rst
+tool_versions = for tool in $(SYNTH_TOOL) $(PNR_TOOL) $(SIM_TOOL) $(EQUIV_TOOL); do $$tool --version | head -1; done
