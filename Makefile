@@ -1,0 +1,128 @@
+# pdsch_rx build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+TOP := pdsch_rx
+BUILD := build
+KIT_DIR := $(BUILD)/kit
+SYNTH_DIR := $(BUILD)/synth
+PNR_DIR := $(BUILD)/pnr
+
+include tools/tools.mk
+include flow/config.mk
+
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+KIT_STAMP := $(KIT_DIR)/ready
+PICTURE_TOOL := openroad
+
+export TOP BUILD KIT_DIR SYNTH_DIR PNR_DIR RTL_FILES SYNTH_NETLIST THREADS
+export TECH_LEF SC_LEF SLOW_LIB FAST_LIB SRAM_MACRO WITHDRAWN_MACRO SRAM_LEF SRAM_LIB
+export PLATFORM_DIR SIGNOFF_SDC_DIR DONT_USE_CELLS SDC_FILE
+export CORE_UTILIZATION ASPECT_WIDTH ASPECT_HEIGHT CORE_MARGIN MACRO_HALO MACRO_ROW_MARGIN
+export EST_COLUMN_CHANNEL EST_PAIR_CHANNEL EST_TOP_STRIP ACC_SOUTH_GAP ACC_PAIR_CHANNEL
+export MACRO_TOP_GRID MACRO_TOP_OFFSET TAP_DISTANCE MIN_ROUTING_LAYER MAX_ROUTING_LAYER POWER_LAYERS
+export SCAN_CHAINS SCAN_CORE_CHAINS PLACE_DENSITY PNR_DONT_USE_CELLS
+
+.PHONY: all setup synth floorplan place cts route final views check-floorplan picture clean FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# Record the content of a stage's inputs and settings; the file changes only when they do.
+# $(1) hash file, $(2) input files, $(3) names of settings
+define write_hash
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2); $(foreach setting,$(3),echo '$(setting)=$($(setting))';) } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "make: inputs of $(1) changed"; fi
+endef
+
+# Kit: the run-time copy of the SRAM views, without the withdrawn macro
+KIT_SOURCES := $(SRAM_KIT_DIR)/lef/$(SRAM_MACRO).lef $(SRAM_KIT_DIR)/lib/$(SRAM_MACRO)_TT_1p8V_25C.lib
+KIT_SETTINGS := SRAM_KIT_DIR SRAM_MACRO WITHDRAWN_MACRO SRAM_ANTENNA_GATE_AREA
+
+$(KIT_DIR)/inputs.hash: FORCE
+	$(call write_hash,$@,$(KIT_SOURCES),$(KIT_SETTINGS))
+
+$(KIT_STAMP): $(KIT_DIR)/inputs.hash
+	rm -rf $(KIT_DIR)/sram
+	mkdir -p $(KIT_DIR)/sram
+	for view in gds lef lib mag maglef spice verilog; do \
+	  mkdir -p $(KIT_DIR)/sram/$$view; \
+	  find $(SRAM_KIT_DIR)/$$view -maxdepth 1 -type f ! -name '$(WITHDRAWN_MACRO)*' -exec cp {} $(KIT_DIR)/sram/$$view/ \; ; \
+	done
+	# Drop the 0.04 ns slew limit of the address and mask pins, which no cell meets; the constraints set their own.
+	awk '/^ *bus\((addr0|addr1|wmask0)\)/ { inside = 1 } inside && /max_transition/ { inside = 0; next } /^ *pin\(/ { inside = 0 } { print }' \
+	  $(SRAM_KIT_DIR)/lib/$(SRAM_MACRO)_TT_1p8V_25C.lib > $(SRAM_LIB)
+	# Give each input pin a gate area, so that the router protects the nets into the macro.
+	awk '/^ *PIN / { pin = $$2 } { print } /DIRECTION INPUT/ && pin != "" { print "      ANTENNAGATEAREA $(SRAM_ANTENNA_GATE_AREA) ;" }' \
+	  $(SRAM_KIT_DIR)/lef/$(SRAM_MACRO).lef > $(SRAM_LEF)
+	@if find $(KIT_DIR)/sram -name '*$(WITHDRAWN_MACRO)*' | grep -q .; then echo "setup: the withdrawn macro is still in the kit copy"; exit 1; fi
+	@if grep -q 'max_transition *: *0.04' $(SRAM_LIB); then echo "setup: the 0.04 ns pin limit is still in $(SRAM_LIB)"; exit 1; fi
+	@echo "setup: $$(grep -c ANTENNAGATEAREA $(SRAM_LEF)) input pins of $(SRAM_MACRO) carry a gate area"
+	touch $@
+
+setup: $(KIT_STAMP)
+
+# Synthesis
+SYNTH_INPUTS := $(RTL_FILES) tools/synth.tcl $(SDC_FILE) $(KIT_STAMP) $(SRAM_LIB) $(SRAM_LEF)
+SYNTH_SETTINGS := TOP SLOW_LIB TECH_LEF SC_LEF DONT_USE_CELLS THREADS
+
+$(SYNTH_DIR)/inputs.hash: FORCE $(KIT_STAMP)
+	$(call write_hash,$@,$(SYNTH_INPUTS),$(SYNTH_SETTINGS))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.hash
+	$(SYNTHESIZE) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	@echo "synthesis: area $$(cut -d" " -f2 $(SYNTH_DIR)/area.rpt) um2 with the macros"
+
+synth: $(SYNTH_NETLIST)
+
+# Floorplan, power grid and scan flops, then placement and scan chains
+PNR_COMMON := flow/common.tcl $(SDC_FILE) $(SRAM_LIB) $(SRAM_LEF)
+PNR_SETTINGS := TOP SLOW_LIB TECH_LEF SC_LEF THREADS CORE_UTILIZATION ASPECT_WIDTH ASPECT_HEIGHT CORE_MARGIN \
+  MACRO_HALO MACRO_ROW_MARGIN EST_COLUMN_CHANNEL EST_PAIR_CHANNEL EST_TOP_STRIP ACC_SOUTH_GAP ACC_PAIR_CHANNEL \
+  MACRO_TOP_GRID MACRO_TOP_OFFSET TAP_DISTANCE MIN_ROUTING_LAYER MAX_ROUTING_LAYER POWER_LAYERS \
+  SCAN_CHAINS SCAN_CORE_CHAINS PLACE_DENSITY PNR_DONT_USE_CELLS
+
+# $(1) stage, $(2) script, $(3) input database or netlist, $(4) further inputs
+define pnr_stage
+$(PNR_DIR)/$(1).hash: FORCE $(3)
+	$$(call write_hash,$$@,$(3) $(2) $(4) $(PNR_COMMON),$(PNR_SETTINGS))
+
+$(PNR_DIR)/$(1).odb: $(PNR_DIR)/$(1).hash
+	@mkdir -p $(PNR_DIR)/logs $(PNR_DIR)/reports
+	$$(call pnr_run,$(2),$(PNR_DIR)/logs/$(1).log) > /dev/null
+	@test -s $$@ || { echo "$(1): no database written, see $(PNR_DIR)/logs/$(1).log"; exit 1; }
+endef
+
+$(eval $(call pnr_stage,1_floorplan,flow/floorplan.tcl,$(SYNTH_NETLIST),flow/pin_order.tcl))
+$(eval $(call pnr_stage,2_pdn,flow/pdn.tcl,$(PNR_DIR)/1_floorplan.odb))
+$(eval $(call pnr_stage,3_scan_swap,flow/scan_swap.tcl,$(PNR_DIR)/2_pdn.odb))
+$(eval $(call pnr_stage,4_place_global,flow/place_global.tcl,$(PNR_DIR)/3_scan_swap.odb))
+$(eval $(call pnr_stage,5_scan_stitch,flow/scan_stitch.tcl,$(PNR_DIR)/4_place_global.odb))
+$(eval $(call pnr_stage,6_place_detail,flow/place_detail.tcl,$(PNR_DIR)/5_scan_stitch.odb))
+
+floorplan: $(PNR_DIR)/3_scan_swap.odb
+place: $(PNR_DIR)/6_place_detail.odb $(PNR_DIR)/placed.png
+
+# Picture of the placed design, from its DEF
+$(PNR_DIR)/placed.png: $(PNR_DIR)/6_place_detail.odb flow/picture.tcl
+	PICTURE_DEF=$(PNR_DIR)/6_place_detail.def PICTURE_PNG=$(CURDIR)/$@ QT_QPA_PLATFORM=offscreen \
+	  $(PICTURE_TOOL) -no_init -no_splash -exit flow/picture.tcl > $(PNR_DIR)/logs/picture.log 2>&1
+
+picture: $(PNR_DIR)/placed.png
+
+# Floorplan and scan targets of the placed design
+check-floorplan: $(PNR_DIR)/6_place_detail.odb
+	CHECK_DB=$(PNR_DIR)/6_place_detail.odb $(call pnr_run,scripts/check_floorplan.tcl,$(PNR_DIR)/logs/check_floorplan.log)
+
+# Later stages
+cts route final views:
+	@echo "make $@: not built yet; the flow ends at placement ($(PNR_DIR)/6_place_detail.odb)"
+	@exit 1
+
+clean:
+	rm -rf $(SYNTH_DIR) $(PNR_DIR)
+
+FORCE:
