@@ -1,0 +1,112 @@
+# Shared steps of the flow scripts
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/pin_order.tcl
+
+proc flow_error {message} {
+  puts "ERROR: $message"
+  exit 1
+}
+
+proc dbu {microns} {
+  expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+proc microns {units} {
+  expr {double($units) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+# Read the timing views and constraints, at the slow corner
+proc read_timing {} {
+  read_liberty $::env(SLOW_LIB)
+  read_liberty $::env(SRAM_LIB)
+  read_sdc $::env(SDC_FILE)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
+
+# Open the database that an earlier stage saved
+proc load_stage {stage {timing 1}} {
+  read_db $::env(PNR_DIR)/$stage.odb
+  if {$timing} {
+    read_timing
+  }
+}
+
+# Worst and total negative setup slack of the paths that each clock captures, in ns
+proc report_clock_slack {title} {
+  foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+    set worst inf
+    set total 0.0
+    foreach path [find_timing_paths -path_delay max -to [get_clocks $clock] -group_path_count 1000000 -endpoint_path_count 1] {
+      set slack [get_property $path slack]
+      set worst [expr {min($worst, $slack)}]
+      if {$slack < 0} {
+        set total [expr {$total + $slack}]
+      }
+    }
+    puts [format "%s: %-8s WNS %7.3f ns  TNS %9.3f ns" $title $clock $worst $total]
+  }
+}
+
+proc save_stage {stage} {
+  write_db $::env(PNR_DIR)/$stage.odb
+  write_def $::env(PNR_DIR)/$stage.def
+  puts "saved $::env(PNR_DIR)/$stage.odb"
+}
+
+# The SRAM instances as {instance lane kind half}, classified by name
+proc sram_macros {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(SRAM_MACRO)} continue
+    set name [$inst getName]
+    if {![regexp {g_lane\\?\[(\d+)\\?\].*u_(est|acc)_(lo|hi)\M} $name -> lane kind half]} {
+      flow_error "SRAM instance $name is neither an estimate nor an accumulator macro of a lane"
+    }
+    lappend found [list $inst $lane $kind $half]
+  }
+  return $found
+}
+
+proc find_sram {lane kind half} {
+  foreach entry [sram_macros] {
+    lassign $entry inst entry_lane entry_kind entry_half
+    if {$entry_lane == $lane && $entry_kind eq $kind && $entry_half eq $half} {
+      return $inst
+    }
+  }
+  flow_error "no $kind $half SRAM in lane $lane"
+}
+
+# The notch: the north-east quarter of the die, its corner snapped to the rows and sites
+proc notch_box {} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set core [$block getCoreArea]
+  set site [[lindex [$block getRows] 0] getSite]
+  set site_width [$site getWidth]
+  set row_height [$site getHeight]
+  set x [expr {[$core xMin] + round(([$die xMax] / 2.0 - [$core xMin]) / $site_width) * $site_width}]
+  set y [expr {[$core yMin] + round(([$die yMax] / 2.0 - [$core yMin]) / $row_height) * $row_height}]
+  list $x $y [$die xMax] [$die yMax]
+}
+
+# The part of the notch that wires and straps keep out of: above the rail of the top row below it
+proc notch_wire_box {} {
+  lassign [notch_box] x y x1 y1
+  list $x [expr {$y + [dbu 1.0]}] $x1 $y1
+}
+
+# Tie every supply pin to the block's two nets
+proc connect_supplies {} {
+  add_global_connection -net VDD -pin_pattern {^VPWR$} -power
+  add_global_connection -net VDD -pin_pattern {^VPB$}
+  add_global_connection -net VDD -pin_pattern {^vccd1$}
+  add_global_connection -net VSS -pin_pattern {^VGND$} -ground
+  add_global_connection -net VSS -pin_pattern {^VNB$}
+  add_global_connection -net VSS -pin_pattern {^vssd1$}
+  global_connect
+}
+
+set_thread_count $::env(THREADS)

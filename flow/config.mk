@@ -1,0 +1,51 @@
+# pdsch_rx flow settings
+
+# Kit
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+CELL_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SRAM_KIT_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+SC_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+SLOW_LIB := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+FAST_LIB := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+SRAM_MACRO := sky130_sram_1kbyte_1rw1r_32x256_8
+WITHDRAWN_MACRO := sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_LEF := $(KIT_DIR)/sram/lef/$(SRAM_MACRO).lef
+SRAM_LIB := $(KIT_DIR)/sram/lib/$(SRAM_MACRO)_TT_1p8V_25C.lib
+SRAM_ANTENNA_GATE_AREA := 0.06
+SIGNOFF_SDC_DIR := /opt/signoff
+THREADS := 8
+
+# Synthesis
+DONT_USE_CELLS := sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_* \
+  sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__edf*
+SDC_FILE := constraints/func.sdc
+
+# Floorplan: the outline is an L, the bounding box less its north-east quarter
+CORE_UTILIZATION := 0.45
+ASPECT_WIDTH := 2200
+ASPECT_HEIGHT := 1680
+CORE_MARGIN := 5
+MACRO_HALO := 10
+MACRO_ROW_MARGIN := 14
+EST_COLUMN_CHANNEL := 60
+EST_PAIR_CHANNEL := 60
+EST_TOP_STRIP := 40
+ACC_SOUTH_GAP := 40
+ACC_PAIR_CHANNEL := 60
+MACRO_TOP_GRID := 6.9
+MACRO_TOP_OFFSET := 0.8
+TAP_DISTANCE := 14
+
+# Routing layers
+MIN_ROUTING_LAYER := met1
+MAX_ROUTING_LAYER := met4
+POWER_LAYERS := met4 met5
+
+# Scan
+SCAN_CHAINS := 8
+SCAN_CORE_CHAINS := 6
+
+# Placement
+PLACE_DENSITY := 0.60
+PNR_DONT_USE_CELLS := sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*

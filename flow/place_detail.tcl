@@ -1,0 +1,25 @@
+# pdsch_rx detailed placement
+
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage 5_scan_stitch
+set_dont_use $::env(PNR_DONT_USE_CELLS)
+
+# Buffer the scan enable and the other long nets, and repair slew, load and fanout
+estimate_parasitics -placement
+repair_design
+
+# Keep a site free beside each tie cell, which breaks a rule beside some cells
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_clock_slack placed
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 > $::env(PNR_DIR)/reports/place_setup.rpt
+report_checks -path_delay min -group_path_count 3 -digits 3 > $::env(PNR_DIR)/reports/place_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(PNR_DIR)/reports/place_drv.rpt
+report_design_area
+
+save_stage 6_place_detail

@@ -1,0 +1,256 @@
+# pdsch_rx scan chains
+
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage 4_place_global
+set block [ord::get_db_block]
+
+proc output_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc input_iterms {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# Trace a clock pin back through buffers, inverters and clock gates to its port, as "port" or "port inverted"
+proc clock_domain {flop} {
+  set inverted 0
+  set pin [$flop findITerm CLK]
+  if {$pin eq "NULL"} {
+    set pin [$flop findITerm CLK_N]
+    set inverted 1
+  }
+  set net [$pin getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [expr {$inverted ? "[$bterm getName] inverted" : [$bterm getName]}]
+    }
+    set driver [output_iterm $net]
+    if {$driver eq ""} break
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[regexp {dlclkp_} $master]} {
+      set net [[$cell findITerm CLK] getNet]
+    } elseif {[regexp {__(clk)?inv} $master]} {
+      set inverted [expr {!$inverted}]
+      set net [[$cell findITerm A] getNet]
+    } elseif {[regexp {__(clk)?buf} $master]} {
+      set net [[$cell findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  flow_error "scan stitch: the clock of [$flop getName] comes from no clock port"
+}
+
+# The flop whose data pin alone reads this flop's output, directly or through one buffer: a synchronizer's
+# next stage or a plain shift, which the chain must visit next so that the stage feeds nothing else
+proc next_stage {flop} {
+  set net [[$flop findITerm Q] getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]]} {
+    return ""
+  }
+  set loads [input_iterms $net]
+  if {[llength $loads] != 1} {
+    return ""
+  }
+  set load [lindex $loads 0]
+  set cell [$load getInst]
+  if {[regexp {__buf_} [[$cell getMaster] getName]]} {
+    set net [[$cell findITerm X] getNet]
+    set loads [input_iterms $net]
+    if {[llength $loads] != 1 || [llength [$net getBTerms]]} {
+      return ""
+    }
+    set load [lindex $loads 0]
+    set cell [$load getInst]
+  }
+  if {[[$load getMTerm] getName] ne "D" || [$cell findITerm SCD] eq "NULL"} {
+    return ""
+  }
+  return $cell
+}
+
+# Collect the scan flops by clock domain, in groups that must stay together and in order
+set flops {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCD] ne "NULL" && [$inst findITerm SCE] ne "NULL"} {
+    lappend flops $inst
+    set domain($inst) [clock_domain $inst]
+  }
+}
+set followed {}
+foreach flop $flops {
+  set next [next_stage $flop]
+  if {$next ne "" && $domain($next) eq $domain($flop) && $next ne $flop} {
+    set follower($flop) $next
+    dict set followed $next 1
+  }
+}
+set groups [dict create]
+foreach flop $flops {
+  if {[dict exists $followed $flop]} continue
+  set group [list $flop]
+  set seen [dict create $flop 1]
+  while {[info exists follower([lindex $group end])]} {
+    set next $follower([lindex $group end])
+    if {[dict exists $seen $next]} break
+    lappend group $next
+    dict set seen $next 1
+  }
+  dict lappend groups $domain($flop) $group
+}
+set grouped 0
+dict for {name list} $groups {
+  foreach group $list {
+    incr grouped [llength $group]
+  }
+}
+if {$grouped != [llength $flops]} {
+  flow_error "scan stitch: [expr {[llength $flops] - $grouped}] flops lie in loops of plain shifts"
+}
+
+# Share the chains among the domains: the planned split if it is balanced, else the best balanced one
+set domains [lsort [dict keys $groups]]
+foreach name $domains {
+  set count($name) 0
+  foreach group [dict get $groups $name] {
+    incr count($name) [llength $group]
+  }
+  puts [format "scan stitch: %6d flops on %s" $count($name) $name]
+}
+set chains $::env(SCAN_CHAINS)
+proc spread {chains domains counts} {
+  if {[llength $domains] == 1} {
+    return [list [list $chains]]
+  }
+  set found {}
+  for {set first 1} {$first <= $chains - [llength $domains] + 1} {incr first} {
+    foreach rest [spread [expr {$chains - $first}] [lrange $domains 1 end] [lrange $counts 1 end]] {
+      lappend found [concat $first $rest]
+    }
+  }
+  return $found
+}
+proc imbalance {split counts} {
+  set longest 0
+  set shortest inf
+  foreach share $split n $counts {
+    set longest [expr {max($longest, ceil(double($n) / $share))}]
+    set shortest [expr {min($shortest, floor(double($n) / $share))}]
+  }
+  expr {$longest / max($shortest, 1) - 1}
+}
+set counts [lmap name $domains {set count($name)}]
+set planned [lmap name $domains {expr {$name eq "clk_core" ? $::env(SCAN_CORE_CHAINS) : $chains - $::env(SCAN_CORE_CHAINS)}}]
+set best $planned
+if {[imbalance $planned $counts] > 0.10} {
+  foreach split [spread $chains $domains $counts] {
+    if {[imbalance $split $counts] < [imbalance $best $counts]} {
+      set best $split
+    }
+  }
+  puts [format "scan stitch: the planned split %s is %.1f%% unbalanced; using %s" \
+    [join $planned /] [expr {100 * [imbalance $planned $counts]}] [join $best /]]
+}
+puts [format "scan stitch: chains %s on %s, %.1f%% between longest and shortest" \
+  [join $best /] [join $domains /] [expr {100 * [imbalance $best $counts]}]]
+
+# Order each domain's groups along rows of bands, west to east and back, and cut the order into chains
+set band [expr {[dbu 40.0]}]
+set chain 0
+set chain_domains {}
+set chain_flops {}
+foreach name $domains share $best {
+  set keyed {}
+  foreach group [dict get $groups $name] {
+    lassign [[lindex $group 0] getLocation] x y
+    set row [expr {$y / $band}]
+    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $group]
+  }
+  set ordered [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
+  set target [expr {double($count($name)) / $share}]
+  set taken 0
+  set current {}
+  set made 0
+  foreach entry $ordered {
+    set group [lindex $entry 2]
+    if {[llength $current] && $made < $share - 1 && $taken + [llength $group] / 2.0 > $target * ($made + 1)} {
+      lappend chain_flops $current
+      lappend chain_domains $name
+      set current {}
+      incr made
+    }
+    lappend current {*}$group
+    incr taken [llength $group]
+  }
+  lappend chain_flops $current
+  lappend chain_domains $name
+}
+
+# Wire each chain from scan_in to scan_out through the scan data pins, with a buffer before the output port
+set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2]
+foreach flops_of_chain $chain_flops name $chain_domains {
+  set in_port [$block findBTerm "scan_in\[$chain\]"]
+  set out_port [$block findBTerm "scan_out\[$chain\]"]
+  if {$in_port eq "NULL" || $out_port eq "NULL"} {
+    flow_error "scan stitch: no port scan_in\[$chain\] or scan_out\[$chain\]"
+  }
+  set source [$in_port getNet]
+  if {$source eq "NULL"} {
+    set source [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $in_port connect $source
+  }
+  foreach flop $flops_of_chain {
+    [$flop findITerm SCD] connect $source
+    set source [[$flop findITerm Q] getNet]
+  }
+
+  # Free the output port from the constant that drives it before stitching
+  set old [$out_port getNet]
+  if {$old ne "NULL"} {
+    $out_port disconnect
+    if {![llength [input_iterms $old]] && ![llength [$old getBTerms]]} {
+      set driver [output_iterm $old]
+      if {$driver ne ""} {
+        set cell [$driver getInst]
+        $driver disconnect
+        set connected 0
+        foreach iterm [$cell getITerms] {
+          if {[$iterm getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL"} {
+            incr connected
+          }
+        }
+        if {!$connected} {
+          odb::dbInst_destroy $cell
+        }
+      }
+      odb::dbNet_destroy $old
+    }
+  }
+  set out_net [odb::dbNet_create $block "scan_chain_out_$chain"]
+  $out_port connect $out_net
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm X] connect $out_net
+  $buffer setLocation {*}[[lindex $flops_of_chain end] getLocation]
+  $buffer setPlacementStatus PLACED
+
+  puts [format "scan stitch: chain %d on %-8s %5d flops" $chain $name [llength $flops_of_chain]]
+  incr chain
+}
+
+connect_supplies
+save_stage 5_scan_stitch
