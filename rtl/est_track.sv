@@ -70,7 +70,7 @@ module est_track (
   assign hop_count = count[hop];
   assign average_shift = hop_count;
 
-  // Stage A: read the old word and interpolate the new one
+  // Stage A: select the pilots, then read the old word and weight the pilots
   logic       read_cycle;
   logic [6:0] read_subcarrier;
   logic [39:0] interpolated;
@@ -78,10 +78,11 @@ module est_track (
   logic [6:0] subcarrier_b;
   logic [39:0] interpolated_b;
 
-  assign read_cycle = busy && !waiting && !cycle[0] && cycle < 8'd144;
+  assign read_cycle = busy && !waiting && cycle[0] && cycle < 8'd145;
   assign read_subcarrier = cycle[7:1];
 
   freq_interp u_interp (
+    .clk         (gated_clock),
     .sums        (sums),
     .subcarrier  (read_subcarrier),
     .grid_offset (grid_offset),
@@ -228,7 +229,7 @@ module est_track (
         drift_start <= 1'b1;
       end else if (busy && !waiting) begin
         cycle <= cycle + 8'd1;
-        if (cycle == 8'd146) begin
+        if (cycle == 8'd147) begin
           count[hop] <= hop_count == 2'd3 ? 2'd3 : hop_count + 2'd1;
           if (hop_count == 2'd0) begin
             busy <= 1'b0;

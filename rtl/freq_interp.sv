@@ -1,6 +1,7 @@
 // Frequency interpolation across 72 subcarriers
 
 module freq_interp (
+  input  logic          clk,
   input  logic [1151:0] sums,
   input  logic [6:0]    subcarrier,
   input  logic [1:0]    grid_offset,
@@ -45,7 +46,15 @@ module freq_interp (
     endcase
   end
 
-  // Weight the two neighbours, each component
+  // Select the two neighbours, then weight them a cycle later
+  logic [8:0] low_weight_held;
+  logic [8:0] high_weight_held;
+
+  always_ff @(posedge clk) begin
+    low_weight_held <= low_weight;
+    high_weight_held <= high_weight;
+  end
+
   for (genvar antenna = 0; antenna < 2; antenna++) begin : g_antenna
     for (genvar component = 0; component < 2; component++) begin : g_component
       logic signed [11:0] low_sum;
@@ -54,11 +63,14 @@ module freq_interp (
       logic signed [9:0]  high_pilot;
       logic signed [19:0] weighted;
 
-      assign low_sum = sums[(32'(low_index) * 2 + antenna) * 24 + component * 12 +: 12];
-      assign high_sum = sums[(32'(high_index) * 2 + antenna) * 24 + component * 12 +: 12];
+      always_ff @(posedge clk) begin
+        low_sum <= sums[(32'(low_index) * 2 + antenna) * 24 + component * 12 +: 12];
+        high_sum <= sums[(32'(high_index) * 2 + antenna) * 24 + component * 12 +: 12];
+      end
+
       assign low_pilot = 10'(low_sum >>> 2);
       assign high_pilot = 10'(high_sum >>> 2);
-      assign weighted = low_pilot * $signed({1'b0, low_weight}) + high_pilot * $signed({1'b0, high_weight});
+      assign weighted = low_pilot * $signed({1'b0, low_weight_held}) + high_pilot * $signed({1'b0, high_weight_held});
       assign estimate[20*antenna + 10*component +: 10] = 10'(weighted >>> 8);
     end
   end

@@ -26,26 +26,15 @@ module pdsch_rx (
 
   import pdsch_pkg::*;
 
-  // Resets of the FFT side
-  logic fft_own_reset_n;
-  logic fft_core_reset_n;
+  // Resets of the FFT side, from either port
   logic fft_reset_n;
 
   reset_sync u_fft_reset (
     .clk         (clk_fft),
-    .reset_in_n  (rst_fft_n),
+    .reset_in_n  (rst_fft_n & rst_core_n),
     .test_mode   (test_mode),
-    .reset_out_n (fft_own_reset_n)
+    .reset_out_n (fft_reset_n)
   );
-
-  reset_sync u_core_reset_fft (
-    .clk         (clk_fft),
-    .reset_in_n  (rst_core_n),
-    .test_mode   (test_mode),
-    .reset_out_n (fft_core_reset_n)
-  );
-
-  assign fft_reset_n = fft_own_reset_n & fft_core_reset_n;
 
   // Resets of the core side
   logic core_reset_n;

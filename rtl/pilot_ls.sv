@@ -56,33 +56,51 @@ module pilot_ls (
 
   clock_gate u_gate (
     .clk         (clk),
-    .enable      (clear | pilot_present),
+    .enable      (clear | pilot_present | add_valid),
     .test_enable (scan_enable),
     .gated_clock (gated_clock)
   );
 
-  // Add the received pilot times the conjugate of 1+j
-  for (genvar antenna = 0; antenna < 2; antenna++) begin : g_antenna
-    logic signed [9:0]  sample_i;
-    logic signed [9:0]  sample_q;
-    logic signed [11:0] observed_i;
-    logic signed [11:0] observed_q;
+  // Register the pilot and its grid place, then add
+  logic        add_valid;
+  logic        add_bank;
+  logic [4:0]  add_index;
+  logic [47:0] add_observed;
+  logic [47:0] observed;
 
+  for (genvar antenna = 0; antenna < 2; antenna++) begin : g_observe
+    logic signed [9:0] sample_i;
+    logic signed [9:0] sample_q;
+
+    // Multiply by the conjugate of 1+j
     assign sample_i = beat_word[40*position[1:0] + 20*antenna +: 10];
     assign sample_q = beat_word[40*position[1:0] + 20*antenna + 10 +: 10];
-    assign observed_i = 12'(sample_i) + 12'(sample_q);
-    assign observed_q = 12'(sample_q) - 12'(sample_i);
+    assign observed[24*antenna +: 12] = 12'(sample_i) + 12'(sample_q);
+    assign observed[24*antenna + 12 +: 12] = 12'(sample_q) - 12'(sample_i);
+  end
 
-    for (genvar index = 0; index < 24; index++) begin : g_index
-      for (genvar half = 0; half < 2; half++) begin : g_bank
-        localparam int BASE = (index * 2 + antenna) * 24;
+  always_ff @(posedge gated_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      add_valid <= 1'b0;
+    end else begin
+      add_valid <= pilot_present;
+    end
+  end
 
-        always_ff @(posedge gated_clock) begin
-          if (clear && clear_bank == half) begin
-            sums[half][BASE +: 24] <= '0;
-          end else if (pilot_present && bank == half && grid_index == index) begin
-            sums[half][BASE +: 12] <= sums[half][BASE +: 12] + observed_i;
-            sums[half][BASE + 12 +: 12] <= sums[half][BASE + 12 +: 12] + observed_q;
+  always_ff @(posedge gated_clock) begin
+    add_bank <= bank;
+    add_index <= grid_index;
+    add_observed <= observed;
+  end
+
+  for (genvar index = 0; index < 24; index++) begin : g_index
+    for (genvar half = 0; half < 2; half++) begin : g_bank
+      always_ff @(posedge gated_clock) begin
+        if (clear && clear_bank == half) begin
+          sums[half][48*index +: 48] <= '0;
+        end else if (add_valid && add_bank == half && add_index == index) begin
+          for (int part = 0; part < 4; part++) begin
+            sums[half][48*index + 12*part +: 12] <= sums[half][48*index + 12*part +: 12] + add_observed[12*part +: 12];
           end
         end
       end
