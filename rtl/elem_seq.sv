@@ -337,4 +337,8 @@ module elem_seq (
     end
   end
 
+  // The lane reads the estimate of a beat's first pair one cycle after the FIFO read, the second pair a cycle later
+  assert property (@(posedge clk) disable iff (!reset_n) $past(read_beat) |-> pair_valid && !pair_pad && !pair_second);
+  assert property (@(posedge clk) disable iff (!reset_n) $past(read_beat, 2) |-> pair_valid && !pair_pad && pair_second);
+
 endmodule
