@@ -8,6 +8,7 @@ gds = "build/pnr/final.gds"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+model = ["tb/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
 
 [[mode]]
 name = "func"
