@@ -28,11 +28,21 @@
   "more_resets": [{"port": "rst_fft_n", "active": "low", "sync": false}],
   "bench": {
     "top": "pdsch_rx_tb",
-    "files": ["tb/sram_model.sv", "tb/pdsch_rx_tb.sv"],
+    "files": ["tb/pdsch_rx_tb_pkg.sv", "tb/pdsch_rx_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=single_beat",
+      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=blocks",
+      "+test=reset_core",
+      "+test=reset_fft",
+      "+test=config_inside"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/pdsch_model.py",

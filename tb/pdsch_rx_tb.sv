@@ -1,0 +1,896 @@
+// pdsch_rx top-level testbench
+
+module pdsch_rx_tb;
+
+  import pdsch_rx_tb_pkg::*;
+
+  localparam int BEATS_PER_SUBFRAME = 252;
+  localparam int PAIRS_PER_SUBFRAME = 504;
+  localparam int SUBCARRIERS = 72;
+  localparam int ACCUMULATOR_WORDS = 252;
+  localparam int LATENCY_LIMIT = 12;
+  localparam int SUBFRAME_LIMIT = 560;
+  localparam int RESET_BEAT = 3 * BEATS_PER_SUBFRAME + 130;
+  localparam int READY_LIMIT = 16;
+  localparam int STALL_LIMIT = 4000;
+  localparam int DRAIN_CYCLES = 400;
+  localparam int ERROR_LIMIT = 20;
+  localparam int MACRO_LIMIT = 16;
+  localparam real FFT_PERIOD_NS = 16.276;
+  localparam real FFT_PHASE_NS = 3.7;
+  localparam real SAMPLE_GUARD_NS = 0.2;
+  localparam real DRIVE_DELAY_NS = 1.0;
+
+  typedef enum int {
+    ROLE_EST_LO,
+    ROLE_EST_HI,
+    ROLE_ACC_LO,
+    ROLE_ACC_HI,
+    ROLE_NONE
+  } role_t;
+
+  typedef struct {
+    realtime captured;
+    int      subcarrier;
+  } estimate_read_t;
+
+  // Ports
+  logic         clk_core;
+  logic         rst_core_n;
+  logic         clk_fft;
+  logic         rst_fft_n;
+  logic         fft_valid;
+  wire          fft_ready;
+  logic         fft_cfg;
+  logic [159:0] fft_data;
+  wire          dm_valid;
+  logic         dm_ready;
+  wire          dm_last;
+  wire  [63:0]  dm_data;
+  logic         test_mode;
+  logic         scan_en;
+  logic [7:0]   scan_in;
+  wire  [7:0]   scan_out;
+
+  pdsch_rx dut (
+    .clk_fft    (clk_fft),
+    .rst_fft_n  (rst_fft_n),
+    .fft_valid  (fft_valid),
+    .fft_ready  (fft_ready),
+    .fft_cfg    (fft_cfg),
+    .fft_data   (fft_data),
+    .dm_valid   (dm_valid),
+    .dm_ready   (dm_ready),
+    .dm_last    (dm_last),
+    .dm_data    (dm_data),
+    .clk_core   (clk_core),
+    .rst_core_n (rst_core_n),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // Run settings and vectors
+  string        test_name;
+  int           seed;
+  real          period_ns;
+  bit           random_ready;
+  bit           random_gaps;
+  logic [160:0] input_beats[$];
+  logic [64:0]  expected_beats[$];
+  int           element_beats;
+
+  // Progress
+  event         core_sample;
+  event         fft_sample;
+  longint       core_cycle;
+  longint       last_progress;
+  int           input_index;
+  int           received;
+  int           configurations;
+  bit           checking;
+  bit           draining;
+  bit           finishing;
+  int           errors;
+  string        first_error;
+
+  // Demapper port state
+  bit           stalled;
+  logic [63:0]  stalled_data;
+  logic         stalled_last;
+  bit           weight_window;
+
+  // Reset observation
+  realtime      ready_fell_at;
+  realtime      valid_fell_at;
+  realtime      released_at;
+  int           resets_applied;
+
+  // Macro accesses
+  realtime        accesses_from;
+  role_t          macro_role[int];
+  string          macro_key[int];
+  int             lane_of_key[string];
+  estimate_read_t estimate_reads[2][$];
+  access_t        estimate_writes[2][2][$];
+  logic [7:0]     accumulator_reads[MACRO_LIMIT][$];
+  int             pairs_measured;
+  int             longest_latency;
+  int             subframes_started;
+  int             longest_subframe;
+  bit             subframe_open;
+  realtime        subframe_started_at;
+  int             single_subcarriers[$];
+  int             single_latencies[$];
+  realtime        single_reads[$];
+
+  // Report an error and keep running up to the limit
+  function automatic void fail(string message);
+    errors++;
+    if (errors == 1) begin
+      first_error = message;
+    end
+    if (errors <= ERROR_LIMIT) begin
+      $display("ERROR at %0.3f ns, core cycle %0d: %s", $realtime, core_cycle, message);
+    end
+  endfunction
+
+  function automatic int cycles_between(realtime from, realtime to);
+    return $rtoi((to - from) / period_ns + 0.5);
+  endfunction
+
+  function automatic int find_text(string text, string token);
+    for (int at = 0; at + token.len() <= text.len(); at++) begin
+      if (text.substr(at, at + token.len() - 1) == token) begin
+        return at;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Read the vector files
+  task automatic load_vectors(string name);
+    int           handle;
+    int           count;
+    int           flag;
+    string        line;
+    string        path;
+    logic [159:0] beat;
+    logic [63:0]  word;
+
+    path = {"tests/cases/", name, "_in.hex"};
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      fail({"cannot open ", path});
+      return;
+    end
+    while ($fgets(line, handle) != 0) begin
+      if (line.len() == 0 || line.getc(0) inside {"#", "\n", "\r"}) begin
+        continue;
+      end
+      count = $sscanf(line, "%d %h", flag, beat);
+      if (count != 2 || !(flag inside {0, 1}) || $isunknown(beat)) begin
+        fail({"unparsed line in ", path, ": ", line});
+        continue;
+      end
+      input_beats.push_back({flag[0], beat});
+      if (flag == 0) begin
+        element_beats++;
+      end
+    end
+    $fclose(handle);
+
+    path = {"tests/cases/", name, "_out.hex"};
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      fail({"cannot open ", path});
+      return;
+    end
+    while ($fgets(line, handle) != 0) begin
+      if (line.len() == 0 || line.getc(0) inside {"#", "\n", "\r"}) begin
+        continue;
+      end
+      count = $sscanf(line, "%d %h", flag, word);
+      if (count != 2 || !(flag inside {0, 1}) || $isunknown(word)) begin
+        fail({"unparsed line in ", path, ": ", line});
+        continue;
+      end
+      expected_beats.push_back({flag[0], word});
+    end
+    $fclose(handle);
+
+    if (input_beats.size() == 0) begin
+      fail({"no input beats in tests/cases/", name, "_in.hex"});
+    end
+  endtask
+
+  // Clocks, with a sample event just ahead of each rising edge
+  task automatic run_core_clock();
+    clk_core = 1'b0;
+    forever begin
+      #(period_ns / 2.0 - SAMPLE_GUARD_NS);
+      ->core_sample;
+      #(SAMPLE_GUARD_NS);
+      clk_core = 1'b1;
+      #(period_ns / 2.0);
+      clk_core = 1'b0;
+    end
+  endtask
+
+  task automatic run_fft_clock();
+    clk_fft = 1'b0;
+    #(FFT_PHASE_NS);
+    forever begin
+      clk_fft = 1'b1;
+      #(FFT_PERIOD_NS / 2.0);
+      clk_fft = 1'b0;
+      #(FFT_PERIOD_NS / 2.0 - SAMPLE_GUARD_NS);
+      ->fft_sample;
+      #(SAMPLE_GUARD_NS);
+    end
+  endtask
+
+  function automatic real until_fft_edge();
+    real since;
+    since = $realtime - FFT_PHASE_NS;
+    since = since - FFT_PERIOD_NS * $floor(since / FFT_PERIOD_NS);
+    return FFT_PERIOD_NS - since;
+  endfunction
+
+  always @(posedge clk_core) begin
+    core_cycle++;
+  end
+
+  // Classify a macro by its instance name
+  function automatic void classify(int macro);
+    string path;
+    string tokens[4];
+    int    at;
+    tokens = '{"est_lo", "est_hi", "acc_lo", "acc_hi"};
+    path = macro_paths[macro];
+    macro_role[macro] = ROLE_NONE;
+    macro_key[macro] = path;
+    for (int role = 0; role < 4; role++) begin
+      at = find_text(path, tokens[role]);
+      if (at >= 0) begin
+        macro_role[macro] = role_t'(role);
+        macro_key[macro] = {path.substr(0, at - 1), "*", path.substr(at + tokens[role].len(), path.len() - 1)};
+        return;
+      end
+    end
+  endfunction
+
+  function automatic void clear_pipeline();
+    for (int lane = 0; lane < 2; lane++) begin
+      estimate_reads[lane].delete();
+      estimate_writes[0][lane].delete();
+      estimate_writes[1][lane].delete();
+    end
+    for (int macro = 0; macro < MACRO_LIMIT; macro++) begin
+      accumulator_reads[macro].delete();
+    end
+    subframe_open = 1'b0;
+  endfunction
+
+  // Estimate macros: port 1 is the lane read, port 0 the track update
+  function automatic void take_estimate(access_t access, role_t role);
+    int      subcarrier;
+    int      lane;
+    int      half;
+    string   key;
+    access_t copy;
+
+    key = macro_key[access.macro];
+    if (access.port == 1) begin
+      subcarrier = int'(access.address[6:0]);
+      if (subcarrier >= SUBCARRIERS) begin
+        fail($sformatf("estimate read of address %0d on %s names no subcarrier", access.address, macro_paths[access.macro]));
+        return;
+      end
+      lane = subcarrier % 2;
+      if (!lane_of_key.exists(key)) begin
+        lane_of_key[key] = lane;
+      end else if (lane_of_key[key] != lane) begin
+        fail($sformatf("%s reads subcarrier %0d, which belongs to the other lane", macro_paths[access.macro], subcarrier));
+        return;
+      end
+      estimate_reads[lane].push_back('{access.captured, subcarrier});
+      return;
+    end
+
+    if (!access.write) begin
+      return;
+    end
+    if (!lane_of_key.exists(key)) begin
+      fail($sformatf("%s is written before any lane read it, so its lane is unknown", macro_paths[access.macro]));
+      return;
+    end
+    lane = lane_of_key[key];
+    half = (role == ROLE_EST_HI) ? 1 : 0;
+    estimate_writes[half][lane].push_back(access);
+    while (estimate_writes[half][0].size() > 0 && estimate_writes[half][1].size() > 0) begin
+      access = estimate_writes[half][0].pop_front();
+      copy = estimate_writes[half][1].pop_front();
+      if (access.captured != copy.captured || access.address != copy.address || access.data !== copy.data
+          || access.mask !== copy.mask) begin
+        fail($sformatf("estimate copies differ: lane 0 writes %h to %0d at %0.3f ns, lane 1 writes %h to %0d at %0.3f ns",
+                       access.data, access.address, access.captured, copy.data, copy.address, copy.captured));
+      end
+    end
+  endfunction
+
+  // Accumulator macros: port 1 reads and port 0 writes each element pair once, in order
+  function automatic void take_accumulator(access_t access, role_t role);
+    int             lane;
+    int             latency;
+    int             pair;
+    logic [7:0]     read_address;
+    estimate_read_t read;
+    string          key;
+
+    key = macro_key[access.macro];
+    if (!lane_of_key.exists(key)) begin
+      fail($sformatf("%s shares its lane name with no estimate macro that was read", macro_paths[access.macro]));
+      return;
+    end
+    lane = lane_of_key[key];
+    if (access.address >= ACCUMULATOR_WORDS) begin
+      fail($sformatf("accumulator access to unused address %0d on %s", access.address, macro_paths[access.macro]));
+      return;
+    end
+    if (access.port == 1) begin
+      accumulator_reads[access.macro].push_back(access.address);
+      return;
+    end
+    if (!access.write) begin
+      fail($sformatf("port 0 read of accumulator address %0d on %s", access.address, macro_paths[access.macro]));
+      return;
+    end
+
+    if (accumulator_reads[access.macro].size() == 0) begin
+      fail($sformatf("accumulator write of address %0d on %s without a read", access.address, macro_paths[access.macro]));
+    end else begin
+      read_address = accumulator_reads[access.macro].pop_front();
+      if (read_address != access.address) begin
+        fail($sformatf("accumulator write of address %0d on %s follows a read of address %0d",
+                       access.address, macro_paths[access.macro], read_address));
+      end
+    end
+
+    if (estimate_reads[lane].size() == 0) begin
+      fail($sformatf("accumulator write of address %0d in lane %0d without an estimate read", access.address, lane));
+      return;
+    end
+    read = estimate_reads[lane].pop_front();
+    if (access.address % 36 != read.subcarrier / 2) begin
+      fail($sformatf("accumulator write of address %0d in lane %0d follows the estimate read of subcarrier %0d",
+                     access.address, lane, read.subcarrier));
+    end
+
+    pair = (read.subcarrier >> 1) & 1;
+    latency = cycles_between(read.captured, access.captured) + 2 + pair;
+    pairs_measured++;
+    if (latency > longest_latency) begin
+      longest_latency = latency;
+    end
+    if (latency > LATENCY_LIMIT) begin
+      fail($sformatf("latency %0d cycles for subcarrier %0d in lane %0d (estimate read %0.3f ns, write %0.3f ns), limit %0d",
+                     latency, read.subcarrier, lane, read.captured, access.captured, LATENCY_LIMIT));
+    end
+    if (test_name == "single_beat") begin
+      single_subcarriers.push_back(read.subcarrier);
+      single_latencies.push_back(latency);
+      single_reads.push_back(read.captured);
+    end
+
+    // Symbol 0, subcarrier 0 opens a subframe
+    if (role == ROLE_ACC_LO && access.address == 0 && lane == 0) begin
+      if (subframe_open && cycles_between(subframe_started_at, read.captured) > longest_subframe) begin
+        longest_subframe = cycles_between(subframe_started_at, read.captured);
+      end
+      subframe_open = 1'b1;
+      subframe_started_at = read.captured;
+      subframes_started++;
+    end
+  endfunction
+
+  function automatic void take_accesses();
+    access_t access;
+    role_t   role;
+    while (accesses.size() > 0) begin
+      access = accesses.pop_front();
+      if (access.captured < accesses_from) begin
+        continue;
+      end
+      if (access.macro >= MACRO_LIMIT) begin
+        fail($sformatf("more than %0d macro instances", MACRO_LIMIT));
+        continue;
+      end
+      if (!macro_role.exists(access.macro)) begin
+        classify(access.macro);
+      end
+      role = macro_role[access.macro];
+      if (access.unknown) begin
+        fail($sformatf("unknown select, address or mask at port %0d of %s", access.port, macro_paths[access.macro]));
+      end else if (role == ROLE_NONE) begin
+        fail($sformatf("macro %s is neither an estimate nor an accumulator macro by name", macro_paths[access.macro]));
+      end else if (role == ROLE_EST_LO || role == ROLE_EST_HI) begin
+        take_estimate(access, role);
+      end else begin
+        take_accumulator(access, role);
+      end
+    end
+  endfunction
+
+  // Demapper port
+  function automatic void take_output();
+    logic [64:0] got;
+    logic [64:0] expected;
+    int          subframe;
+    int          beat;
+
+    got = {dm_last, dm_data};
+    last_progress = core_cycle;
+    subframe = received / PAIRS_PER_SUBFRAME;
+    beat = received % PAIRS_PER_SUBFRAME;
+    if (weight_window && (dm_data[31:24] != 8'h00 || dm_data[63:56] != 8'h00)) begin
+      fail($sformatf("output beat %0d has weights %0d and %0d after a reset, before the next configuration beat",
+                     received, dm_data[31:24], dm_data[63:56]));
+    end
+    if (received >= expected_beats.size()) begin
+      fail($sformatf("extra output beat %0d (last %b, data %h); only %0d are expected",
+                     received, dm_last, dm_data, expected_beats.size()));
+    end else begin
+      expected = expected_beats[received];
+      if (got !== expected) begin
+        fail($sformatf("output beat %0d (subframe %0d, symbol %0d, subcarriers %0d and %0d): expected last %b data %h, got last %b data %h",
+                       received, subframe, beat / 36, 2 * (beat % 36), 2 * (beat % 36) + 1,
+                       expected[64], expected[63:0], got[64], got[63:0]));
+      end
+    end
+    received++;
+    if (received % PAIRS_PER_SUBFRAME == 0) begin
+      $display("%0.3f ns: %0d output beats received", $realtime, received);
+    end
+  endfunction
+
+  function automatic void check_demapper_port();
+    if (rst_core_n !== 1'b1) begin
+      if (dm_valid !== 1'b0) begin
+        fail("dm_valid is not low while rst_core_n is asserted");
+      end
+      stalled = 1'b0;
+      return;
+    end
+    if ($isunknown(dm_valid)) begin
+      fail("dm_valid is unknown");
+      stalled = 1'b0;
+      return;
+    end
+    if (stalled && (dm_valid !== 1'b1 || dm_data !== stalled_data || dm_last !== stalled_last)) begin
+      fail($sformatf("output beat %0d changed while dm_ready was low: valid %b last %b data %h, held last %b data %h",
+                     received, dm_valid, dm_last, dm_data, stalled_last, stalled_data));
+    end
+    if (dm_valid && $isunknown({dm_last, dm_data})) begin
+      fail($sformatf("output beat %0d has unknown bits: last %b data %h", received, dm_last, dm_data));
+    end
+    if (dm_valid && dm_ready) begin
+      take_output();
+    end
+    stalled = dm_valid && !dm_ready;
+    stalled_data = dm_data;
+    stalled_last = dm_last;
+  endfunction
+
+  always @(core_sample) begin
+    if (checking) begin
+      take_accesses();
+      check_demapper_port();
+    end
+  end
+
+  // Reset observation
+  always @(negedge fft_ready) begin
+    ready_fell_at = $realtime;
+  end
+
+  always @(negedge dm_valid) begin
+    valid_fell_at = $realtime;
+  end
+
+  always @(posedge fft_ready) begin
+    if (checking) begin
+      if (rst_core_n !== 1'b1 || rst_fft_n !== 1'b1) begin
+        fail("fft_ready rose while a reset is asserted");
+      end else if ($realtime == released_at) begin
+        fail("fft_ready rose in the same step as the reset release");
+      end
+    end
+  end
+
+  always @(posedge dm_valid) begin
+    if (checking && rst_core_n !== 1'b1) begin
+      fail("dm_valid rose while rst_core_n is asserted");
+    end
+  end
+
+  task automatic assert_reset(bit core);
+    logic    ready_before;
+    logic    valid_before;
+    realtime asserted_at;
+    string   name;
+
+    name = core ? "rst_core_n" : "rst_fft_n";
+    if (core) begin
+      take_accesses();
+    end
+    ready_before = fft_ready;
+    valid_before = dm_valid;
+    asserted_at = $realtime;
+    if (core) begin
+      rst_core_n = 1'b0;
+    end else begin
+      rst_fft_n = 1'b0;
+    end
+    weight_window = 1'b1;
+    resets_applied++;
+    $display("%0.3f ns: %s asserted after %0d input beats", $realtime, name, input_index);
+
+    // Check the ports in the step of the reset
+    #(0.001);
+    if (fft_ready !== 1'b0) begin
+      fail($sformatf("fft_ready is %b after %s was asserted", fft_ready, name));
+    end else if (ready_before !== 1'b0 && ready_fell_at != asserted_at) begin
+      fail($sformatf("fft_ready fell at %0.3f ns, not with %s at %0.3f ns", ready_fell_at, name, asserted_at));
+    end
+    if (core) begin
+      if (dm_valid !== 1'b0) begin
+        fail($sformatf("dm_valid is %b after rst_core_n was asserted", dm_valid));
+      end else if (valid_before !== 1'b0 && valid_fell_at != asserted_at) begin
+        fail($sformatf("dm_valid fell at %0.3f ns, not with rst_core_n at %0.3f ns", valid_fell_at, asserted_at));
+      end
+      accesses_from = asserted_at;
+      clear_pipeline();
+      stalled = 1'b0;
+    end
+  endtask
+
+  task automatic release_reset(bit core);
+    released_at = $realtime;
+    if (core) begin
+      rst_core_n = 1'b1;
+    end else begin
+      rst_fft_n = 1'b1;
+    end
+    $display("%0.3f ns: %s released", $realtime, core ? "rst_core_n" : "rst_fft_n");
+    fork
+      await_ready();
+    join_none
+  endtask
+
+  task automatic await_ready();
+    for (int edge_count = 0; edge_count < READY_LIMIT; edge_count++) begin
+      @(posedge clk_fft);
+      if (fft_ready === 1'b1 || rst_core_n !== 1'b1 || rst_fft_n !== 1'b1) begin
+        return;
+      end
+    end
+    fail($sformatf("fft_ready still low %0d clk_fft cycles after the reset release", READY_LIMIT));
+  endtask
+
+  // Core reset in mid-traffic while the FFT goes on
+  task automatic pulse_core_reset();
+    @(posedge clk_core);
+    #(4.1);
+    if (until_fft_edge() < 0.5) begin
+      #(1.0);
+    end
+    assert_reset(1'b1);
+    repeat (10) @(posedge clk_core);
+    #(7.3);
+    release_reset(1'b1);
+  endtask
+
+  // FFT reset in mid-traffic; the FFT restarts at its next configuration beat
+  task automatic pulse_fft_reset();
+    offer_idle();
+    #(2.1);
+    assert_reset(1'b0);
+    repeat (6) @(posedge clk_fft);
+    #(4.4);
+    while (input_index < input_beats.size() && !input_beats[input_index][160]) begin
+      input_index++;
+    end
+    release_reset(1'b0);
+    offer(1'b0);
+  endtask
+
+  // FFT stream
+  function automatic void offer_idle();
+    fft_valid = 1'b0;
+    fft_cfg = 1'($urandom_range(0, 1));
+    fft_data = {$urandom, $urandom, $urandom, $urandom, $urandom};
+  endfunction
+
+  function automatic void offer(bit allow_gap);
+    if (input_index >= input_beats.size() || (allow_gap && random_gaps && $urandom_range(0, 7) == 0)) begin
+      offer_idle();
+    end else begin
+      fft_valid = 1'b1;
+      fft_cfg = input_beats[input_index][160];
+      fft_data = input_beats[input_index][159:0];
+    end
+  endfunction
+
+  task automatic drive_fft();
+    bit           accepted;
+    bit           reset_pending;
+    int           beats_since_config;
+    logic [160:0] beat;
+
+    reset_pending = test_name == "reset_core" || test_name == "reset_fft";
+    beats_since_config = 0;
+    offer(1'b1);
+    forever begin
+      @(fft_sample);
+      accepted = fft_valid === 1'b1 && fft_ready === 1'b1;
+      @(posedge clk_fft);
+      #(DRIVE_DELAY_NS);
+      if (accepted) begin
+        beat = input_beats[input_index];
+        input_index++;
+        last_progress = core_cycle;
+        if (beat[160]) begin
+          beats_since_config = 0;
+          configurations++;
+          weight_window = 1'b0;
+          $display("%0.3f ns: configuration beat %0d accepted (%0d hops, %0d repetitions, first hop %0d, new channel %0d)",
+                   $realtime, configurations, beat[0] ? 4 : 2, beat[14:4] + 1, beat[3:2], beat[1]);
+        end else begin
+          beats_since_config++;
+        end
+        if (reset_pending && !beat[160] && beats_since_config == RESET_BEAT) begin
+          reset_pending = 1'b0;
+          if (test_name == "reset_core") begin
+            fork
+              pulse_core_reset();
+            join_none
+          end else begin
+            pulse_fft_reset();
+            continue;
+          end
+        end
+      end
+      if (accepted || fft_valid !== 1'b1) begin
+        offer(1'b1);
+      end
+    end
+  endtask
+
+  // Demapper: always ready, or random backpressure with long stalls
+  task automatic drive_demapper();
+    int mode;
+    int remaining;
+    remaining = 0;
+    mode = 3;
+    forever begin
+      @(posedge clk_core);
+      #(DRIVE_DELAY_NS);
+      if (random_ready) begin
+        if (remaining == 0) begin
+          mode = $urandom_range(0, 3);
+          remaining = (mode == 2) ? $urandom_range(20, 100) : $urandom_range(20, 300);
+        end
+        remaining--;
+        case (mode)
+          0: dm_ready = 1'($urandom_range(0, 1));
+          1: dm_ready = $urandom_range(0, 9) != 0;
+          2: dm_ready = 1'b0;
+          default: dm_ready = 1'b1;
+        endcase
+      end else begin
+        dm_ready = 1'b1;
+      end
+    end
+  endtask
+
+  // Watchdogs
+  task automatic watch_time(longint budget);
+    #(budget * period_ns);
+    fail($sformatf("watchdog: the run did not end within %0d core cycles (%0d of %0d input beats sent, %0d of %0d output beats received)",
+                   budget, input_index, input_beats.size(), received, expected_beats.size()));
+    finish_run();
+  endtask
+
+  task automatic watch_progress();
+    forever begin
+      repeat (500) @(posedge clk_core);
+      if (!draining && core_cycle - last_progress > STALL_LIMIT) begin
+        fail($sformatf("no transfer on either port for %0d core cycles (%0d of %0d input beats sent, %0d of %0d output beats received)",
+                       core_cycle - last_progress, input_index, input_beats.size(), received, expected_beats.size()));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic watch_errors();
+    wait (errors >= ERROR_LIMIT);
+    $display("stopping after %0d errors", errors);
+    finish_run();
+  endtask
+
+  // Checks at the end of a run
+  function automatic void check_single_beat();
+    int expected_latency[4];
+    expected_latency = '{11, 11, 12, 12};
+    if (single_subcarriers.size() != 4) begin
+      fail($sformatf("single_beat: %0d element pairs written, expected 4", single_subcarriers.size()));
+      return;
+    end
+    for (int index = 0; index < 4; index++) begin
+      if (single_subcarriers[index] > 3) begin
+        fail($sformatf("single_beat: subcarrier %0d written, expected 0 to 3", single_subcarriers[index]));
+      end else if (single_latencies[index] != expected_latency[single_subcarriers[index] % 4]) begin
+        fail($sformatf("single_beat: subcarrier %0d written %0d cycles after the FIFO read, expected %0d",
+                       single_subcarriers[index], single_latencies[index], expected_latency[single_subcarriers[index] % 4]));
+      end
+      $display("single_beat: subcarrier %0d written %0d cycles after the FIFO read", single_subcarriers[index], single_latencies[index]);
+    end
+    for (int first = 0; first < 4; first++) begin
+      for (int second = 0; second < 4; second++) begin
+        if (single_subcarriers[second] == single_subcarriers[first] + 2
+            && cycles_between(single_reads[first], single_reads[second]) != 1) begin
+          fail($sformatf("single_beat: subcarrier %0d is read %0d cycles after subcarrier %0d, expected 1",
+                         single_subcarriers[second], cycles_between(single_reads[first], single_reads[second]),
+                         single_subcarriers[first]));
+        end
+      end
+    end
+  endfunction
+
+  function automatic void final_checks();
+    take_accesses();
+    if (received < expected_beats.size()) begin
+      fail($sformatf("only %0d of %0d output beats received", received, expected_beats.size()));
+    end
+    for (int lane = 0; lane < 2; lane++) begin
+      if (estimate_reads[lane].size() != 0) begin
+        fail($sformatf("%0d estimate reads in lane %0d never reached an accumulator write", estimate_reads[lane].size(), lane));
+      end
+      for (int half = 0; half < 2; half++) begin
+        if (estimate_writes[half][lane].size() != 0) begin
+          fail($sformatf("%0d estimate writes in lane %0d have no copy in the other lane", estimate_writes[half][lane].size(), lane));
+        end
+      end
+    end
+    for (int macro = 0; macro < MACRO_LIMIT; macro++) begin
+      if (accumulator_reads[macro].size() != 0) begin
+        fail($sformatf("%0d accumulator reads on %s were never written", accumulator_reads[macro].size(), macro_paths[macro]));
+      end
+    end
+    if (collisions != 0) begin
+      fail($sformatf("%0d macro cycles read and wrote one address", collisions));
+    end
+    if (pairs_measured == 0) begin
+      fail("no element pair reached an accumulator write, so no latency was measured");
+    end
+    $display("latency: longest %0d cycles over %0d lane writes", longest_latency, pairs_measured);
+    $display("subframes: %0d started, longest %0d cycles between starts", subframes_started, longest_subframe);
+
+    if (test_name == "single_beat") begin
+      check_single_beat();
+    end
+    if (test_name == "workload") begin
+      if (subframes_started != element_beats / BEATS_PER_SUBFRAME) begin
+        fail($sformatf("workload: %0d subframes started, expected %0d", subframes_started, element_beats / BEATS_PER_SUBFRAME));
+      end
+      if (longest_subframe > SUBFRAME_LIMIT) begin
+        fail($sformatf("workload: a subframe took %0d cycles, limit %0d", longest_subframe, SUBFRAME_LIMIT));
+      end
+      $display("FIGURE subframe_cycles %0d", longest_subframe);
+      $display("FIGURE latency_cycles %0d", longest_latency);
+    end
+    if ((test_name == "reset_core" || test_name == "reset_fft") && resets_applied != 1) begin
+      fail($sformatf("%s: the reset at beat 130 of subframe 3 was never applied", test_name));
+    end
+  endfunction
+
+  task automatic finish_run();
+    if (finishing) begin
+      return;
+    end
+    finishing = 1'b1;
+    $display("%s: %0d of %0d input beats sent, %0d of %0d output beats received, %0d core cycles",
+             test_name, input_index, input_beats.size(), received, expected_beats.size(), core_cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors, the first: %s", errors, first_error);
+      $error("%s failed", test_name);
+    end
+    $finish;
+  endtask
+
+  // Initial reset of both domains, released apart
+  task automatic initial_reset();
+    rst_core_n = 1'b1;
+    rst_fft_n = 1'b1;
+    #(1.0);
+    accesses_from = $realtime;
+    rst_core_n = 1'b0;
+    rst_fft_n = 1'b0;
+    #(0.001);
+    checking = 1'b1;
+    if (fft_ready !== 1'b0 || dm_valid !== 1'b0) begin
+      fail($sformatf("fft_ready %b and dm_valid %b are not low in reset", fft_ready, dm_valid));
+    end
+    repeat (8) @(posedge clk_core);
+    #(3.3);
+    release_reset(1'b0);
+    fork
+      drive_fft();
+    join_none
+    repeat (4) @(posedge clk_core);
+    #(5.1);
+    release_reset(1'b1);
+  endtask
+
+  initial begin
+    longint budget;
+
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = 8'h00;
+    fft_valid = 1'b0;
+    fft_cfg = 1'b0;
+    fft_data = '0;
+    dm_ready = 1'b1;
+    rst_core_n = 1'b1;
+    rst_fft_n = 1'b1;
+    released_at = -1.0;
+    accesses_from = 1.0e12;
+
+    // Read the run's settings
+    period_ns = 12.5;
+    seed = 1;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("seed=%d", seed));
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "none";
+    end
+    if (!(test_name inside {"workload", "single_beat", "backpressure", "blocks", "reset_core", "reset_fft", "config_inside"})) begin
+      $display("BENCH FAIL: unknown run +test=%s", test_name);
+      $error("unknown run");
+      $finish;
+    end
+    random_ready = test_name == "backpressure";
+    random_gaps = test_name == "backpressure";
+    void'($urandom(seed));
+
+    load_vectors(test_name);
+    budget = 3 * longint'(input_beats.size()) + (random_ready ? 8 : 2) * longint'(expected_beats.size()) + 20000;
+    $display("%s: %0d input beats, %0d expected output beats, clk_core %0.3f ns, clk_fft %0.3f ns, seed %0d",
+             test_name, input_beats.size(), expected_beats.size(), period_ns, FFT_PERIOD_NS, seed);
+
+    fork
+      run_core_clock();
+      run_fft_clock();
+      watch_time(budget);
+      watch_errors();
+    join_none
+    initial_reset();
+    fork
+      drive_demapper();
+      watch_progress();
+    join_none
+
+    wait (input_index >= input_beats.size() && received >= expected_beats.size());
+    $display("%0.3f ns: all input beats sent and all output beats received, draining", $realtime);
+    draining = 1'b1;
+    repeat (DRAIN_CYCLES) @(posedge clk_core);
+    final_checks();
+    finish_run();
+  end
+
+endmodule
