@@ -57,8 +57,10 @@ module out_stream #(
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       dm_valid <= 1'b0;
+      dm_last <= 1'b0;
     end else if (head_load) begin
       dm_valid <= 1'b1;
+      dm_last <= entry[read_index][64];
     end else if (pop) begin
       dm_valid <= 1'b0;
     end
@@ -66,7 +68,7 @@ module out_stream #(
 
   always_ff @(posedge clk) begin
     if (head_load) begin
-      {dm_last, dm_data} <= entry[read_index];
+      dm_data <= entry[read_index][63:0];
     end
   end
 
