@@ -1,0 +1,66 @@
+=============
+Design review
+=============
+
+Each row is a fault shown by working a concrete case through the plan, with
+the change made for it and the run that covers it. Rows DR-9 to DR-13 come
+from a second review of the plan.
+
+=====  ========  ==============================================================  ====================================================  ===========================
+ID     Severity  Failing case                                                    Fix or status                                         Covered by
+=====  ========  ==============================================================  ====================================================  ===========================
+DR-1   high      The estimate address was registered in row 3, so its data came  elem_seq sends the estimate address in row 1, and     workload (FIGURE
+                 in row 5 and the write moved to row 13. Elements 4m+2 and 4m+3  the FIFO read register feeds the lanes through a 2:1  latency_cycles),
+                 waited one more cycle in the gearbox and were written in row    mux. The pairs are written in rows 11 and 12.         single_beat
+                 14.
+DR-2   high      A two-entry output buffer got each credit back after about 11   out_stream is a 16-beat FIFO. A final-repetition      workload (FIGURE
+                 cycles, so a final repetition took about 2,770 cycles against   read needs two free credits, and the lane pipeline    subframe_cycles),
+                 560. With one credit per pair, a second pair could wait in the  never stalls.                                         backpressure
+                 gearbox while dm_ready was low.
+DR-3   high      A hop's first subframe only trained, so R = 4 over four hops    Tracks persist across blocks. The first contributing  blocks, and the
+                 combined nothing and streamed stale sums. Nothing cleared the   subframe writes without reading, and a block without  same-address assertion in
+                 accumulators between blocks. At R = 1 back to back, a block's   one streams zero weights. DR-10 replaced the hop      every run
+                 last track write hit the addresses that the next block read.    index that ran across blocks, and the start rule of
+                                                                                 DR-12 holds off the same-address case.
+DR-4   high      The stream has no subframe marker. After a core reset at beat   After either reset the core discards element beats    reset_core, reset_fft
+                 130 of subframe 3 the FFT went on, so beat 139 became beat 0    until a configuration beat, which starts every
+                 and data was taken as pilots. An FFT reset alone left the beat  block. An FFT reset ends the block. The core reset
+                 count running, and fft_ready stayed high for two clk_fft        reaches the clk_fft side asynchronously.
+                 cycles after a core reset began.
+DR-5   medium    Three lanes need twelve macros and at least 504 cycles for a    The lane count stays at two. The first synthesis is   First synthesis cell count
+                 final repetition against 392. One lane needs four accumulator   compared with the estimate of 38,000 cells.           in runs/
+                 macros.
+DR-6   medium    Macros flush with a core edge lost pins on it (addr0[7:1],      No macro touches a core edge, every side keeps 14 um  CI floorplan check
+                 csb0 and web0 on the west, addr1[3:1] and csb1 on the east).    of rows beyond its halo, and a 40 um strip serves
+                 The flipped upper estimate macros faced port 0 and addr1[7:4]   the upper macros' port 0.
+                 north.
+DR-7   medium    Moving lane 1's estimate pair into the south arm left about     The fallback is dropped. The floorplan script fails   Floorplan fit check
+                 431 um above the accumulator row against the 457 um that it     when a macro group or channel does not fit.
+                 needed.
+DR-8   low       The plan gave din a 0.04 ns slew limit, which the Liberty       Corrected in the list of macro pins.                  Sign-off timing, which
+                 gives only to addr and wmask.                                                                                         fails a pin name that
+                                                                                                                                       matches nothing
+DR-9   high      Every pilot is divided by the same reference (1 + j)/sqrt(2).   Not built yet. The rule is in the block               None yet, open
+                 The pilots of a real cell carry the cell's QPSK sequence, so    specification.
+                 the estimates average out.
+DR-10  high      With the hop index running across blocks, subframes that were   The hop is loaded from first_hop at each block, and   reset_fft, blocks
+                 discarded or never sent put the hop and the phase out of step   theta advances by gap x 504 x F at the configuration
+                 with the narrowband and the oscillator.                         beat. Fixed in the design and model.
+DR-11  high      An FFT reset also cleared clk_core flops of the FIFO's read     The FFT reset reaches the core as a synchronous       reset_fft, clock-domain
+                 side asynchronously, between clock edges and unknown to         flush, and the write pointer crosses through three    crossing check of sign-off
+                 elem_seq, which had to end and pad the block in step.           flops, so the flush arrives first. Fixed in the
+                                                                                 design and model.
+DR-12  medium    A block starting on the hop of the previous subframe could      Updates start only after a whole subframe. A          config_inside, with the
+                 read a track while its update was still writing it. An aborted  subframe waits while an update of its hop or of the   same-address assertion
+                 subframe could start an update from partial pilots.             slot two before is pending. Fixed in the design and
+                                                                                 model.
+DR-13  medium    A new channel with the same hop pattern kept the old tracks,    new_channel clears all tracks, theta, F, the offsets  blocks (last block)
+                 and the old drift state and pending corrections then rotated    and any pending correction. Fixed in the design and
+                 the new channel's first tracks.                                 model.
+=====  ========  ==============================================================  ====================================================  ===========================
+
+The covering runs exist in the testbench, and you find their vectors, made by
+the reference model, in tests/cases. No result is recorded in runs/ yet for
+the testbench on RTL or netlists, the clock-domain crossing check, the
+floorplan fit check, the CI floorplan check, sign-off timing or the first
+synthesis. DR-9 has no covering run and stays open.

@@ -1,0 +1,462 @@
+============================
+pdsch_rx block specification
+============================
+
+The pdsch_rx block is the LTE-M PDSCH hop-combining receiver of the Cat-M1
+modem. It takes resource elements from the FFT, estimates the channel of every
+hop from the cell reference signals, aligns the hops to one phase, combines the
+repetitions of a transport block by maximum-ratio combining over two antennas,
+and streams the combined elements to the soft demapper. The block runs at
+80 MHz on sky130hd and is hardened flat as one level. It contains eight
+``sky130_sram_1kbyte_1rw1r_32x256_8`` macros and about 38,000 placed instances
+(estimate). The chip carries one such receiver.
+
+The SRAM release withdrew the 512x32 macro that the earlier plan was built on.
+No instance of it is left, and the build removes its views from the run-time
+copy of the kit. What you see at the ports is given in the pdsch_rx interface
+document.
+
+Operation
+=========
+
+A block carries the repetitions of one transport block. A configuration beat
+starts it and gives the number of hops N (2 or 4), the repetition count R, the
+first hop, the pilot shift and the loop gains. R subframes follow, each of
+252 element beats (14 symbols of 72 subcarriers, four subcarriers a beat).
+Repetition r is received on hop (first_hop + r) mod N, and hop h has its own
+narrowband, estimate track and phase offset. For every subframe:
+
+#. elem_seq reads one beat from elem_fifo every second cycle and hands two
+   elements a cycle to the lanes. Element k of a symbol goes to lane k mod 2.
+#. Each lane reads the hop's estimate, combines the two antennas, rotates the
+   result by the phase of its element pair and adds it into its accumulators.
+#. pilot_ls sums the pilots. When all 252 beats have arrived, freq_interp,
+   est_track and drift_est update the hop's track and compute a drift
+   correction while the next subframe is combined.
+#. In the final repetition the sums also go to out_stream, which sends 504
+   beats to the demapper and marks the last one with dm_last.
+
+A hop whose track is still clear trains it and adds nothing. The first
+contributing subframe of a block writes its sums without reading the
+accumulators, which clears the previous block. A block in which no subframe
+contributes streams zero-weight elements in its final repetition. All 1,008
+elements of every subframe pass the lanes, pilots included, so the cycle count
+does not depend on the pilot pattern.
+
+===========  ======  ========================================================
+Unit         Domain  Function
+===========  ======  ========================================================
+elem_fifo    both    Asynchronous FIFO of 8 beats of 161 bits
+cfg_decode   core    Configuration decode, applied at the block start
+elem_seq     core    Subframe, symbol and repetition counters, hop index,
+                     gearbox from four elements a beat to two a cycle, credits
+pilot_ls     core    Least-squares sums at the pilot positions
+freq_interp  core    Interpolation of the pilot estimates over 72 subcarriers
+est_track    core    Derotation and averaging of each hop's track
+drift_est    core    Correlation with the track, CORDIC and loop filter
+phase_acc    core    24-bit phase accumulator with per-hop offsets
+comb_lane    core    One per lane: estimate read, combining, rotation,
+                     accumulation
+out_stream   core    Demapper port, 16-beat FIFO that returns credits
+===========  ======  ========================================================
+
+The number of lanes is fixed at two, the only count that keeps eight macros
+and fills the 64-bit demapper port. Three lanes would need twelve macros, and
+their final repetition would take at least 504 cycles on that port against a
+budget of 1,008/3 + 56 = 392. One lane would need four accumulator macros.
+
+Signal processing
+=================
+
+The reference model (``model/pdsch_model.py``) is bit exact, and the RTL
+matches it element by element. Values are two's complement, ``>>`` is an
+arithmetic shift to the right (rounding toward minus infinity), and
+``sat(x, n)`` clips x to the n-bit signed range.
+
+Pilots and least-squares sums
+-----------------------------
+
+Pilots sit in symbols 0, 4, 7 and 11. With v the pilot shift, they occupy the
+subcarriers k with k mod 6 = v in symbols 0 and 7, and k mod 6 = (v + 3) mod 6
+in symbols 4 and 11. Both sets lie on one grid of 24 points k = g + 3i, with
+g = v mod 3 and i from 0 to 23. Every grid point receives two pilots per
+antenna in a subframe, from symbols 0 and 7 or from symbols 4 and 11.
+
+For each grid point and antenna, pilot_ls adds ``(I + Q, Q - I)`` of both
+pilots, which is the received value multiplied by (1 - j). The sums fit
+12 bits. The estimate of grid point i is ``P[i] = sum >> 2`` (10 bits), the
+mean of y / (1 + j) over the two pilots. The fixed divisor is a limitation
+(see Rules of the design).
+
+Interpolation
+-------------
+
+freq_interp spreads the 24 grid estimates over the 72 subcarriers, separately
+for I and Q and for each antenna. Subcarriers k <= g take P[0], and k >= g + 69
+take P[23]. Otherwise, with ``i = (k - g) div 3`` and ``f = (k - g) mod 3``,
+the estimate is ``(a * P[i] + b * P[i+1]) >> 8``, where (a, b) is (256, 0),
+(171, 85) or (85, 171) for f = 0, 1 or 2.
+
+Derotation and track averaging
+------------------------------
+
+Each interpolated estimate is rotated by exp(-j phi_m) with the lane's
+rotation formula and table (see Lane datapath), where phi_m is the hop's phase
+at the middle of the subframe. The new estimate is ``sat(rotated >> 2, 8)``
+for I and Q. Derotation removes the oscillator's drift, so that tracks taken
+at different times can be averaged.
+
+est_track keeps a count c (0 to 3) for each hop. With c = 0 the new estimate
+becomes the track. Otherwise each component becomes
+``old + ((new - old) >> min(c, 3))``, which weights the new estimate by 1/2,
+1/4 and then 1/8 from the fourth subframe on. The result lies between old and
+new and needs no saturation. The count then becomes min(c + 1, 3).
+
+Drift estimate
+--------------
+
+For c > 0, drift_est correlates the new estimates with the old track words,
+which est_track reads on port 0 before it overwrites them. The sums run over
+72 subcarriers and both antennas::
+
+    CI = sum(new_I * old_I + new_Q * old_Q)
+    CQ = sum(new_Q * old_I - new_I * old_Q)
+
+Both stay within 144 x 2 x 128 x 128 = 4,718,592 and fit 24 bits. The angle of
+(CI, CQ) comes from a vectoring CORDIC of 14 steps:
+
+#. Pre-scale by 2^-6 (``x = CI >> 6``, ``y = CQ >> 6``). This keeps x and y
+   within 19 bits through the CORDIC gain of 1.647.
+#. If x < 0, negate x and y and start z at 32768 (half a turn), else at 0.
+#. In step i (0 to 13), if y >= 0 then ``x += y >> i``, ``y -= x >> i`` and
+   ``z += A[i]``, else ``x -= y >> i``, ``y += x >> i`` and ``z -= A[i]``.
+   Both updates use the values from before the step.
+#. z is a 16-bit register in units of 2^-16 turn, read as signed. The phase
+   error is ``e = z << 8`` in the 24-bit phase unit.
+
+``A[i] = round(atan(2^-i) / 2 pi x 65536)`` gives 8192, 4836, 2555, 1297, 651,
+326, 163, 81, 41, 20, 10, 5, 3 and 1.
+
+Loop update
+-----------
+
+The subframe in slot s gives the correction ``offset[h] += e >> kp_shift`` and
+``F += e >> ki_shift``, both modulo 2^24, which is applied at the start of the
+subframe in slot s + 2. The recommended gains are kp_shift = 0 and
+ki_shift = 13. Every subframe that has started takes a slot, whether it
+completes or not.
+
+Phase accumulator
+-----------------
+
+phase_acc holds the phase theta, the frequency word F and four offsets, all
+24 bits in units of 2^-24 turn. F is in turns per element pair, and at 504
+pairs per 1 ms subframe its LSB is about 0.030 Hz. At the start of a subframe:
+
+#. theta advances by 504 x F, with F from before the correction. The first
+   subframe after a reset or a new channel takes theta = 0 instead.
+#. The correction from two slots before is added to F and to its hop's offset.
+#. The mid-subframe phase becomes ``phi_m = theta + 252 x F + offset[h]``.
+
+The pair phase starts at theta and advances by F before each element pair.
+The lanes rotate the pair by the pair phase plus offset[h]. This loop closes
+in one cycle (offset select and a 24-bit three-input add). Its output register
+is duplicated, one copy placed at each lane, so the loop does not drive the
+fan-out. A configuration beat also advances theta by gap x 504 x F.
+
+Lane datapath
+-------------
+
+Each lane takes one element a cycle. E is the track word (8-bit I and Q per
+antenna), Y the received element (10-bit I and Q per antenna) and phi the pair
+phase plus the hop's offset. Sums run over both antennas.
+
+============  ==============================================  ==================
+Step          Operation                                       Width
+============  ==============================================  ==================
+Combining     ``SI = sum(EI*YI + EQ*YQ)``,                    20 bits per
+              ``SQ = sum(EI*YQ - EQ*YI)``                     antenna, 21 summed
+Weight        ``W = sum(EI*EI + EQ*EQ) >> 9``, at most 128    18 bits, then 8
+Scaling       ``SI >> 8`` and ``SQ >> 8``, -1,022 to 1,024    12 bits
+Rotation      ``RI = (SI*cos + SQ*sin) >> 8``,                21-bit products,
+              ``RQ = (SQ*cos - SI*sin) >> 8``, at most 2,040   12-bit result
+Training      R and W are 0 while the hop's track is clear
+Accumulation  ``sat(A + R, 12)`` for I and Q,                 13 bits, then 12
+              ``min(Aw + W, 255)`` for the weight             and 8
+Padding       Pad pairs write and stream zero elements
+============  ==============================================  ==================
+
+A is the stored accumulator word, taken as zero for every write of a block up
+to and including its first contributing subframe.
+
+The cosine and sine come from the top ten bits of phi (``n = phi[23:14]``). A
+quarter-wave table holds ``T[j] = floor(255 sin(pi j / 512) + 0.5)`` for j from
+0 to 256. With q = n[9:8] and o = n[7:0], sin(n) is T[o], T[256 - o], -T[o] or
+-T[256 - o] for q = 0, 1, 2 or 3, and cos(n) = sin((n + 256) mod 1024). The
+values are 9-bit signed, so each rotation scales by 255/256.
+
+Pipeline
+========
+
+The latency budget is 12 cycles from the FIFO read to the accumulator write.
+Row 1 is the cycle in which the FIFO is read, and the last row is the cycle at
+whose end the macro captures the write. A macro captures its address at a
+rising edge and drives data after the next falling edge, so every read takes
+two rows from its address register. The estimate address depends only on the
+hop and the subcarrier count, so elem_seq sends it in row 1. The FIFO read
+register holds a beat for two cycles, and a 2:1 mux feeds the lanes from it.
+
+===  =========================================================================
+Row  First element pair of a beat
+===  =========================================================================
+1    FIFO read, data registered. Estimate address registered
+2    Lane input register. The estimate macro captures the address
+3    Estimate data after the falling edge, registered next to the macro
+4    Bank select by hop pair, combining partial products, first compression
+5    Combining sums, weight
+6    Rotation partial products from the lane's copy of the phase. Accumulator
+     address registered
+7    Rotation sums. The accumulator macro captures the address
+8    Accumulator data after the falling edge, registered at once
+9    Bank select by symbol half, add and saturate
+10   Write data registered at the macro
+11   The accumulator macro captures the write
+===  =========================================================================
+
+The second pair of a beat (subcarriers 4m + 2 and 4m + 3) runs the same rows
+one cycle later and is written in row 12. The lane pipeline never stalls, and
+all flow control acts at the FIFO read. Both bank selects sit behind registers
+whose select is known a cycle early, so each adds one mux level in a stage
+that the multipliers do not fill. Lane 1's long wire from the west arm to its
+accumulator pair runs between the combining result register and the rotation
+logic, so it has a whole cycle.
+
+Memory map
+==========
+
+Each lane contains four macros. Two hold the estimates, split by hop pair, and
+two hold the accumulators, split by symbol half.
+
+========  ===============  ======================================  =====  ==========  ==========
+Instance  Contents         Address                                 Words  Port 0      Port 1
+========  ===============  ======================================  =====  ==========  ==========
+u_est_lo  Hops 0 and 1     {hop[0], subcarrier}                    144    est_track   Lane read
+u_est_hi  Hops 2 and 3     {hop[0], subcarrier}                    144    est_track   Lane read
+u_acc_lo  Symbols 0 to 6   (symbol mod 7) x 36 + subcarrier div 2  252    Lane write  Lane read
+u_acc_hi  Symbols 7 to 13  (symbol mod 7) x 36 + subcarrier div 2  252    Lane write  Lane read
+========  ===============  ======================================  =====  ==========  ==========
+
+The estimate word holds antenna 0 I in [7:0], antenna 0 Q in [15:8], antenna 1
+I in [23:16] and antenna 1 Q in [31:24], 8 bits each. The accumulator word has
+the demapper's element format (I in [11:0], Q in [23:12], weight in [31:24]).
+est_track reads and writes port 0 of the estimate macros. The subcarrier in
+the estimate address has 7 bits, so every estimate macro holds all 72
+subcarriers of its two hops. Both lanes' copies are written in the same cycle
+with the same word, and each lane reads only its own subcarriers.
+
+In the earlier plan one 512-word macro held a lane's estimates and another its
+accumulators. Each such memory is now split by its top address bit
+(hop[1] for the estimates, the symbol half for the accumulators) into two
+256x32 macros. The split adds no access. Every element pair still makes one
+estimate read, one accumulator read and one accumulator write, each on one
+macro of its pair, so a lane keeps one element a cycle. The only addition to
+the path is the bank select in rows 4 and 9, which fits beside the multipliers
+and the adder, so the latency stays at 11 and 12 cycles.
+
+Rules of the design
+===================
+
+These rules settle the cases in which the stream, the resets and the track
+updates interact.
+
+Pilot reference values
+  The least-squares estimate at a pilot is the received value divided by the
+  cell-specific reference symbol at that position. The block must generate
+  that reference sequence, the Gold sequence of the cell-specific reference
+  signal in 3GPP TS 36.211 (Physical channels and modulation), from the cell
+  identity, the slot number and the narrowband's position in the carrier.
+  These fields are to be carried in the reserved bits of the configuration
+  beat. This is not implemented yet. The current design divides every pilot by
+  the same value (1 + j)/sqrt(2), which only the testbench's synthetic signal
+  uses. Real cells need the generator, because their pilots carry varying QPSK
+  values that a fixed reference does not remove, and the averaged estimates
+  would be lost.
+
+Hop and phase at each block
+  The hop index is loaded from first_hop at every block. At the configuration
+  beat theta advances by gap x 504 x F, where gap is the number of idle
+  subframe slots since the previous block. Subframes that the block discarded
+  or that were never sent therefore do not put the hop or the phase out of
+  step with the narrowband and the oscillator.
+
+FFT reset
+  rst_fft_n reaches the core only as a synchronous flush. It has its own reset
+  synchronizer in the clk_core domain, followed by two more flops whose output
+  is the flush. Apart from that synchronizer's two flops, no clk_core flop is
+  cleared asynchronously by rst_fft_n. The flush empties the read side of
+  elem_fifo and ends the block as a configuration beat would. The write
+  pointer crosses to clk_core through three synchronizer flops, so the flush
+  (from the second clk_core edge after rst_fft_n falls) always arrives before
+  the reset write pointer (from the third edge at the earliest).
+
+Track update order
+  A track update starts only after its subframe has taken all 252 beats. An
+  aborted subframe updates nothing, but it still counts as a subframe slot. A
+  subframe does not start while an update of its own hop is pending, or while
+  the update of the subframe two slots before it is pending. This keeps lane
+  reads and track writes on different addresses, and it makes every
+  correction available at the start of the slot that applies it.
+
+New channel
+  new_channel clears all tracks, the drift state (theta, F and the offsets)
+  and any pending drift correction. A change of the hop count clears the
+  tracks, the offsets and any pending correction, and keeps theta and F. A
+  core reset clears all of them.
+
+Floorplan
+=========
+
+The outline is an L, the bounding box with its northeast quarter removed for
+the modem's FFT and sample buffer. The data flows from the notch's
+south-facing edge to the south edge. The macro has pins on all four edges
+(port 0 on the bottom and west, port 1 on the top and east, addr1[7:4] on the
+bottom), so no macro is flush with a core edge, and every macro side keeps at
+least 14 um of rows beyond its 10 um halo. Macros take the orientations N and
+FS only and sit on the placement grid with their top edge 0.8 um above a
+multiple of 6.9 um.
+
+Estimate block
+  The four estimate macros form a 2x2 block in the west arm. Each lane's pair
+  is one column, the lower macro in N and the upper one in FS, so that their
+  dout1 edges face each other across a 60 um channel. The channel holds the
+  read registers and the bank select. A 40 um strip above the block carries
+  est_track's port-0 registers for the upper macros. The block needs about
+  1,070 by 920 um and may reach below the west arm into the south arm.
+
+Accumulator row
+  The four accumulator macros stand in one row 40 um above the south edge,
+  which leaves room for their port-0 pins. Lane 0's pair is to the west and
+  lane 1's to the east. The middle gap holds the demapper pins and the output
+  register, with out_stream's FIFO just above it.
+
+Logic strip
+  Between the row and the notch, elem_fifo sits under the notch's south edge,
+  the front end (elem_seq to phase_acc) at the notch's inner corner, and each
+  lane's datapath above its accumulator pair.
+
+The floorplan script fails if a macro group or a channel does not fit.
+
+==================  ====  =========================================================
+Edge                Pins  Signals
+==================  ====  =========================================================
+Notch, south face   165   clk_fft, rst_fft_n, fft_valid, fft_ready, fft_cfg and
+                          fft_data, in the FFT's order (see the interface document)
+South, middle gap   67    dm_valid, dm_ready, dm_last, dm_data
+West                20    clk_core, rst_core_n, test_mode, scan_en, scan_in,
+                          scan_out
+==================  ====  =========================================================
+
+Signals route on met1 to met4. The power grid has met1 rails and met4 and met5
+straps over the whole L and none over the notch. The met5 straps cross the
+macros and drop onto their met4 rings. Static IR drop must stay within 3% per
+rail, taking 3 mW for each macro.
+
+Clocks, modes, resets and scan
+==============================
+
+========  =====================  =======  =================  ================
+Clock     Function               Shift    Setup uncertainty  Hold uncertainty
+========  =====================  =======  =================  ================
+clk_core  12.5 ns (80 MHz)       50 ns    0.4 ns             50 ps
+clk_fft   16.276 ns (61.44 MHz)  50 ns    0.5 ns             50 ps
+========  =====================  =======  =================  ================
+
+The two clocks are asynchronous. The element FIFO is the only data crossing,
+with Gray pointers (three flops toward clk_core, two toward clk_fft), and the
+two reset crossings are the only others. Setup is signed off at ss_100C_1v60
+and hold at every corner, with 5% OCV. The SRAM has only a typical view,
+derated by 10%, so every figure that depends on macro timing is an estimate.
+Clock trees are built per clock with bounded skew. The SRAM clock pins join
+the register tree, so macros and flops are balanced together. Clock gates
+(sky130_fd_sc_hd__sdlclkp with scan_en on the test enable) stand at each lane,
+the estimator units, the configuration registers and each FIFO entry.
+
+The modes are func (scan_en and test_mode low) and shift (both high, resets
+held inactive). Each reset asserts asynchronously in its own domain and is
+released through a reset synchronizer. rst_core_n also clears the clk_fft side
+of elem_fifo, asserting asynchronously and releasing through the clk_fft
+synchronizer. rst_fft_n reaches the core only as the flush described in Rules
+of the design. In test mode every reset comes straight from its port.
+
+Full scan uses mux-D flops, swapped in after the floorplan and stitched by
+location after global placement. The eight chains are planned as six on
+clk_core and two on clk_fft, balanced to within 10% of each other. No chain
+crosses a clock domain or ends on the first stage of a synchronizer. The final
+counts follow the flop count of the first synthesis.
+
+Sizes and margins
+=================
+
+These figures are derived, not measured. Those marked as estimates rest on
+the estimated 0.5 mm2 of cells and are fixed at RTL freeze from the placed
+cell area.
+
+=======================  =============================================  ==========================
+Quantity                 Derivation                                     Value
+=======================  =============================================  ==========================
+Macro area               8 x 479.78 x 397.5 um                          1,525,700 um2
+Macros with halos        8 x 499.78 x 417.5 um                          1,669,265 um2
+Free area at 45%         0.5 mm2 of cells / 0.45                        1.11 mm2 (estimate)
+L outline                Macros, halos and free area                    2.78 mm2 (estimate)
+Bounding box             L / 0.75, the notch being a quarter            3.7 mm2, about 2,200 by
+                                                                        1,680 um (estimate)
+West arm                 2,200 / 2 against 1,070 um for the block       30 um spare (estimate)
+Accumulator row          2,200 less 4 x 499.78 um                       About 200 um for rows and
+                                                                        the middle gap (estimate)
+Cycles per subframe      252 beats x 2 + start, against 1,008/2 + 56    504 + start <= 560
+Latency                  Rows 1 to 11 and 1 to 12                       11 and 12 <= 12
+out_stream depth         Credit loop of about 13 cycles                 16 beats
+=======================  =============================================  ==========================
+
+The outline is fixed from the placed cell area at RTL freeze, keeping the
+aspect ratio, and the estimate block sets a floor on it. Below about
+0.43 mm2 of cells the outline at 45% would leave the west arm narrower than
+the 1,070 um that the block needs, and the fit check fails. You then change
+the aspect ratio, not the utilization.
+
+In a final repetition a FIFO read takes two credits, one for each element
+pair. Reads come every second cycle, so credits are used at one a cycle. A
+credit returns when its beat leaves out_stream, one cycle after the write in
+row 11 or 12, so about 13 credits are in flight at full rate. 16 beats cover
+them with the two-credit grain of a read. Backpressure delays the FIFO read,
+never the 12-cycle path. The 560-cycle budget holds for consecutive subframes
+on different hops. A block that starts on the hop of the previous subframe
+waits for that hop's update.
+
+The drift loop measures the phase that a hop drifts between two of its own
+visits, N subframes apart. The CORDIC resolves a full turn, so the residual
+frequency offset must keep that drift below half a turn. This gives ±125 Hz
+with four hops (4 ms between visits) and ±250 Hz with two (2 ms). These
+ranges are derived and not yet simulated. The vector generator
+(``python3 model/make_cases.py``) applies a residual offset of 40 Hz over four
+hops with the recommended gains, and it prints "0 sign errors" for the last
+combined subframe of the workload run against the data that it sent.
+
+Status and known weaknesses
+===========================
+
+The reference model and the vectors in ``tests/cases`` have been generated and
+checked as above. No result of the testbench on RTL or netlists, synthesis,
+layout or sign-off is recorded in runs/ yet, so the cycle count, the latency
+and the cell count have no measured figure. They will come from the workload
+run and the first synthesis. These weaknesses are known and open:
+
+* The pilot reference is fixed (see Rules of the design). The block decodes
+  only the synthetic signal until the reference generator is built.
+* When CI and CQ are both smaller than 64 in magnitude, the pre-scaled CORDIC
+  inputs are 0 or -1 and the angle carries no information (all-zero input
+  gives 99.9 degrees). A hop that receives no signal therefore drives F away,
+  as the model shows with all-zero beats. The update is not yet gated on the
+  size of the correlation.
+* The phase advances per element pair, not per symbol. Within one symbol this
+  differs from the oscillator by at most 36 x F, about one degree at 40 Hz.
