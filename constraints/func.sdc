@@ -55,6 +55,13 @@ set_input_delay {*}$core_clock -min 0.0 [get_ports dm_ready]
 set_output_delay {*}$core_clock -max 6.25 [get_ports {dm_valid dm_last dm_data[*]}]
 set_output_delay {*}$core_clock -min 0.0 [get_ports {dm_valid dm_last dm_data[*]}]
 
+# Scan ports carry no functional data and are timed in shift mode only, so bound their wires to a core period
+# here and drop the hold check.
+set_max_delay 12.5 -ignore_clock_latency -from [get_ports scan_in[*]]
+set_false_path -hold -from [get_ports scan_in[*]]
+set_max_delay 12.5 -ignore_clock_latency -to [get_ports scan_out[*]]
+set_false_path -hold -to [get_ports scan_out[*]]
+
 # Resets assert asynchronously and are released through reset synchronizers, so bound their wires to one period of
 # their own clock and drop the hold check.
 set_max_delay 12.5 -ignore_clock_latency -from [get_ports rst_core_n]
@@ -72,6 +79,6 @@ set_false_path -hold -from $read_pointer -to [get_clocks clk_fft]
 
 # The core reads an entry only after the write pointer has passed three synchronizer stages, so one core period
 # bounds the entry data with margin, and hold cannot fail.
-set entry_data [get_cells u_fifo.entry_data*]
+set entry_data [get_cells u_fifo.g_entry*.data*]
 set_max_delay 12.5 -ignore_clock_latency -from $entry_data -to [get_clocks clk_core]
 set_false_path -hold -from $entry_data -to [get_clocks clk_core]
