@@ -21,8 +21,11 @@ DONT_USE_CELLS := sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_
   sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__edf*
 SDC_FILE := constraints/func.sdc
 
-# Floorplan: the outline is an L, the bounding box less its north-east quarter
+# Floorplan: the outline is an L, the bounding box less its north-east quarter. It is sized from the cells
+# that placement starts from (the synthesized cells with scan flops, and the taps), or from the placed cell
+# area once it is typed in at RTL freeze.
 CORE_UTILIZATION := 0.45
+OUTLINE_CELL_AREA :=
 ASPECT_WIDTH := 2200
 ASPECT_HEIGHT := 1680
 CORE_MARGIN := 5
@@ -33,6 +36,7 @@ EST_PAIR_CHANNEL := 60
 EST_TOP_STRIP := 40
 ACC_SOUTH_GAP := 40
 ACC_PAIR_CHANNEL := 60
+DEMAPPER_PIN_PITCH := 0.92
 MACRO_TOP_GRID := 6.9
 MACRO_TOP_OFFSET := 0.8
 TAP_DISTANCE := 14

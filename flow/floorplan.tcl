@@ -21,7 +21,11 @@ set halo $::env(MACRO_HALO)
 set row_margin $::env(MACRO_ROW_MARGIN)
 set clearance [expr {$halo + $row_margin}]
 
-# Sum the synthesized cells and the macros with their halos
+# Sum the cells that placement starts from, with scan flops in place of the plain ones, and the macros with their halos
+proc master_area {master} {
+  expr {[microns [$master getWidth]] * [microns [$master getHeight]]}
+}
+set synthesized_area 0.0
 set cell_area 0.0
 set macro_area 0.0
 set sram_master [[ord::get_db] findMaster $::env(SRAM_MACRO)]
@@ -29,21 +33,37 @@ set macro_width [microns [$sram_master getWidth]]
 set macro_height [microns [$sram_master getHeight]]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
   if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + ([microns [$master getWidth]] + 2 * $halo) * ([microns [$master getHeight]] + 2 * $halo)}]
-  } else {
-    set cell_area [expr {$cell_area + $area}]
+    set macro_area [expr {$macro_area + ($macro_width + 2 * $halo) * ($macro_height + 2 * $halo)}]
+    continue
   }
+  set synthesized_area [expr {$synthesized_area + [master_area $master]}]
+  if {[regexp {^sky130_fd_sc_hd__(e?df[a-z]+_\d+)$} [$master getName] -> function]} {
+    set master [[ord::get_db] findMaster sky130_fd_sc_hd__s$function]
+  }
+  set cell_area [expr {$cell_area + [master_area $master]}]
 }
 set macro_count [llength [sram_macros]]
 if {$macro_count != 8} {
   flow_error "floorplan: expected 8 SRAM macros, found $macro_count"
 }
-puts [format "floorplan: %.0f um2 of cells, %.0f um2 of macros with halos" $cell_area $macro_area]
+puts [format "floorplan: %.0f um2 of synthesized cells, %.0f um2 with scan flops, %.0f um2 of macros with halos" \
+  $synthesized_area $cell_area $macro_area]
 
-# Size the core so that the cells fill the utilization target of the L's free area, at the plan's aspect ratio
-set free_area [expr {$cell_area / $::env(CORE_UTILIZATION)}]
+# The taps take one site in every stretch of twice their distance along each row
+set tap_master [[ord::get_db] findMaster sky130_fd_sc_hd__tapvpwrvgnd_1]
+set tap_share [expr {[master_area $tap_master] / (2 * $::env(TAP_DISTANCE) * $row_height)}]
+
+# Size the core so that the cells and taps fill the utilization target of the L's free area, at the plan's
+# aspect ratio; a placed cell area typed in at RTL freeze takes the place of the estimate
+if {$::env(OUTLINE_CELL_AREA) ne ""} {
+  set cell_area $::env(OUTLINE_CELL_AREA)
+  set free_area [expr {$cell_area / $::env(CORE_UTILIZATION)}]
+} else {
+  set free_area [expr {$cell_area / ($::env(CORE_UTILIZATION) - $tap_share)}]
+  set cell_area [expr {$cell_area + $tap_share * $free_area}]
+}
+puts [format "floorplan: the outline is sized for %.0f um2 of cells and taps" $cell_area]
 set outline_area [expr {($free_area + $macro_area) / 0.75}]
 set aspect [expr {double($::env(ASPECT_WIDTH)) / $::env(ASPECT_HEIGHT)}]
 set core_width [expr {ceil(sqrt($outline_area * $aspect) / $site_width) * $site_width}]
@@ -159,7 +179,7 @@ foreach placement $placements {
   }
 }
 set demapper_gap [expr {$acc_x(1,lo) - $acc_x(0,hi) - $macro_width - 2 * $halo}]
-set demapper_span [expr {[llength $demapper_pin_order] * 3 * 0.46}]
+set demapper_span [expr {[llength $demapper_pin_order] * $::env(DEMAPPER_PIN_PITCH)}]
 if {$demapper_gap < $demapper_span} {
   lappend misfits [format "the gap between the accumulator pairs holds %.2f um of pins, under the %.2f um of the demapper port" \
     $demapper_gap $demapper_span]
@@ -209,8 +229,8 @@ foreach pin $fft_pin_order {
 }
 
 # Place the demapper port on the south edge, in the gap between the accumulator pairs
-set demapper_start [expr {$acc_x(0,hi) + $macro_width + $halo + 2.0}]
-set demapper_pitch [expr {($demapper_gap - 4.0) / ([llength $demapper_pin_order] - 1)}]
+set demapper_pitch $::env(DEMAPPER_PIN_PITCH)
+set demapper_start [expr {($acc_x(0,hi) + $macro_width + $acc_x(1,lo)) / 2 - $demapper_pitch * ([llength $demapper_pin_order] - 1) / 2}]
 set index 0
 foreach pin $demapper_pin_order {
   set x [track_x [expr {$demapper_start + $index * $demapper_pitch}]]
@@ -230,8 +250,8 @@ foreach pin $west_pin_order {
   incr index
 }
 
-# Record the synthesized cell area, from which the outline was sized, for the floorplan check
-odb::dbDoubleProperty_create $block synthesized_cell_area $cell_area
+# Record the cell area from which the outline was sized, for the floorplan check
+odb::dbDoubleProperty_create $block outline_cell_area $cell_area
 
 set l_area [expr {$core_width * $core_height - ($core_x1 - $notch_x) * ($core_y1 - $notch_y)}]
 puts [format "floorplan: L %.0f um2, free %.0f um2, cells %.1f%% of the free area" \

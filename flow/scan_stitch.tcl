@@ -122,7 +122,8 @@ if {$grouped != [llength $flops]} {
   flow_error "scan stitch: [expr {[llength $flops] - $grouped}] flops lie in loops of plain shifts"
 }
 
-# Share the chains among the domains: the planned split if it is balanced, else the best balanced one
+# Share the chains among the domains: the planned split if it is balanced within 10%, else a split that is,
+# else the one with the shortest longest chain, which sets the shift time
 set domains [lsort [dict keys $groups]]
 foreach name $domains {
   set count($name) 0
@@ -144,6 +145,13 @@ proc spread {chains domains counts} {
   }
   return $found
 }
+proc longest {split counts} {
+  set longest 0
+  foreach share $split n $counts {
+    set longest [expr {max($longest, int(ceil(double($n) / $share)))}]
+  }
+  return $longest
+}
 proc imbalance {split counts} {
   set longest 0
   set shortest inf
@@ -157,16 +165,29 @@ set counts [lmap name $domains {set count($name)}]
 set planned [lmap name $domains {expr {$name eq "clk_core" ? $::env(SCAN_CORE_CHAINS) : $chains - $::env(SCAN_CORE_CHAINS)}}]
 set best $planned
 if {[imbalance $planned $counts] > 0.10} {
+  set balanced {}
   foreach split [spread $chains $domains $counts] {
-    if {[imbalance $split $counts] < [imbalance $best $counts]} {
-      set best $split
+    if {[imbalance $split $counts] <= 0.10} {
+      lappend balanced $split
     }
   }
-  puts [format "scan stitch: the planned split %s is %.1f%% unbalanced; using %s" \
-    [join $planned /] [expr {100 * [imbalance $planned $counts]}] [join $best /]]
+  if {[llength $balanced]} {
+    set best [lindex $balanced 0]
+  } else {
+    puts "scan stitch: no split of $chains chains between [join $counts { and }] flops is balanced within 10%"
+    foreach split [spread $chains $domains $counts] {
+      if {[longest $split $counts] < [longest $best $counts]} {
+        set best $split
+      }
+    }
+  }
+  if {$best ne $planned} {
+    puts [format "scan stitch: the planned split %s is %.1f%% unbalanced; using %s" \
+      [join $planned /] [expr {100 * [imbalance $planned $counts]}] [join $best /]]
+  }
 }
-puts [format "scan stitch: chains %s on %s, %.1f%% between longest and shortest" \
-  [join $best /] [join $domains /] [expr {100 * [imbalance $best $counts]}]]
+puts [format "scan stitch: chains %s on %s, longest %d flops, %.1f%% between longest and shortest" \
+  [join $best /] [join $domains /] [longest $best $counts] [expr {100 * [imbalance $best $counts]}]]
 
 # Order each domain's groups along rows of bands, west to east and back, and cut the order into chains
 set band [expr {[dbu 40.0]}]
