@@ -5,8 +5,8 @@ package pdsch_rx_tb_pkg;
   typedef struct {
     int          macro;
     int          port;
-    bit          write;
-    bit          unknown;
+    logic        select;
+    logic        write;
     logic [7:0]  address;
     logic [31:0] data;
     logic [3:0]  mask;
@@ -16,20 +16,20 @@ package pdsch_rx_tb_pkg;
   // Macro instances by id, and their port accesses in the order performed
   string       macro_paths[$];
   access_t     accesses[$];
-  int unsigned collisions;
+  int unsigned collisions = 0;
 
   function automatic int register_macro(string path);
     macro_paths.push_back(path);
     return macro_paths.size() - 1;
   endfunction
 
-  function automatic void publish(int macro, int port, bit write, bit unknown, logic [7:0] address,
+  function automatic void publish(int macro, int port, logic select, logic write, logic [7:0] address,
                                   logic [31:0] data, logic [3:0] mask, realtime captured);
     access_t access;
     access.macro = macro;
     access.port = port;
+    access.select = select;
     access.write = write;
-    access.unknown = unknown;
     access.address = address;
     access.data = data;
     access.mask = mask;

@@ -25,18 +25,18 @@ module sky130_sram_1kbyte_1rw1r_32x256_8 (
   localparam real ACCESS_NS = 1.0;
 
   logic [31:0] memory [0:255];
-  int          macro;
+  int          macro = -1;
 
   logic        select0;
   logic        write0;
   logic [3:0]  mask0;
   logic [7:0]  address0;
   logic [31:0] data0;
-  realtime     captured0;
+  realtime     captured0 = -1.0;
 
   logic        select1;
   logic [7:0]  address1;
-  realtime     captured1;
+  realtime     captured1 = -1.0;
 
   initial macro = register_macro($sformatf("%m"));
 
@@ -59,28 +59,30 @@ module sky130_sram_1kbyte_1rw1r_32x256_8 (
     dout1 <= #(HOLD_NS) 'x;
   end
 
-  // Perform port 0
+  // Perform port 0, once a rising edge has captured its pins
   always @(negedge clk0) begin
-    if ($isunknown(select0) || (select0 === 1'b1 && ($isunknown(write0) || $isunknown(address0)))) begin
-      publish(macro, 0, 1'b0, 1'b1, address0, data0, mask0, captured0);
-    end else if (select0 && write0) begin
+    if (captured0 < 0.0 || macro < 0) begin
+      dout0 <= #(ACCESS_NS) 'x;
+    end else if (select0 === 1'b1 && write0 === 1'b1) begin
       for (int part = 0; part < 4; part++) begin
         if (mask0[part]) begin
           memory[address0][8*part +: 8] = data0[8*part +: 8];
         end
       end
-      publish(macro, 0, 1'b1, $isunknown(mask0), address0, data0, mask0, captured0);
-    end else if (select0) begin
+      publish(macro, 0, select0, write0, address0, data0, mask0, captured0);
+    end else if (select0 === 1'b1 && write0 === 1'b0) begin
       dout0 <= #(ACCESS_NS) memory[address0];
-      publish(macro, 0, 1'b0, 1'b0, address0, memory[address0], 4'h0, captured0);
+      publish(macro, 0, select0, write0, address0, memory[address0], mask0, captured0);
+    end else if (select0 !== 1'b0) begin
+      publish(macro, 0, select0, write0, address0, data0, mask0, captured0);
     end
   end
 
-  // Perform port 1
+  // Perform port 1, once a rising edge has captured its pins
   always @(negedge clk1) begin
-    if ($isunknown(select1) || (select1 === 1'b1 && $isunknown(address1))) begin
-      publish(macro, 1, 1'b0, 1'b1, address1, 'x, 4'h0, captured1);
-    end else if (select1) begin
+    if (captured1 < 0.0 || macro < 0) begin
+      dout1 <= #(ACCESS_NS) 'x;
+    end else if (select1 === 1'b1) begin
       // A write on port 0 to the same address in the same cycle leaves the read undefined
       if (select0 === 1'b1 && write0 === 1'b1 && captured0 == captured1 && address0 == address1) begin
         collisions++;
@@ -89,7 +91,9 @@ module sky130_sram_1kbyte_1rw1r_32x256_8 (
       end else begin
         dout1 <= #(ACCESS_NS) memory[address1];
       end
-      publish(macro, 1, 1'b0, 1'b0, address1, memory[address1], 4'h0, captured1);
+      publish(macro, 1, select1, 1'b0, address1, memory[address1], 4'h0, captured1);
+    end else if (select1 !== 1'b0) begin
+      publish(macro, 1, select1, 1'b0, address1, 'x, 4'h0, captured1);
     end
   end
 
