@@ -16,6 +16,7 @@ module pdsch_rx_tb;
   localparam int DRAIN_CYCLES = 400;
   localparam int ERROR_LIMIT = 20;
   localparam int MACRO_LIMIT = 16;
+  localparam int RELEASE_CYCLES = 4;
   localparam real FFT_PERIOD_NS = 16.276;
   localparam real FFT_PHASE_NS = 3.7;
   localparam real SAMPLE_GUARD_NS = 0.2;
@@ -35,21 +36,21 @@ module pdsch_rx_tb;
   } estimate_read_t;
 
   // Ports
-  logic         clk_core;
-  logic         rst_core_n;
-  logic         clk_fft;
-  logic         rst_fft_n;
-  logic         fft_valid;
+  logic         clk_core = 1'b0;
+  logic         rst_core_n = 1'b1;
+  logic         clk_fft = 1'b0;
+  logic         rst_fft_n = 1'b1;
+  logic         fft_valid = 1'b0;
   wire          fft_ready;
-  logic         fft_cfg;
-  logic [159:0] fft_data;
+  logic         fft_cfg = 1'b0;
+  logic [159:0] fft_data = '0;
   wire          dm_valid;
-  logic         dm_ready;
+  logic         dm_ready = 1'b1;
   wire          dm_last;
   wire  [63:0]  dm_data;
-  logic         test_mode;
-  logic         scan_en;
-  logic [7:0]   scan_in;
+  logic         test_mode = 1'b0;
+  logic         scan_en = 1'b0;
+  logic [7:0]   scan_in = 8'h00;
   wire  [7:0]   scan_out;
 
   pdsch_rx dut (
@@ -71,56 +72,59 @@ module pdsch_rx_tb;
     .scan_out   (scan_out)
   );
 
-  // Run settings and vectors
-  string        test_name;
-  int           seed;
-  real          period_ns;
-  bit           random_ready;
-  bit           random_gaps;
+  // Run settings and vectors, all set here because gate-level runs start other state at random
+  string        test_name = "none";
+  int           seed = 1;
+  real          period_ns = 12.5;
+  bit           random_ready = 1'b0;
+  bit           random_gaps = 1'b0;
   logic [160:0] input_beats[$];
   logic [64:0]  expected_beats[$];
-  int           element_beats;
+  int           element_beats = 0;
 
   // Progress
   event         core_sample;
   event         fft_sample;
-  longint       core_cycle;
-  longint       last_progress;
-  int           input_index;
-  int           received;
-  int           configurations;
-  bit           checking;
-  bit           draining;
-  bit           finishing;
-  int           errors;
-  string        first_error;
+  longint       core_cycle = 0;
+  longint       last_progress = 0;
+  int           input_index = 0;
+  int           received = 0;
+  int           configurations = 0;
+  bit           checking = 1'b0;
+  bit           draining = 1'b0;
+  bit           finishing = 1'b0;
+  int           errors = 0;
+  string        first_error = "";
 
   // Demapper port state
-  bit           stalled;
-  logic [63:0]  stalled_data;
-  logic         stalled_last;
-  bit           weight_window;
+  bit           stalled = 1'b0;
+  logic [63:0]  stalled_data = '0;
+  logic         stalled_last = 1'b0;
+  bit           weight_window = 1'b0;
 
   // Reset observation
-  realtime      ready_fell_at;
-  realtime      valid_fell_at;
-  realtime      released_at;
-  int           resets_applied;
+  realtime      ready_fell_at = -1.0;
+  realtime      valid_fell_at = -1.0;
+  realtime      released_at = -1.0;
+  int           resets_applied = 0;
 
-  // Macro accesses
-  realtime        accesses_from;
+  // Macro accesses, judged outside core resets
+  realtime        core_reset_from[$];
+  realtime        core_reset_to[$];
+  realtime        dropped_before = 0.0;
   role_t          macro_role[int];
   string          macro_key[int];
   int             lane_of_key[string];
   estimate_read_t estimate_reads[2][$];
   access_t        estimate_writes[2][2][$];
+  access_t        unplaced_writes[$];
   logic [7:0]     accumulator_reads[MACRO_LIMIT][$];
-  int             pairs_measured;
-  int             longest_latency;
-  int             subframes_started;
-  int             longest_subframe;
-  bit             subframe_open;
-  realtime        subframe_started_at;
+  int             pairs_measured = 0;
+  int             longest_latency = 0;
+  int             subframes_started = 0;
+  int             longest_subframe = 0;
+  bit             subframe_open = 1'b0;
+  realtime        subframe_started_at = 0.0;
   int             single_subcarriers[$];
   int             single_latencies[$];
   realtime        single_reads[$];
@@ -270,7 +274,18 @@ module pdsch_rx_tb;
     for (int macro = 0; macro < MACRO_LIMIT; macro++) begin
       accumulator_reads[macro].delete();
     end
+    unplaced_writes.delete();
     subframe_open = 1'b0;
+  endfunction
+
+  // Replay the estimate writes that came before their macro's lane was known
+  function automatic void place_writes();
+    access_t waiting[$];
+    waiting = unplaced_writes;
+    unplaced_writes.delete();
+    foreach (waiting[index]) begin
+      take_estimate(waiting[index], macro_role[waiting[index].macro]);
+    end
   endfunction
 
   // Estimate macros: port 1 is the lane read, port 0 the track update
@@ -296,6 +311,7 @@ module pdsch_rx_tb;
         return;
       end
       estimate_reads[lane].push_back('{access.captured, subcarrier});
+      place_writes();
       return;
     end
 
@@ -303,7 +319,7 @@ module pdsch_rx_tb;
       return;
     end
     if (!lane_of_key.exists(key)) begin
-      fail($sformatf("%s is written before any lane read it, so its lane is unknown", macro_paths[access.macro]));
+      unplaced_writes.push_back(access);
       return;
     end
     lane = lane_of_key[key];
@@ -395,12 +411,21 @@ module pdsch_rx_tb;
     end
   endfunction
 
+  function automatic bit in_core_reset(realtime captured);
+    for (int index = 0; index < core_reset_from.size(); index++) begin
+      if (captured >= core_reset_from[index] && captured < core_reset_to[index]) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   function automatic void take_accesses();
     access_t access;
     role_t   role;
     while (accesses.size() > 0) begin
       access = accesses.pop_front();
-      if (access.captured < accesses_from) begin
+      if (access.captured < dropped_before || in_core_reset(access.captured)) begin
         continue;
       end
       if (access.macro >= MACRO_LIMIT) begin
@@ -411,8 +436,9 @@ module pdsch_rx_tb;
         classify(access.macro);
       end
       role = macro_role[access.macro];
-      if (access.unknown) begin
-        fail($sformatf("unknown select, address or mask at port %0d of %s", access.port, macro_paths[access.macro]));
+      if ($isunknown({access.select, access.write, access.address}) || (access.write === 1'b1 && $isunknown(access.mask))) begin
+        fail($sformatf("unknown pins at port %0d of %s: select %b, write %b, address %b, mask %b", access.port,
+                       macro_paths[access.macro], access.select, access.write, access.address, access.mask));
       end else if (role == ROLE_NONE) begin
         fail($sformatf("macro %s is neither an estimate nor an accumulator macro by name", macro_paths[access.macro]));
       end else if (role == ROLE_EST_LO || role == ROLE_EST_HI) begin
@@ -550,16 +576,21 @@ module pdsch_rx_tb;
       end else if (valid_before !== 1'b0 && valid_fell_at != asserted_at) begin
         fail($sformatf("dm_valid fell at %0.3f ns, not with rst_core_n at %0.3f ns", valid_fell_at, asserted_at));
       end
-      accesses_from = asserted_at;
+      core_reset_from.push_back(asserted_at);
+      core_reset_to.push_back(1.0e15);
+      // Drop accesses captured before the reset but performed after it, since they belong to the lost pipeline
+      dropped_before = asserted_at;
       clear_pipeline();
       stalled = 1'b0;
     end
   endtask
 
+  // Judge the macros again a few cycles after the release, which passes a synchronizer first
   task automatic release_reset(bit core);
     released_at = $realtime;
     if (core) begin
       rst_core_n = 1'b1;
+      core_reset_to[core_reset_to.size() - 1] = released_at + RELEASE_CYCLES * period_ns;
     end else begin
       rst_fft_n = 1'b1;
     end
@@ -764,6 +795,9 @@ module pdsch_rx_tb;
         end
       end
     end
+    if (unplaced_writes.size() != 0) begin
+      fail($sformatf("%0d estimate writes on %s, which no lane read", unplaced_writes.size(), macro_paths[unplaced_writes[0].macro]));
+    end
     for (int macro = 0; macro < MACRO_LIMIT; macro++) begin
       if (accumulator_reads[macro].size() != 0) begin
         fail($sformatf("%0d accumulator reads on %s were never written", accumulator_reads[macro].size(), macro_paths[macro]));
@@ -774,6 +808,10 @@ module pdsch_rx_tb;
     end
     if (pairs_measured == 0) begin
       fail("no element pair reached an accumulator write, so no latency was measured");
+    end
+    foreach (macro_role[macro]) begin
+      $display("macro %s: %s, lane %0d", macro_paths[macro], macro_role[macro].name(),
+               lane_of_key.exists(macro_key[macro]) ? lane_of_key[macro_key[macro]] : -1);
     end
     $display("latency: longest %0d cycles over %0d lane writes", longest_latency, pairs_measured);
     $display("subframes: %0d started, longest %0d cycles between starts", subframes_started, longest_subframe);
@@ -817,9 +855,16 @@ module pdsch_rx_tb;
     rst_core_n = 1'b1;
     rst_fft_n = 1'b1;
     #(1.0);
-    accesses_from = $realtime;
+    core_reset_from.push_back(0.0);
+    core_reset_to.push_back(1.0e15);
     rst_core_n = 1'b0;
     rst_fft_n = 1'b0;
+
+    // Judge the ports once both clocks have ticked in reset, because a flop that starts at random with its reset already low sees no reset edge
+    fork
+      @(posedge clk_core);
+      @(posedge clk_fft);
+    join
     #(0.001);
     checking = 1'b1;
     if (fft_ready !== 1'b0 || dm_valid !== 1'b0) begin
@@ -849,7 +894,6 @@ module pdsch_rx_tb;
     rst_core_n = 1'b1;
     rst_fft_n = 1'b1;
     released_at = -1.0;
-    accesses_from = 1.0e12;
 
     // Read the run's settings
     period_ns = 12.5;
