@@ -115,7 +115,9 @@ picture: $(PNR_DIR)/placed.png
 
 # Floorplan and scan targets of the placed design
 check-floorplan: $(PNR_DIR)/6_place_detail.odb
-	CHECK_DB=$(PNR_DIR)/6_place_detail.odb $(call pnr_run,scripts/check_floorplan.tcl,$(PNR_DIR)/logs/check_floorplan.log)
+	@mkdir -p $(PNR_DIR)/logs
+	CHECK_DB=$(PNR_DIR)/6_place_detail.odb CHECK_EDITS=$(CHECK_EDITS) \
+	  $(call pnr_run,scripts/check_floorplan.tcl,$(PNR_DIR)/logs/check_floorplan.log) | grep -v '^\[INFO\|^read \|^generated-by'
 
 # Later stages
 cts route final views:

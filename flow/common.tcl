@@ -109,4 +109,92 @@ proc connect_supplies {} {
   global_connect
 }
 
+proc output_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc input_iterms {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# Trace a clock pin back through buffers, inverters and clock gates to its port, as "port" or "port inverted"
+proc clock_domain {flop} {
+  set inverted 0
+  set pin [$flop findITerm CLK]
+  if {$pin eq "NULL"} {
+    set pin [$flop findITerm CLK_N]
+    set inverted 1
+  }
+  set net [$pin getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [expr {$inverted ? "[$bterm getName] inverted" : [$bterm getName]}]
+    }
+    set driver [output_iterm $net]
+    if {$driver eq ""} break
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[regexp {dlclkp_} $master]} {
+      set net [[$cell findITerm CLK] getNet]
+    } elseif {[regexp {__(clk)?inv} $master]} {
+      set inverted [expr {!$inverted}]
+      set net [[$cell findITerm A] getNet]
+    } elseif {[regexp {__(clk)?buf} $master]} {
+      set net [[$cell findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  flow_error "the clock of [$flop getName] comes from no clock port"
+}
+
+# The loads of a net but for scan data pins and the buffers before the scan outputs
+proc functional_loads {net} {
+  set loads {}
+  foreach iterm [input_iterms $net] {
+    if {[[$iterm getMTerm] getName] eq "SCD" || [string match scan_out_buffer_* [[$iterm getInst] getName]]} continue
+    lappend loads $iterm
+  }
+  return $loads
+}
+
+# The flop whose data pin alone reads this flop's output, directly or through one buffer: a synchronizer's
+# next stage or a plain shift, which a chain must visit next so that the stage feeds nothing else
+proc next_stage {flop} {
+  set net [[$flop findITerm Q] getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]]} {
+    return ""
+  }
+  set loads [functional_loads $net]
+  if {[llength $loads] != 1} {
+    return ""
+  }
+  set load [lindex $loads 0]
+  set cell [$load getInst]
+  if {[regexp {__buf_} [[$cell getMaster] getName]]} {
+    set net [[$cell findITerm X] getNet]
+    set loads [functional_loads $net]
+    if {[llength $loads] != 1 || [llength [$net getBTerms]]} {
+      return ""
+    }
+    set load [lindex $loads 0]
+    set cell [$load getInst]
+  }
+  if {[[$load getMTerm] getName] ne "D" || [$cell findITerm SCD] eq "NULL"} {
+    return ""
+  }
+  return $cell
+}
+
 set_thread_count $::env(THREADS)
