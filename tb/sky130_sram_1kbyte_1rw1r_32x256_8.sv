@@ -86,7 +86,7 @@ module sky130_sram_1kbyte_1rw1r_32x256_8 (
       // A write on port 0 to the same address in the same cycle leaves the read undefined
       if (select0 === 1'b1 && write0 === 1'b1 && captured0 == captured1 && address0 == address1) begin
         collisions++;
-        $error("%m: port 1 read and port 0 write of address %0d in the cycle captured at %0t", address1, captured1);
+        $error("%m: port 1 read and port 0 write of address %0d in the cycle captured at %0.3f ns", address1, captured1);
         dout1 <= #(ACCESS_NS) 'x;
       end else begin
         dout1 <= #(ACCESS_NS) memory[address1];
