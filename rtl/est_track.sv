@@ -56,7 +56,7 @@ module est_track (
 
   clock_gate u_gate (
     .clk         (clk),
-    .enable      (clear | launch | busy | done),
+    .enable      (clear | launch | busy | done | valid_b | valid_c | valid_d),
     .test_enable (scan_enable),
     .gated_clock (gated_clock)
   );
@@ -89,8 +89,19 @@ module est_track (
     .estimate    (interpolated)
   );
 
+  always_ff @(posedge gated_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      valid_b <= 1'b0;
+      valid_c <= 1'b0;
+      valid_d <= 1'b0;
+    end else begin
+      valid_b <= read_cycle;
+      valid_c <= valid_b;
+      valid_d <= valid_c;
+    end
+  end
+
   always_ff @(posedge gated_clock) begin
-    valid_b <= read_cycle;
     subcarrier_b <= read_subcarrier;
     interpolated_b <= interpolated;
   end
@@ -135,7 +146,6 @@ module est_track (
   end
 
   always_ff @(posedge gated_clock) begin
-    valid_c <= valid_b;
     subcarrier_c <= subcarrier_b;
     old_c <= hop[1] ? read_high : read_low;
     new_c <= derotated;
@@ -175,7 +185,6 @@ module est_track (
   end
 
   always_ff @(posedge gated_clock) begin
-    valid_d <= valid_c;
     subcarrier_d <= subcarrier_c;
     write_data <= averaged;
     drift_product_i <= product_i;
