@@ -128,6 +128,32 @@ proc input_iterms {net} {
   return $loads
 }
 
+# Buffers and inverters, which repair puts on nets, as buf or inv; other cells give ""
+proc repeater_kind {inst} {
+  set name [[$inst getMaster] getName]
+  if {[regexp {__(bufinv|clkinv|clkinvlp|inv)_\d+$} $name]} {
+    return inv
+  }
+  if {[regexp {__(buf|bufbuf|clkbuf|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\d+s)_\d+$} $name]} {
+    return buf
+  }
+  return ""
+}
+
+# The input and the output pin of a buffer or inverter
+proc repeater_pins {inst} {
+  set input ""
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      set input $iterm
+    } elseif {[$iterm isOutputSignal]} {
+      set output $iterm
+    }
+  }
+  list $input $output
+}
+
 # Trace a clock pin back through buffers, inverters and clock gates to its port, as "port" or "port inverted"
 proc clock_domain {flop} {
   set inverted 0
@@ -147,11 +173,9 @@ proc clock_domain {flop} {
     set master [[$cell getMaster] getName]
     if {[regexp {dlclkp_} $master]} {
       set net [[$cell findITerm CLK] getNet]
-    } elseif {[regexp {__(clk)?inv} $master]} {
-      set inverted [expr {!$inverted}]
-      set net [[$cell findITerm A] getNet]
-    } elseif {[regexp {__(clk)?buf} $master]} {
-      set net [[$cell findITerm A] getNet]
+    } elseif {[set kind [repeater_kind $cell]] ne ""} {
+      set inverted [expr {$inverted ^ ($kind eq "inv")}]
+      set net [[lindex [repeater_pins $cell] 0] getNet]
     } else {
       break
     }
@@ -169,29 +193,29 @@ proc functional_loads {net} {
   return $loads
 }
 
-# The flop whose data pin alone reads this flop's output, directly or through one buffer: a synchronizer's
-# next stage or a plain shift, which a chain must visit next so that the stage feeds nothing else
+# The flop whose data pin alone reads this flop's output, directly or through buffers and inverter pairs:
+# a synchronizer's next stage or a plain shift, which a chain must visit next so that the stage feeds nothing else
 proc next_stage {flop} {
   set net [[$flop findITerm Q] getNet]
-  if {$net eq "NULL" || [llength [$net getBTerms]]} {
-    return ""
-  }
-  set loads [functional_loads $net]
-  if {[llength $loads] != 1} {
-    return ""
-  }
-  set load [lindex $loads 0]
-  set cell [$load getInst]
-  if {[regexp {__buf_} [[$cell getMaster] getName]]} {
-    set net [[$cell findITerm X] getNet]
+  set inversions 0
+  for {set depth 0} {$net ne "NULL" && $depth < 16} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return ""
+    }
     set loads [functional_loads $net]
-    if {[llength $loads] != 1 || [llength [$net getBTerms]]} {
+    if {[llength $loads] != 1} {
       return ""
     }
     set load [lindex $loads 0]
     set cell [$load getInst]
+    set kind [repeater_kind $cell]
+    if {$kind eq ""} {
+      break
+    }
+    incr inversions [expr {$kind eq "inv"}]
+    set net [[lindex [repeater_pins $cell] 1] getNet]
   }
-  if {[[$load getMTerm] getName] ne "D" || [$cell findITerm SCD] eq "NULL"} {
+  if {$net eq "NULL" || $inversions % 2 || [[$load getMTerm] getName] ne "D" || [$cell findITerm SCD] eq "NULL"} {
     return ""
   }
   return $cell

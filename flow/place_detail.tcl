@@ -9,6 +9,11 @@ set_dont_use $::env(PNR_DONT_USE_CELLS)
 estimate_parasitics -placement
 repair_design
 
+# Repair setup against the ideal clocks, resizing and buffering only, so that the logic keeps its form
+estimate_parasitics -placement
+report_clock_slack "before repair"
+repair_timing -setup -skip_pin_swap
+
 # Keep a site free beside each tie cell, which breaks a rule beside some cells
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
@@ -17,7 +22,10 @@ check_placement -verbose
 
 estimate_parasitics -placement
 report_clock_slack placed
-report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 > $::env(PNR_DIR)/reports/place_setup.rpt
+report_checks -path_delay max -to [get_clocks clk_core] -group_path_count 3 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 3 > $::env(PNR_DIR)/reports/place_setup.rpt
+report_checks -path_delay max -to [get_clocks clk_fft] -group_path_count 3 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 3 >> $::env(PNR_DIR)/reports/place_setup.rpt
 report_checks -path_delay min -group_path_count 3 -digits 3 > $::env(PNR_DIR)/reports/place_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(PNR_DIR)/reports/place_drv.rpt
 report_design_area

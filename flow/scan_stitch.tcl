@@ -35,11 +35,14 @@ foreach flop $flops {
   dict lappend groups $domain($flop) $group
 }
 set grouped 0
+set linked 0
 dict for {name list} $groups {
   foreach group $list {
     incr grouped [llength $group]
+    incr linked [expr {[llength $group] > 1}]
   }
 }
+puts "scan stitch: $linked synchronizers and plain shifts stay in order on their chains"
 if {$grouped != [llength $flops]} {
   flow_error "scan stitch: [expr {[llength $flops] - $grouped}] flops lie in loops of plain shifts"
 }

@@ -275,13 +275,10 @@ proc driven_from {net} {
   for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
     set driver [output_iterm $net]
     if {$driver eq "" || "INPUT" in [lmap bterm [$net getBTerms] {$bterm getIoType}]} break
-    set master [[[$driver getInst] getMaster] getName]
-    if {[regexp {__(clk)?inv_} $master]} {
-      incr inversions
-    } elseif {![regexp {__(clk)?buf_} $master]} {
-      break
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
+    set kind [repeater_kind [$driver getInst]]
+    if {$kind eq ""} break
+    incr inversions [expr {$kind eq "inv"}]
+    set net [[lindex [repeater_pins [$driver getInst]] 0] getNet]
   }
   list $net [expr {$inversions % 2}]
 }
@@ -296,12 +293,11 @@ proc scan_loads {net} {
       lassign $entry net inversions
       foreach iterm [input_iterms $net] {
         set cell [$iterm getInst]
-        set master [[$cell getMaster] getName]
+        set kind [repeater_kind $cell]
         if {[[$iterm getMTerm] getName] eq "SCD" && !$inversions} {
           lappend found $cell
-        } elseif {[regexp {__(clk)?(buf|inv)_} $master -> clock kind]} {
-          set output [$cell findITerm [expr {$kind eq "buf" ? "X" : "Y"}]]
-          lappend next [list [$output getNet] [expr {($inversions + ($kind eq "inv")) % 2}]]
+        } elseif {$kind ne ""} {
+          lappend next [list [[lindex [repeater_pins $cell] 1] getNet] [expr {($inversions + ($kind eq "inv")) % 2}]]
         }
       }
     }
