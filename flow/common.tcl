@@ -1,4 +1,4 @@
-# Shared steps of the flow scripts
+# Common steps of the flow scripts
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/pin_order.tcl
