@@ -113,7 +113,7 @@ module comb_lane #(
   logic        pad_4;
   logic [6:0]  subcarrier_4;
   logic [3:0]  symbol_4;
-  logic        hop_high_4;
+  logic [3:0]  hop_high_4;
   logic        contributing_4;
   logic        use_base_4;
   logic        final_4;
@@ -144,7 +144,7 @@ module comb_lane #(
     pad_4 <= pad_3;
     subcarrier_4 <= subcarrier_3;
     symbol_4 <= symbol_3;
-    hop_high_4 <= hop_high_3;
+    hop_high_4 <= {4{hop_high_3}};
     contributing_4 <= contributing_3;
     use_base_4 <= use_base_3;
     final_4 <= final_3;
@@ -172,7 +172,10 @@ module comb_lane #(
   logic signed [19:0] imag_5 [2];
   logic [16:0] power_5 [2];
 
-  assign estimate_4 = hop_high_4 ? estimate_high_4 : estimate_low_4;
+  // One select copy per byte, to keep the select's fan-out off the multiplier path
+  for (genvar part = 0; part < 4; part++) begin : g_estimate_select
+    assign estimate_4[8*part +: 8] = hop_high_4[part] ? estimate_high_4[8*part +: 8] : estimate_low_4[8*part +: 8];
+  end
 
   always_ff @(posedge gated_clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -353,8 +356,8 @@ module comb_lane #(
   // Row 8: accumulator data registered at the macro
   logic        valid_9;
   logic        pad_9;
-  logic        symbol_high_9;
-  logic        use_base_9;
+  logic [2:0]  symbol_high_9;
+  logic [2:0]  use_base_9;
   logic        final_9;
   logic        last_9;
   logic [7:0]  accumulator_address_9;
@@ -374,8 +377,8 @@ module comb_lane #(
 
   always_ff @(posedge gated_clock) begin
     pad_9 <= pad_8;
-    symbol_high_9 <= symbol_8 >= 4'd7;
-    use_base_9 <= use_base_8;
+    symbol_high_9 <= {3{symbol_8 >= 4'd7}};
+    use_base_9 <= {3{use_base_8}};
     final_9 <= final_8;
     last_9 <= last_8;
     accumulator_address_9 <= accumulator_address_8;
@@ -401,7 +404,10 @@ module comb_lane #(
   logic signed [11:0] saturated_q;
   logic [7:0]  saturated_weight;
 
-  assign base_9 = !use_base_9 ? 32'd0 : symbol_high_9 ? accumulator_high_9 : accumulator_low_9;
+  // One select copy per field of the word
+  assign base_9[11:0] = !use_base_9[0] ? 12'd0 : symbol_high_9[0] ? accumulator_high_9[11:0] : accumulator_low_9[11:0];
+  assign base_9[23:12] = !use_base_9[1] ? 12'd0 : symbol_high_9[1] ? accumulator_high_9[23:12] : accumulator_low_9[23:12];
+  assign base_9[31:24] = !use_base_9[2] ? 8'd0 : symbol_high_9[2] ? accumulator_high_9[31:24] : accumulator_low_9[31:24];
   assign sum_i = 13'($signed(base_9[11:0])) + 13'(term_i_9);
   assign sum_q = 13'($signed(base_9[23:12])) + 13'(term_q_9);
   assign sum_weight = 9'(base_9[31:24]) + 9'(term_weight_9);
@@ -432,7 +438,7 @@ module comb_lane #(
 
   // Pad pairs carry zero elements
   always_ff @(posedge gated_clock) begin
-    symbol_high_10 <= symbol_high_9;
+    symbol_high_10 <= symbol_high_9[0];
     final_10 <= final_9;
     last_10 <= last_9;
     accumulator_address_10 <= accumulator_address_9;
