@@ -56,7 +56,7 @@ module est_track (
 
   clock_gate u_gate (
     .clk         (clk),
-    .enable      (clear | launch | busy | done | valid_b | valid_c | valid_d),
+    .enable      (clear | launch | busy | done | valid_b | valid_b2 | valid_c | valid_c2 | valid_d),
     .test_enable (scan_enable),
     .gated_clock (gated_clock)
   );
@@ -75,6 +75,10 @@ module est_track (
   logic [6:0] read_subcarrier;
   logic [39:0] interpolated;
   logic       valid_b;
+  logic       valid_b2;
+  logic       valid_c;
+  logic       valid_c2;
+  logic       valid_d;
   logic [6:0] subcarrier_b;
   logic [39:0] interpolated_b;
 
@@ -92,12 +96,16 @@ module est_track (
   always_ff @(posedge gated_clock or negedge reset_n) begin
     if (!reset_n) begin
       valid_b <= 1'b0;
+      valid_b2 <= 1'b0;
       valid_c <= 1'b0;
+      valid_c2 <= 1'b0;
       valid_d <= 1'b0;
     end else begin
       valid_b <= read_cycle;
-      valid_c <= valid_b;
-      valid_d <= valid_c;
+      valid_b2 <= valid_b;
+      valid_c <= valid_b2;
+      valid_c2 <= valid_c;
+      valid_d <= valid_c2;
     end
   end
 
@@ -106,12 +114,15 @@ module est_track (
     interpolated_b <= interpolated;
   end
 
-  // Stage B: old word from the macro, derotate the new estimate
-  logic       valid_c;
+  // Stage B: old word from the macro, derotation products, then sums
+  logic [6:0] subcarrier_b2;
   logic [6:0] subcarrier_c;
+  logic [6:0] subcarrier_c2;
+  logic [31:0] old_b2;
   logic [31:0] old_c;
   logic [31:0] new_c;
   logic [31:0] derotated;
+  logic signed [18:0] rotation_product [2][4];
 
   for (genvar antenna = 0; antenna < 2; antenna++) begin : g_derotate
     logic signed [9:0]  estimate_i;
@@ -123,8 +134,16 @@ module est_track (
 
     assign estimate_i = interpolated_b[20*antenna +: 10];
     assign estimate_q = interpolated_b[20*antenna + 10 +: 10];
-    assign rotated_i = estimate_i * cosine + estimate_q * sine;
-    assign rotated_q = estimate_q * cosine - estimate_i * sine;
+
+    always_ff @(posedge gated_clock) begin
+      rotation_product[antenna][0] <= estimate_i * cosine;
+      rotation_product[antenna][1] <= estimate_q * sine;
+      rotation_product[antenna][2] <= estimate_q * cosine;
+      rotation_product[antenna][3] <= estimate_i * sine;
+    end
+
+    assign rotated_i = 21'(rotation_product[antenna][0]) + 21'(rotation_product[antenna][1]);
+    assign rotated_q = 21'(rotation_product[antenna][2]) - 21'(rotation_product[antenna][3]);
     assign scaled_i = 11'(rotated_i >>> 10);
     assign scaled_q = 11'(rotated_q >>> 10);
 
@@ -146,46 +165,50 @@ module est_track (
   end
 
   always_ff @(posedge gated_clock) begin
-    subcarrier_c <= subcarrier_b;
-    old_c <= hop[1] ? read_high : read_low;
+    subcarrier_b2 <= subcarrier_b;
+    old_b2 <= hop[1] ? read_high : read_low;
+    subcarrier_c <= subcarrier_b2;
+    old_c <= old_b2;
     new_c <= derotated;
   end
 
-  // Stage C: average into the track, correlate with the old track
-  logic       valid_d;
+  // Stage C: difference to the track and correlation products, then the average and the sums
+  logic [31:0] old_c2;
+  logic [31:0] new_c2;
+  logic [31:0] step_c2;
+  logic signed [15:0] correlation_product [2][4];
   logic [6:0] subcarrier_d;
   logic [31:0] averaged;
   logic signed [17:0] product_i;
   logic signed [17:0] product_q;
 
-  always_comb begin
-    product_i = '0;
-    product_q = '0;
+  always_ff @(posedge gated_clock) begin
+    subcarrier_c2 <= subcarrier_c;
+    old_c2 <= old_c;
+    new_c2 <= new_c;
     for (int part = 0; part < 4; part++) begin
-      logic signed [7:0] new_value;
-      logic signed [7:0] old_value;
-      logic signed [8:0] difference;
-      new_value = new_c[8*part +: 8];
-      old_value = old_c[8*part +: 8];
-      difference = 9'(new_value) - 9'(old_value);
-      averaged[8*part +: 8] = hop_count == 2'd0 ? new_value : 8'(old_value + 8'(difference >>> average_shift));
+      step_c2[8*part +: 8] <= 8'((9'($signed(new_c[8*part +: 8])) - 9'($signed(old_c[8*part +: 8]))) >>> average_shift);
     end
     for (int antenna = 0; antenna < 2; antenna++) begin
-      logic signed [7:0] new_i;
-      logic signed [7:0] new_q;
-      logic signed [7:0] old_i;
-      logic signed [7:0] old_q;
-      new_i = new_c[16*antenna +: 8];
-      new_q = new_c[16*antenna + 8 +: 8];
-      old_i = old_c[16*antenna +: 8];
-      old_q = old_c[16*antenna + 8 +: 8];
-      product_i = product_i + 18'(new_i * old_i) + 18'(new_q * old_q);
-      product_q = product_q + 18'(new_q * old_i) - 18'(new_i * old_q);
+      correlation_product[antenna][0] <= $signed(new_c[16*antenna +: 8]) * $signed(old_c[16*antenna +: 8]);
+      correlation_product[antenna][1] <= $signed(new_c[16*antenna + 8 +: 8]) * $signed(old_c[16*antenna + 8 +: 8]);
+      correlation_product[antenna][2] <= $signed(new_c[16*antenna + 8 +: 8]) * $signed(old_c[16*antenna +: 8]);
+      correlation_product[antenna][3] <= $signed(new_c[16*antenna +: 8]) * $signed(old_c[16*antenna + 8 +: 8]);
     end
   end
 
+  always_comb begin
+    for (int part = 0; part < 4; part++) begin
+      averaged[8*part +: 8] = hop_count == 2'd0 ? new_c2[8*part +: 8] : old_c2[8*part +: 8] + step_c2[8*part +: 8];
+    end
+    product_i = 18'(correlation_product[0][0]) + 18'(correlation_product[0][1])
+              + 18'(correlation_product[1][0]) + 18'(correlation_product[1][1]);
+    product_q = 18'(correlation_product[0][2]) - 18'(correlation_product[0][3])
+              + 18'(correlation_product[1][2]) - 18'(correlation_product[1][3]);
+  end
+
   always_ff @(posedge gated_clock) begin
-    subcarrier_d <= subcarrier_c;
+    subcarrier_d <= subcarrier_c2;
     write_data <= averaged;
     drift_product_i <= product_i;
     drift_product_q <= product_q;
@@ -238,7 +261,7 @@ module est_track (
         drift_start <= 1'b1;
       end else if (busy && !waiting) begin
         cycle <= cycle + 8'd1;
-        if (cycle == 8'd147) begin
+        if (cycle == 8'd149) begin
           count[hop] <= hop_count == 2'd3 ? 2'd3 : hop_count + 2'd1;
           if (hop_count == 2'd0) begin
             busy <= 1'b0;
