@@ -25,7 +25,8 @@ set_dont_touch $clock_gates
 
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SDC_FILE)
 
-synthesize
+# Keep the stages, which the equivalence check takes as hints
+synthesize -stages $::env(STAGES_DIR)
 write_netlist $::env(SYNTH_NETLIST)
 report_cell_usage > $::env(SYNTH_DIR)/cells.rpt
 report_design_area > $::env(SYNTH_DIR)/area.rpt
