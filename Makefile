@@ -14,10 +14,11 @@ include flow/config.mk
 
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+STAGES_DIR := $(SYNTH_DIR)/stages
 KIT_STAMP := $(KIT_DIR)/ready
 PICTURE_TOOL := openroad
 
-export TOP BUILD KIT_DIR SYNTH_DIR PNR_DIR RTL_FILES SYNTH_NETLIST THREADS
+export TOP BUILD KIT_DIR SYNTH_DIR PNR_DIR RTL_FILES SYNTH_NETLIST STAGES_DIR THREADS
 export TECH_LEF SC_LEF SLOW_LIB FAST_LIB SRAM_MACRO WITHDRAWN_MACRO SRAM_LEF SRAM_LIB
 export PLATFORM_DIR SIGNOFF_SDC_DIR DONT_USE_CELLS SDC_FILE
 export CORE_UTILIZATION OUTLINE_CELL_AREA DEMAPPER_PIN_PITCH ASPECT_WIDTH ASPECT_HEIGHT CORE_MARGIN MACRO_HALO MACRO_ROW_MARGIN
@@ -25,7 +26,7 @@ export EST_COLUMN_CHANNEL EST_PAIR_CHANNEL EST_TOP_STRIP ACC_SOUTH_GAP ACC_PAIR_
 export MACRO_TOP_GRID MACRO_TOP_OFFSET TAP_DISTANCE MIN_ROUTING_LAYER MAX_ROUTING_LAYER POWER_LAYERS
 export SCAN_CHAINS SCAN_CORE_CHAINS PLACE_DENSITY PNR_DONT_USE_CELLS
 
-.PHONY: all setup synth floorplan place cts route final views check-floorplan picture clean FORCE
+.PHONY: all setup synth floorplan place cts route final views check-floorplan picture equiv clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -123,6 +124,8 @@ check-floorplan: $(PNR_DIR)/6_place_detail.odb
 cts route final views:
 	@echo "make $@: not built yet; the flow ends at placement ($(PNR_DIR)/6_place_detail.odb)"
 	@exit 1
+
+include tools/equiv.mk
 
 clean:
 	rm -rf $(SYNTH_DIR) $(PNR_DIR)
