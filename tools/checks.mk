@@ -16,8 +16,8 @@ scan-netlist: THREADS = 4
 scan-netlist:
 	@test -s $(SCAN_DB) || { echo "scan flush: no placed database $(SCAN_DB); run make place first"; exit 1; }
 	@mkdir -p $(SCAN_DIR)
-	NETLIST_DB=$(SCAN_DB) NETLIST_FILE=$(SCAN_PLACED) \
-	  $(call pnr_run,scripts/write_netlist.tcl,$(SCAN_DIR)/write_netlist.log) | grep '^netlist:'
+	NETLIST_DB=$(SCAN_DB) NETLIST_OUT=$(SCAN_PLACED) \
+	  $(call pnr_run,flow/write_netlist.tcl,$(SCAN_DIR)/write_netlist.log) > /dev/null
 
 # Chain lengths from the stitch record, or none, so that the bench counts them with a marker
 define scan_lengths
