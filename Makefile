@@ -26,7 +26,7 @@ export EST_COLUMN_CHANNEL EST_PAIR_CHANNEL EST_TOP_STRIP ACC_SOUTH_GAP ACC_PAIR_
 export MACRO_TOP_GRID MACRO_TOP_OFFSET TAP_DISTANCE MIN_ROUTING_LAYER MAX_ROUTING_LAYER POWER_LAYERS
 export SCAN_CHAINS SCAN_CORE_CHAINS PLACE_DENSITY PNR_DONT_USE_CELLS
 
-.PHONY: all setup synth floorplan place cts route final views check-floorplan picture equiv clean FORCE
+.PHONY: all setup synth floorplan place cts route final views check-floorplan picture equiv reset-x reset-x-bad ci model cases clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -95,6 +95,7 @@ $(PNR_DIR)/$(1).odb: $(PNR_DIR)/$(1).hash
 	@mkdir -p $(PNR_DIR)/logs $(PNR_DIR)/reports
 	$$(call pnr_run,$(2),$(PNR_DIR)/logs/$(1).log) > /dev/null
 	@test -s $$@ || { echo "$(1): no database written, see $(PNR_DIR)/logs/$(1).log"; exit 1; }
+	@! grep -E 'STA-0349|STA-0366|STA-0471' $(PNR_DIR)/logs/$(1).log || { rm -f $$@; echo "$(1): a constraint matches nothing"; exit 1; }
 endef
 
 $(eval $(call pnr_stage,1_floorplan,flow/floorplan.tcl,$(SYNTH_NETLIST),flow/pin_order.tcl))
@@ -126,6 +127,29 @@ cts route final views:
 	@exit 1
 
 include tools/equiv.mk
+include tools/reset_x.mk
+
+# Reference model and the testbench's vectors
+model cases:
+	python3 model/make_cases.py
+
+# Continuous integration: the bench, coverage and mutants, the flow to detailed placement with its checks, the
+# equivalence of the placed netlist, the four-state reset check and the early sign-off run
+SIGNOFF := signoff
+SIGNOFF_CONFIG := signoff/pdsch_rx.toml
+
+ci:
+	@echo "ci: bench, coverage and mutants"
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
+	@echo "ci: flow to detailed placement"
+	$(MAKE) place check-floorplan
+	@echo "ci: equivalence of the placed netlist"
+	$(MAKE) equiv
+	@echo "ci: four-state reset check"
+	$(MAKE) reset-x
+	@echo "ci: early sign-off run on the placed layout"
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/6_place_detail.def --out $(BUILD)/signoff_early
+	@echo "ci: done"
 
 clean:
 	rm -rf $(SYNTH_DIR) $(PNR_DIR)
