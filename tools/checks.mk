@@ -37,15 +37,20 @@ define scan_flush_sim
 	timeout $(SCAN_SIM_TIMEOUT) $(SIM_TOOL) sim -DFUNCTIONAL -DUNIT_DELAY= -nospecify --threads 4 --top scan_flush_tb \
 	  $(CELL_MODEL_DIR)/primitives.v $(CELL_MODEL_DIR)/sky130_fd_sc_hd.v checks/scan_sram_model.sv $(1) checks/scan_flush_tb.sv \
 	  $$(cat $(SCAN_DIR)/lengths.args) 2>&1 | tee $(SCAN_DIR)/$(2).log | grep -v 'warning'
-	@grep -q '^SCAN FLUSH PASS' $(SCAN_DIR)/$(2).log || { echo "scan flush: no pass line in $(SCAN_DIR)/$(2).log"; exit 1; }
 endef
 
 scan-flush: scan-netlist
 	$(scan_lengths)
 	$(call scan_flush_sim,$(SCAN_PLACED),scan_flush)
+	@grep -q '^SCAN FLUSH PASS' $(SCAN_DIR)/scan_flush.log || { echo "scan flush: no pass line in $(SCAN_DIR)/scan_flush.log"; exit 1; }
 
-# The same check on a copy with two scan inputs swapped between chains 0 and 2 and one left open in chain 6; it must fail
+# The same check on a copy with two scan inputs swapped between chains 0 and 2 and one left open in chain 6,
+# which must fail on exactly those three chains
 scan-flush-broken: scan-netlist
 	$(scan_lengths)
 	python3 tests/scan_break.py $(SCAN_PLACED) $(SCAN_BROKEN) $(SCAN_BREAK)
-	$(call scan_flush_sim,$(SCAN_BROKEN),scan_flush_broken)
+	! $(call scan_flush_sim,$(SCAN_BROKEN),scan_flush_broken)
+	@test "$$(grep -c '^chain [026]: FAIL' $(SCAN_DIR)/scan_flush_broken.log)" = 3 \
+	  && grep -q '^SCAN FLUSH FAIL: 3 of 8 chains' $(SCAN_DIR)/scan_flush_broken.log \
+	  || { echo "scan flush: the broken copy did not fail on exactly chains 0, 2 and 6"; exit 1; }
+	@echo "scan flush: the check fails on the broken chains, as it must"
