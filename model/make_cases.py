@@ -63,6 +63,23 @@ class Channel:
         return beats, sent
 
 
+class FullScaleChannel(Channel):
+    """Flat channel at the top of the input range: unit gain, a phase on an axis, no drift.
+
+    Pilots and data then have I and Q near +-500, just inside the 10-bit range, and the
+    correlation of a hop with its own track comes close to its 24-bit limit.
+    """
+
+    def __init__(self, seed, amplitude=500.0, noise=2.0):
+        super().__init__(seed, frequency_hz=0.0, amplitude=amplitude, noise=noise)
+
+    def response(self, narrowband, antenna, subcarrier):
+        key = (narrowband, antenna)
+        if key not in self.taps:
+            self.taps[key] = self.random.choice((1, 1j, -1, -1j))
+        return self.taps[key]
+
+
 class Stream:
     """Input beats, model events and the expected output of one run."""
 
@@ -213,6 +230,29 @@ def build_cases():
     stream.subframes(2, stop_after=1)
     stream.config(hops=2, reps=2, pilot_shift=0, first_hop=0)
     stream.subframes(2)
+    cases.append(stream)
+
+    # Full-scale signal, so that the drift CORDIC starts above 2^15
+    stream = Stream("full_scale", 8)
+    stream.channel = FullScaleChannel(8)
+    stream.config(hops=2, reps=6, pilot_shift=2, new_channel=1)
+    stream.subframes(6)
+    cases.append(stream)
+
+    # Configuration beats at a subframe boundary and back to back, each block unlike the one before
+    stream = Stream("config_pairs", 9)
+    stream.config(hops=2, reps=3, pilot_shift=1, new_channel=1)
+    stream.subframes(3)
+    stream.config(hops=2, reps=5, pilot_shift=1, first_hop=1)
+    stream.subframes(2)
+    stream.config(hops=2, reps=2, pilot_shift=4, first_hop=1)
+    stream.subframes(2)
+    stream.config(hops=4, reps=2, pilot_shift=4, first_hop=2)
+    stream.config(hops=2, reps=3, pilot_shift=5, first_hop=0, gap=2)
+    stream.subframes(3)
+    stream.config(hops=2, reps=4, pilot_shift=5, first_hop=1, new_channel=1)
+    stream.config(hops=2, reps=3, pilot_shift=5, first_hop=0)
+    stream.subframes(3)
     cases.append(stream)
 
     return cases
