@@ -41,7 +41,9 @@
       "+test=blocks",
       "+test=reset_core",
       "+test=reset_fft",
-      "+test=config_inside"
+      "+test=config_inside",
+      "+test=full_scale",
+      "+test=config_pairs"
     ]
   },
   "spec": "doc/specification.rst",

@@ -903,7 +903,8 @@ module pdsch_rx_tb;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "none";
     end
-    if (!(test_name inside {"workload", "single_beat", "backpressure", "blocks", "reset_core", "reset_fft", "config_inside"})) begin
+    if (!(test_name inside {"workload", "single_beat", "backpressure", "blocks", "reset_core", "reset_fft", "config_inside",
+                            "full_scale", "config_pairs"})) begin
       $display("BENCH FAIL: unknown run +test=%s", test_name);
       $error("unknown run");
       $finish;
