@@ -6,7 +6,11 @@ read_lef $::env(SRAM_LEF)
 read_def $::env(PICTURE_DEF)
 
 # Leave out the supply nets, which would hide the cells under them
-save_image -width 1600 \
+set width 1600
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width $::env(PICTURE_WIDTH)
+}
+save_image -width $width \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Misc/Instances/Names true} \
