@@ -14,3 +14,10 @@ EQUIV_TOOL := eqcheck
 
 # Versions, for tools/README.rst
 tool_versions = for tool in $(SYNTH_TOOL) $(PNR_TOOL) $(SIM_TOOL) $(EQUIV_TOOL); do $$tool --version | head -1; done
+
+# Fail early where a tool is missing
+check-tools:
+	@for tool in $(SYNTH_TOOL) $(PNR_TOOL) $(SIM_TOOL) $(EQUIV_TOOL) openroad verilator; do \
+	  command -v $$tool > /dev/null || { echo "check-tools: $$tool is not installed"; exit 1; }; \
+	done
+	@echo "check-tools: all tools found"
