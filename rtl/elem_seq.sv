@@ -89,7 +89,7 @@ module elem_seq (
   logic last_beat;
   logic final_pad_needed;
   logic read_beat;
-  logic issue_pad;
+  logic send_pad;
   logic credit_taken;
   logic [1:0] credit_needed;
 
@@ -104,7 +104,7 @@ module elem_seq (
                          & ~(update_pending[~parity] & pending_hop[~parity] == hop);
 
   assign read_beat = state == BEAT_FIRST && !flush && head_element && credits >= {3'd0, credit_needed};
-  assign issue_pad = state == PAD && credits != 5'd0;
+  assign send_pad = state == PAD && credits != 5'd0;
 
   // Read the FIFO
   always_comb begin
@@ -244,7 +244,7 @@ module elem_seq (
         end
 
         PAD: begin
-          if (issue_pad) begin
+          if (send_pad) begin
             pad_second <= ~pad_second;
             if (pad_second) begin
               if (beat_in_symbol == 5'd17) begin
@@ -269,7 +269,7 @@ module elem_seq (
   end
 
   // Count output credits
-  assign credit_taken = (final_repetition && (read_beat || state == BEAT_SECOND)) || issue_pad;
+  assign credit_taken = (final_repetition && (read_beat || state == BEAT_SECOND)) || send_pad;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -323,8 +323,8 @@ module elem_seq (
       pair_final <= 1'b0;
       pair_last <= 1'b0;
     end else begin
-      pair_valid <= read_beat || state == BEAT_SECOND || issue_pad;
-      pair_pad <= issue_pad;
+      pair_valid <= read_beat || state == BEAT_SECOND || send_pad;
+      pair_pad <= send_pad;
       pair_second <= state == BEAT_SECOND || (state == PAD && pad_second);
       pair_subcarrier <= {beat_in_symbol, state == BEAT_SECOND || (state == PAD && pad_second), 1'b0};
       pair_symbol <= symbol;
