@@ -22,11 +22,13 @@ export TOP BUILD KIT_DIR SYNTH_DIR PNR_DIR RTL_FILES SYNTH_NETLIST STAGES_DIR TH
 export TECH_LEF SC_LEF SLOW_LIB FAST_LIB SRAM_MACRO WITHDRAWN_MACRO SRAM_LEF SRAM_LIB
 export PLATFORM_DIR SIGNOFF_SDC_DIR DONT_USE_CELLS SDC_FILE
 export CORE_UTILIZATION OUTLINE_CELL_AREA DEMAPPER_PIN_PITCH ASPECT_WIDTH ASPECT_HEIGHT CORE_MARGIN MACRO_HALO MACRO_ROW_MARGIN
-export EST_COLUMN_CHANNEL EST_PAIR_CHANNEL EST_TOP_STRIP ACC_SOUTH_GAP ACC_PAIR_CHANNEL
+export EST_COLUMN_CHANNEL EST_PAIR_CHANNEL EST_TOP_STRIP EST_WEST_STRIP EST_CORRIDOR_DENSITY ACC_SOUTH_GAP ACC_PAIR_CHANNEL
 export MACRO_TOP_GRID MACRO_TOP_OFFSET TAP_DISTANCE MIN_ROUTING_LAYER MAX_ROUTING_LAYER POWER_LAYERS
 export SCAN_CHAINS SCAN_CORE_CHAINS PLACE_DENSITY PNR_DONT_USE_CELLS
+export MODE_SDC_FILES CTS_MAX_SKEW CTS_BUFFERS CTS_ROOT_BUFFER SETUP_MARGIN HOLD_MARGIN
+export MIN_CLOCK_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENTS ANTENNA_RATIO_MARGIN DETAILED_ROUTE_ITERATIONS DETAILED_ROUTE_SECONDS FILL_CELLS
 
-.PHONY: all setup synth floorplan place cts route final views check-floorplan picture equiv reset-x reset-x-bad ci model cases clean FORCE
+.PHONY: all setup synth floorplan place cts global-route route final views check-floorplan picture equiv reset-x reset-x-bad ci model cases clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -82,14 +84,14 @@ synth: $(SYNTH_NETLIST)
 # Floorplan, power grid and scan flops, then placement and scan chains
 PNR_COMMON := flow/common.tcl $(SDC_FILE) $(SRAM_LIB) $(SRAM_LEF)
 PNR_SETTINGS := TOP SLOW_LIB TECH_LEF SC_LEF THREADS CORE_UTILIZATION OUTLINE_CELL_AREA DEMAPPER_PIN_PITCH ASPECT_WIDTH ASPECT_HEIGHT CORE_MARGIN \
-  MACRO_HALO MACRO_ROW_MARGIN EST_COLUMN_CHANNEL EST_PAIR_CHANNEL EST_TOP_STRIP ACC_SOUTH_GAP ACC_PAIR_CHANNEL \
+  MACRO_HALO MACRO_ROW_MARGIN EST_COLUMN_CHANNEL EST_PAIR_CHANNEL EST_TOP_STRIP EST_WEST_STRIP EST_CORRIDOR_DENSITY ACC_SOUTH_GAP ACC_PAIR_CHANNEL \
   MACRO_TOP_GRID MACRO_TOP_OFFSET TAP_DISTANCE MIN_ROUTING_LAYER MAX_ROUTING_LAYER POWER_LAYERS \
   SCAN_CHAINS SCAN_CORE_CHAINS PLACE_DENSITY PNR_DONT_USE_CELLS
 
-# $(1) stage, $(2) script, $(3) input database or netlist, $(4) further inputs
+# $(1) stage, $(2) script, $(3) input database or netlist, $(4) further inputs, $(5) the stage's own settings
 define pnr_stage
 $(PNR_DIR)/$(1).hash: FORCE $(3)
-	$$(call write_hash,$$@,$(3) $(2) $(4) $(PNR_COMMON),$(PNR_SETTINGS))
+	$$(call write_hash,$$@,$(3) $(2) $(4) $(PNR_COMMON),$(PNR_SETTINGS) $(5))
 
 $(PNR_DIR)/$(1).odb: $(PNR_DIR)/$(1).hash
 	@mkdir -p $(PNR_DIR)/logs $(PNR_DIR)/reports
@@ -104,6 +106,19 @@ $(eval $(call pnr_stage,3_scan_swap,flow/scan_swap.tcl,$(PNR_DIR)/2_pdn.odb))
 $(eval $(call pnr_stage,4_place_global,flow/place_global.tcl,$(PNR_DIR)/3_scan_swap.odb))
 $(eval $(call pnr_stage,5_scan_stitch,flow/scan_stitch.tcl,$(PNR_DIR)/4_place_global.odb))
 $(eval $(call pnr_stage,6_place_detail,flow/place_detail.tcl,$(PNR_DIR)/5_scan_stitch.odb))
+
+# Clock trees, then routing. From the tree on, each mode is timed at the slow and the fast corner.
+SCENE_INPUTS := flow/scenes.tcl $(MODE_SDC_FILES)
+CTS_SETTINGS := FAST_LIB MODE_SDC_FILES CTS_MAX_SKEW CTS_BUFFERS CTS_ROOT_BUFFER SETUP_MARGIN HOLD_MARGIN
+ROUTE_SETTINGS := $(CTS_SETTINGS) MIN_CLOCK_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENTS ANTENNA_RATIO_MARGIN \
+  DETAILED_ROUTE_ITERATIONS DETAILED_ROUTE_SECONDS FILL_CELLS
+$(eval $(call pnr_stage,7_cts,flow/cts.tcl,$(PNR_DIR)/6_place_detail.odb,$(SCENE_INPUTS),$(CTS_SETTINGS)))
+$(eval $(call pnr_stage,8_global_route,flow/global_route.tcl,$(PNR_DIR)/7_cts.odb,$(SCENE_INPUTS),$(ROUTE_SETTINGS)))
+$(eval $(call pnr_stage,9_route,flow/route.tcl,$(PNR_DIR)/8_global_route.odb,$(SCENE_INPUTS),$(ROUTE_SETTINGS)))
+
+cts: $(PNR_DIR)/7_cts.odb
+global-route: $(PNR_DIR)/8_global_route.odb
+route: $(PNR_DIR)/9_route.odb
 
 floorplan: $(PNR_DIR)/3_scan_swap.odb
 place: $(PNR_DIR)/6_place_detail.odb $(PNR_DIR)/placed.png
@@ -122,7 +137,7 @@ check-floorplan: $(PNR_DIR)/6_place_detail.odb
 	  $(call pnr_run,scripts/check_floorplan.tcl,$(PNR_DIR)/logs/check_floorplan.log) | grep -v '^\[INFO\|^read \|^generated-by'
 
 # Later stages
-cts route final views:
+final views:
 	@echo "make $@: not built yet; the flow ends at placement ($(PNR_DIR)/6_place_detail.odb)"
 	@exit 1
 

@@ -25,7 +25,7 @@ SDC_FILE := constraints/func.sdc
 # that placement starts from (the synthesized cells with scan flops, and the taps), or from the placed cell
 # area once it is typed in at RTL freeze.
 CORE_UTILIZATION := 0.45
-OUTLINE_CELL_AREA :=
+OUTLINE_CELL_AREA := 613138
 ASPECT_WIDTH := 2200
 ASPECT_HEIGHT := 1680
 CORE_MARGIN := 5
@@ -34,6 +34,8 @@ MACRO_ROW_MARGIN := 14
 EST_COLUMN_CHANNEL := 60
 EST_PAIR_CHANNEL := 60
 EST_TOP_STRIP := 40
+EST_WEST_STRIP := 24
+EST_CORRIDOR_DENSITY := 10
 ACC_SOUTH_GAP := 40
 ACC_PAIR_CHANNEL := 60
 DEMAPPER_PIN_PITCH := 0.92
@@ -53,3 +55,21 @@ SCAN_CORE_CHAINS := 6
 # Placement
 PLACE_DENSITY := 0.60
 PNR_DONT_USE_CELLS := sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
+
+# Timing scenes from the clock tree on: each mode at the slow and the fast corner
+MODE_SDC_FILES := constraints/func.sdc constraints/shift.sdc
+
+# Clock trees
+CTS_MAX_SKEW := 0.43
+CTS_BUFFERS := sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+CTS_ROOT_BUFFER := sky130_fd_sc_hd__clkbuf_16
+SETUP_MARGIN := 0.05
+HOLD_MARGIN := 0.1
+
+# Routing
+MIN_CLOCK_ROUTING_LAYER := met3
+ROUTING_LAYER_ADJUSTMENTS := met1 0.40 met2 0.30 met3 0.1 met4 0.1
+ANTENNA_RATIO_MARGIN := 30
+DETAILED_ROUTE_ITERATIONS := 64
+DETAILED_ROUTE_SECONDS := 3600
+FILL_CELLS := sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1

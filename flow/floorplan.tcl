@@ -129,7 +129,8 @@ set core_x0 $margin_x
 set core_y0 $margin_y
 set core_x1 [expr {$margin_x + $core_width}]
 set core_y1 [expr {$margin_y + $core_height}]
-set est_x(0) [snap_x [expr {$core_x0 + $clearance}]]
+# The strip west of the block carries the upper macros' port-0 wires to the top strip, so it gets wider rows
+set est_x(0) [snap_x [expr {$core_x0 + $halo + $::env(EST_WEST_STRIP)}]]
 set est_x(1) [snap_x [expr {$est_x(0) + $macro_width + $::env(EST_COLUMN_CHANNEL)}]]
 set est_upper_y [bottom_below [expr {$core_y1 - $::env(EST_TOP_STRIP)}]]
 set est_lower_y [bottom_below [expr {$est_upper_y - $::env(EST_PAIR_CHANNEL)}]]
@@ -209,6 +210,12 @@ foreach lane {0 1} {
   create_blockage -soft -region [list [expr {$acc_x($lane,lo) + $macro_width + $halo}] [expr {$acc_y - $halo}] \
     [expr {$acc_x($lane,hi) - $halo}] [expr {$acc_y + $macro_height + $halo}]]
 }
+
+# Keep cells out of the strip west of the estimate block, which with the column channel and the corridor
+# by the notch is one of the three ways north past the block
+set est_block_y0 [expr {$est_lower_y - $halo}]
+set est_block_y1 [expr {$est_upper_y + $macro_height + $halo}]
+create_blockage -soft -region [list $core_x0 $est_block_y0 [expr {$est_x(0) - $halo}] $est_block_y1]
 
 # Cut the rows under the macros and their halos, and place the taps
 tapcell -distance $::env(TAP_DISTANCE) -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 \

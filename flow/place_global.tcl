@@ -5,8 +5,21 @@ source [file join [file dirname [info script]] common.tcl]
 load_stage 3_scan_swap
 set_dont_use $::env(PNR_DONT_USE_CELLS)
 
+# Keep cells out of the corridor between the estimate block and the notch while the cells are spread, so
+# that it stays free for the estimate words on their way south. The first global route overflowed there,
+# where the placer had packed the pilot sums. The blockage goes before legalization, which would otherwise
+# count the fixed taps under it as misplaced.
+set block [ord::get_db_block]
+set est_lower [find_sram 1 est lo]
+set halo [dbu $::env(MACRO_HALO)]
+lassign [notch_box] notch_x
+set corridor [odb::dbBlockage_create $block [expr {[[$est_lower getBBox] xMax] + $halo}] \
+  [expr {[[$est_lower getBBox] yMin] - $halo}] $notch_x [[$block getCoreArea] yMax]]
+$corridor setMaxDensity $::env(EST_CORRIDOR_DENSITY)
+
 # Place for timing, with the clocks still ideal
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
+odb::dbBlockage_destroy $corridor
 
 estimate_parasitics -placement
 report_worst_slack -max

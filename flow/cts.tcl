@@ -1,0 +1,37 @@
+# pdsch_rx clock trees
+
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/scenes.tcl
+
+read_db $::env(PNR_DIR)/6_place_detail.odb
+read_scenes 0
+set_dont_use $::env(PNR_DONT_USE_CELLS)
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# Buffer the data ports
+buffer_ports -inputs -outputs
+detailed_placement
+
+# Build one tree per clock port. The macros' clock pins stay on the register nets, so that they are
+# balanced with the flops they exchange data with.
+clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER)
+report_cts -out_file $::env(PNR_DIR)/reports/7_cts_tree.rpt
+
+# Count the port budgets from the tree's mean arrival
+set ::clock_tree_built 1
+read_mode_constraints
+estimate_parasitics -placement
+report_scene_slack "tree built"
+report_macro_clocks "tree built"
+
+# Repair setup and hold in both modes at both corners
+repair_timing -skip_pin_swap -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_scene_slack "repaired"
+write_timing_reports 7_cts
+report_design_area
+
+save_stage 7_cts

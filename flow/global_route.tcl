@@ -1,0 +1,47 @@
+# pdsch_rx global routing
+
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/scenes.tcl
+
+read_db $::env(PNR_DIR)/7_cts.odb
+read_scenes
+set_dont_use $::env(PNR_DONT_USE_CELLS)
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# Keep clock trunks on the upper signal layers
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Take capacity off the lower layers for the detailed router's pin access. Only the global router
+# reads these, so they are set here and not before placement.
+foreach {layer share} $::env(ROUTING_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $share
+}
+
+# Route, and write the congestion for the picture and the overflow report
+global_route -congestion_report_file $::env(PNR_DIR)/reports/8_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_scene_slack "routed globally"
+
+# Repair limits and timing on the routed wires, and route the changes again
+global_route -start_incremental
+repair_design
+repair_timing -skip_pin_swap -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(PNR_DIR)/reports/8_congestion_repaired.rpt
+estimate_parasitics -global_routing
+report_scene_slack "repaired"
+
+# Protect the gates against long wires, with a margin on the ratio, and route the diodes in
+global_route -start_incremental
+repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+detailed_placement
+global_route -end_incremental
+check_antennas -report_file $::env(PNR_DIR)/reports/8_antenna.rpt
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_scene_slack "global route"
+write_timing_reports 8_global_route
+report_design_area
+
+save_stage 8_global_route
