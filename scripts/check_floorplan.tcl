@@ -54,6 +54,7 @@ foreach inst [$block getInsts] {
     lappend macros $inst
   } else {
     lappend cells $inst
+    if {[regexp {__(fill|decap)_} [$master getName]]} continue
     set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   }
 }
@@ -107,6 +108,8 @@ foreach layer [[[ord::get_db] getTech] getLayers] {
   }
 }
 set wires_in_notch 0
+set shape [odb::dbShape]
+set shapes [odb::dbWireShapeItr]
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
@@ -117,8 +120,9 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach box [$wire getGeometries] {
-      if {[overlaps $box $wire_x $wire_y $die_x1 $die_y1]} {
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      if {[overlaps $shape $wire_x $wire_y $die_x1 $die_y1]} {
         incr wires_in_notch
       }
     }
@@ -297,7 +301,11 @@ proc scan_loads {net} {
         if {[[$iterm getMTerm] getName] eq "SCD" && !$inversions} {
           lappend found $cell
         } elseif {$kind ne ""} {
-          lappend next [list [[lindex [repeater_pins $cell] 1] getNet] [expr {($inversions + ($kind eq "inv")) % 2}]]
+          # Skip the buffers with an open output that antenna repair hangs on long nets as loads
+          set output [[lindex [repeater_pins $cell] 1] getNet]
+          if {$output ne "NULL"} {
+            lappend next [list $output [expr {($inversions + ($kind eq "inv")) % 2}]]
+          }
         }
       }
     }
@@ -405,9 +413,10 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL" && ![$net isSpecial]} {
-    foreach box [$wire getGeometries] {
-      if {![$box isVia] && [[$box getTechLayer] getRoutingLevel] > $top_level} {
-        lappend problems "[$net getName] is routed on [[$box getTechLayer] getName]"
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
+        lappend problems "[$net getName] is routed on [[$shape getTechLayer] getName]"
         break
       }
     }
