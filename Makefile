@@ -128,7 +128,12 @@ $(PNR_DIR)/placed.png: $(PNR_DIR)/6_place_detail.odb flow/picture.tcl
 	PICTURE_DEF=$(PNR_DIR)/6_place_detail.def PICTURE_PNG=$(CURDIR)/$@ QT_QPA_PLATFORM=offscreen \
 	  $(PICTURE_TOOL) -no_init -no_splash -exit flow/picture.tcl > $(PNR_DIR)/logs/picture.log 2>&1
 
-picture: $(PNR_DIR)/placed.png
+# Picture of the routed design, for the README
+$(PNR_DIR)/routed.png: $(PNR_DIR)/final.odb flow/picture.tcl
+	PICTURE_DEF=$(PNR_DIR)/final.def PICTURE_PNG=$(CURDIR)/$@ PICTURE_WIDTH=640 QT_QPA_PLATFORM=offscreen \
+	  $(PICTURE_TOOL) -no_init -no_splash -exit flow/picture.tcl > $(PNR_DIR)/logs/routed_picture.log 2>&1
+
+picture: $(PNR_DIR)/placed.png $(PNR_DIR)/routed.png
 
 # Floorplan and scan targets of the placed design
 check-floorplan: $(PNR_DIR)/6_place_detail.odb
@@ -136,13 +141,13 @@ check-floorplan: $(PNR_DIR)/6_place_detail.odb
 	CHECK_DB=$(PNR_DIR)/6_place_detail.odb CHECK_EDITS=$(CHECK_EDITS) \
 	  $(call pnr_run,scripts/check_floorplan.tcl,$(PNR_DIR)/logs/check_floorplan.log) | grep -v '^\[INFO\|^read \|^generated-by'
 
-# Later stages
-final views:
-	@echo "make $@: not built yet; the flow ends at placement ($(PNR_DIR)/6_place_detail.odb)"
-	@exit 1
+# Final database, GDS and hand-off views
+include flow/views.mk
 
 include tools/equiv.mk
 include tools/reset_x.mk
+include tools/checks.mk
+include tools/clocks.mk
 
 # Reference model and the testbench's vectors
 model cases:

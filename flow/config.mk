@@ -66,6 +66,9 @@ CTS_ROOT_BUFFER := sky130_fd_sc_hd__clkbuf_16
 SETUP_MARGIN := 0.05
 HOLD_MARGIN := 0.1
 
+# Clock check: spread of the register clock arrivals in each clock at each corner
+CLOCK_SKEW_LIMIT := 0.3
+
 # Routing
 MIN_CLOCK_ROUTING_LAYER := met3
 ROUTING_LAYER_ADJUSTMENTS := met1 0.40 met2 0.30 met3 0.1 met4 0.1
