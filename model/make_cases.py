@@ -239,7 +239,8 @@ def build_cases():
     stream.subframes(6)
     cases.append(stream)
 
-    # Configuration beats at a subframe boundary and back to back, each block unlike the one before
+    # Configuration beats at a subframe boundary and back to back, each block unlike the one before, ending with
+    # pilot shifts 6 and 7, which decode as 0 and 1
     stream = Stream("config_pairs", 9)
     stream.config(hops=2, reps=3, pilot_shift=1, new_channel=1)
     stream.subframes(3)
@@ -252,6 +253,10 @@ def build_cases():
     stream.subframes(3)
     stream.config(hops=2, reps=4, pilot_shift=5, first_hop=1, new_channel=1)
     stream.config(hops=2, reps=3, pilot_shift=5, first_hop=0)
+    stream.subframes(3)
+    stream.config(hops=2, reps=3, pilot_shift=6, first_hop=0)
+    stream.subframes(3)
+    stream.config(hops=2, reps=3, pilot_shift=7, first_hop=1)
     stream.subframes(3)
     cases.append(stream)
 
