@@ -1,12 +1,13 @@
-# Four-state reset check of the synthesized netlist
+# Four-state reset check of a netlist, the synthesized one unless named
 
 CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 SRAM_MODEL := $(KIT_DIR)/sram/verilog/$(SRAM_MACRO).v
+RESET_X_NETLIST ?= $(SYNTH_NETLIST)
 
-reset-x: $(SYNTH_NETLIST)
+reset-x: $(RESET_X_NETLIST)
 	@mkdir -p $(BUILD)/checks
 	$(SIM_TOOL) sim -DFUNCTIONAL -DUNIT_DELAY= -nospecify $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v \
-	  $(SRAM_MODEL) $(SYNTH_NETLIST) checks/reset_x_tb.sv --top reset_x_tb > $(BUILD)/checks/reset_x.log 2>&1 \
+	  $(SRAM_MODEL) $(RESET_X_NETLIST) checks/reset_x_tb.sv --top reset_x_tb > $(BUILD)/checks/reset_x.log 2>&1 \
 	  || { grep -E 'unknown|RESET-X' $(BUILD)/checks/reset_x.log | tail -5; echo "reset-x: failed"; exit 1; }
 	@grep RESET-X $(BUILD)/checks/reset_x.log
 
