@@ -27,8 +27,9 @@ export MACRO_TOP_GRID MACRO_TOP_OFFSET TAP_DISTANCE MIN_ROUTING_LAYER MAX_ROUTIN
 export SCAN_CHAINS SCAN_CORE_CHAINS PLACE_DENSITY PNR_DONT_USE_CELLS
 export MODE_SDC_FILES CTS_MAX_SKEW CTS_BUFFERS CTS_ROOT_BUFFER SETUP_MARGIN HOLD_MARGIN
 export MIN_CLOCK_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENTS ANTENNA_RATIO_MARGIN DETAILED_ROUTE_ITERATIONS DETAILED_ROUTE_SECONDS FILL_CELLS
+export EXTRACTION_RULES ECO_SLEW_MARGIN
 
-.PHONY: all setup synth floorplan place cts global-route route final views check-floorplan picture equiv reset-x reset-x-bad ci model cases clean FORCE
+.PHONY: all setup synth floorplan place cts global-route route eco final views signoff check-floorplan check-floorplan-final check-floorplan-bad picture equiv reset-x reset-x-bad ci model cases clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -111,14 +112,16 @@ $(eval $(call pnr_stage,6_place_detail,flow/place_detail.tcl,$(PNR_DIR)/5_scan_s
 SCENE_INPUTS := flow/scenes.tcl $(MODE_SDC_FILES)
 CTS_SETTINGS := FAST_LIB MODE_SDC_FILES CTS_MAX_SKEW CTS_BUFFERS CTS_ROOT_BUFFER SETUP_MARGIN HOLD_MARGIN
 ROUTE_SETTINGS := $(CTS_SETTINGS) MIN_CLOCK_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENTS ANTENNA_RATIO_MARGIN \
-  DETAILED_ROUTE_ITERATIONS DETAILED_ROUTE_SECONDS FILL_CELLS
+  DETAILED_ROUTE_ITERATIONS DETAILED_ROUTE_SECONDS FILL_CELLS EXTRACTION_RULES
 $(eval $(call pnr_stage,7_cts,flow/cts.tcl,$(PNR_DIR)/6_place_detail.odb,$(SCENE_INPUTS),$(CTS_SETTINGS)))
 $(eval $(call pnr_stage,8_global_route,flow/global_route.tcl,$(PNR_DIR)/7_cts.odb,$(SCENE_INPUTS),$(ROUTE_SETTINGS)))
 $(eval $(call pnr_stage,9_route,flow/route.tcl,$(PNR_DIR)/8_global_route.odb,$(SCENE_INPUTS),$(ROUTE_SETTINGS)))
+$(eval $(call pnr_stage,10_eco,flow/eco.tcl,$(PNR_DIR)/9_route.odb,$(SCENE_INPUTS) $(EXTRACTION_RULES),$(ROUTE_SETTINGS) ECO_SLEW_MARGIN))
 
 cts: $(PNR_DIR)/7_cts.odb
 global-route: $(PNR_DIR)/8_global_route.odb
 route: $(PNR_DIR)/9_route.odb
+eco: $(PNR_DIR)/10_eco.odb
 
 floorplan: $(PNR_DIR)/3_scan_swap.odb
 place: $(PNR_DIR)/6_place_detail.odb $(PNR_DIR)/placed.png
@@ -140,6 +143,17 @@ check-floorplan: $(PNR_DIR)/6_place_detail.odb
 	@mkdir -p $(PNR_DIR)/logs
 	CHECK_DB=$(PNR_DIR)/6_place_detail.odb CHECK_EDITS=$(CHECK_EDITS) \
 	  $(call pnr_run,scripts/check_floorplan.tcl,$(PNR_DIR)/logs/check_floorplan.log) | grep -v '^\[INFO\|^read \|^generated-by'
+
+# The same targets on the final layout, and on the placed design with the bad edits, which must fail
+check-floorplan-final: $(PNR_DIR)/final.odb
+	CHECK_DB=$(PNR_DIR)/final.odb CHECK_EDITS= \
+	  $(call pnr_run,scripts/check_floorplan.tcl,$(PNR_DIR)/logs/check_floorplan_final.log) | grep -v '^\[INFO\|^read \|^generated-by'
+
+check-floorplan-bad: $(PNR_DIR)/6_place_detail.odb
+	! CHECK_DB=$(PNR_DIR)/6_place_detail.odb CHECK_EDITS=tests/cases/floorplan_bad_edits.tcl \
+	  $(call pnr_run,scripts/check_floorplan.tcl,$(PNR_DIR)/logs/check_floorplan_bad.log) > /dev/null
+	@grep -E '^FAIL' $(PNR_DIR)/logs/check_floorplan_bad.log
+	@echo "check-floorplan-bad: the check fails on the bad edits, as it must"
 
 # Final database, GDS and hand-off views
 include flow/views.mk
@@ -170,6 +184,24 @@ ci:
 	@echo "ci: early sign-off run on the placed layout"
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/6_place_detail.def --out $(BUILD)/signoff_early
 	@echo "ci: done"
+
+# Sign-off: the whole command on the final layout, then the project's own checks on the same layout,
+# each also on its bad input. Every step runs, and the target fails at the end if one failed.
+SIGNOFF_OUT := $(BUILD)/signoff_full
+OWN_CHECKS := check-floorplan-final check-floorplan-bad check-clocks check-clocks-bad scan-flush scan-flush-broken \
+  reset-x reset-x-bad
+
+signoff: final
+	@failed=""; \
+	echo "signoff: the whole sign-off run"; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || failed="$$failed sign-off"; \
+	for check in $(OWN_CHECKS); do \
+	  echo "signoff: $$check"; \
+	  $(MAKE) --no-print-directory $$check CHECK_DB=$(PNR_DIR)/final.odb SCAN_DB=$(PNR_DIR)/final.odb \
+	    RESET_X_NETLIST=$(PNR_DIR)/final_sim.v || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: the sign-off command and every own check passed"
 
 clean:
 	rm -rf $(SYNTH_DIR) $(PNR_DIR)

@@ -76,3 +76,10 @@ ANTENNA_RATIO_MARGIN := 30
 DETAILED_ROUTE_ITERATIONS := 64
 DETAILED_ROUTE_SECONDS := 3600
 FILL_CELLS := sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+
+# Routed ECO: the slow extraction rules of the kit, and a slew margin against what remains between them and sign-off
+EXTRACTION_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+ECO_SLEW_MARGIN := 10
+
+# Final stage: the last stage of the layout
+FINAL_INPUT := 10_eco

@@ -26,6 +26,6 @@ puts "route: $markers router markers and $faults wiring faults left"
 # Save before extraction, which drops the router's patches
 save_stage 9_route
 
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
 report_scene_slack routed
 write_timing_reports 9_route

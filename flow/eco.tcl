@@ -1,0 +1,32 @@
+# pdsch_rx routed ECO
+
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/scenes.tcl
+
+read_db $::env(PNR_DIR)/9_route.odb
+read_scenes
+set_dont_use $::env(PNR_DONT_USE_CELLS)
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# Repair limits and timing on wires extracted with the slow rules that sign-off uses. The flow's own rules
+# read up to a quarter less capacitance, which left eleven scan-enable pins over the slew limit.
+remove_fillers
+repair_routed_timing -extract_args [list -ext_model_file $::env(EXTRACTION_RULES)] \
+  -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) -design_args [list -slew_margin $::env(ECO_SLEW_MARGIN)]
+
+# Fill the rows again
+filler_placement $::env(FILL_CELLS)
+connect_supplies
+check_placement -verbose
+
+# Count what is left
+set markers [finish_route]
+set faults [check_wiring]
+check_antennas -report_file $::env(PNR_DIR)/reports/10_eco_antenna.rpt
+puts "eco: $markers router markers and $faults wiring faults left"
+
+save_stage 10_eco
+
+extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
+report_scene_slack "after the ECO"
+write_timing_reports 10_eco
