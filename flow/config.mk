@@ -54,6 +54,8 @@ SCAN_CORE_CHAINS := 6
 
 # Placement
 PLACE_DENSITY := 0.60
+# The first sign-off run found four npc.2 markers, each where and2_0 abutted buf_1 or o21ai_0
+PADDED_CELLS := sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0
 PNR_DONT_USE_CELLS := sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
 
 # Timing scenes from the clock tree on: each mode at the slow and the fast corner

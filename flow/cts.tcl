@@ -6,7 +6,7 @@ source $flow_dir/scenes.tcl
 read_db $::env(PNR_DIR)/6_place_detail.odb
 read_scenes 0
 set_dont_use $::env(PNR_DONT_USE_CELLS)
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $::env(PADDED_CELLS) -left 1 -right 1
 
 # Buffer the data ports
 buffer_ports -inputs -outputs

@@ -6,7 +6,7 @@ source $flow_dir/scenes.tcl
 read_db $::env(PNR_DIR)/9_route.odb
 read_scenes
 set_dont_use $::env(PNR_DONT_USE_CELLS)
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $::env(PADDED_CELLS) -left 1 -right 1
 
 # Repair limits and timing on wires extracted with the slow rules that sign-off uses. The flow's own rules
 # read up to a quarter less capacitance, which left eleven scan-enable pins over the slew limit.

@@ -6,7 +6,7 @@ source $flow_dir/scenes.tcl
 read_db $::env(PNR_DIR)/7_cts.odb
 read_scenes
 set_dont_use $::env(PNR_DONT_USE_CELLS)
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $::env(PADDED_CELLS) -left 1 -right 1
 
 # Keep clock trunks on the upper signal layers
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

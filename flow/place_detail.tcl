@@ -14,8 +14,9 @@ estimate_parasitics -placement
 report_clock_slack "before repair"
 repair_timing -setup -skip_pin_swap
 
-# Keep a site free beside each tie cell, which breaks a rule beside some cells
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+# Keep a site free beside the tie cell and and2_0, whose poly cut layers break their spacing rule
+# (npc.2) beside some cells
+set_placement_padding -masters $::env(PADDED_CELLS) -left 1 -right 1
 detailed_placement
 optimize_mirroring
 check_placement -verbose
