@@ -40,9 +40,11 @@ DR-7   medium    Moving lane 1's estimate pair into the south arm left about    
 DR-8   low       The plan gave din a 0.04 ns slew limit, which the Liberty       Corrected in the list of macro pins.                  Sign-off timing, which
                  gives only to addr and wmask.                                                                                         fails a pin name that
                                                                                                                                        matches nothing
-DR-9   high      Every pilot is divided by the same reference (1 + j)/sqrt(2).   Not built yet. The rule is in the block               None yet, open
-                 The pilots of a real cell carry the cell's QPSK sequence, so    specification.
-                 the estimates average out.
+DR-9   high      Every pilot is divided by the same reference (1 + j)/sqrt(2).   Not built yet. The rule is in the block               Planned run cell_sequence:
+                 The pilots of a real cell carry the cell's QPSK sequence, so    specification.                                        two cells with pilot shift 0
+                 the estimates average out.                                                                                            and different identities,
+                                                                                                                                       each block against the
+                                                                                                                                       model. Open
 DR-10  high      With the hop index running across blocks, subframes that were   The hop is loaded from first_hop at each block, and   reset_fft, blocks
                  discarded or never sent put the hop and the phase out of step   theta advances by gap x 504 x F at the configuration
                  with the narrowband and the oscillator.                         beat. Fixed in the design and model.
@@ -60,7 +62,8 @@ DR-13  medium    A new channel with the same hop pattern kept the old tracks,   
 =====  ========  ==============================================================  ====================================================  ===========================
 
 The covering runs exist in the testbench, and you find their vectors, made by
-the reference model, in tests/cases. No result is recorded in runs/ yet for
-the testbench on RTL or netlists, the clock-domain crossing check, the
-floorplan fit check, the CI floorplan check, sign-off timing or the first
-synthesis. DR-9 has no covering run and stays open.
+the reference model, in tests/cases. The run records in runs/ hold their
+results: the first synthesis (r01), the testbench, coverage and mutants (r04,
+r06), the floorplan checks (r04, r06), and the whole sign-off run with its
+crossing, timing and layout checks (r06). DR-9 has no covering run and stays
+open.

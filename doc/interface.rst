@@ -277,7 +277,8 @@ FIGURE subframe_cycles N  Longest subframe in clk_core cycles, between the      
 FIGURE latency_cycles N   Longest latency over every element pair               12
 ========================  ====================================================  =====
 
-Neither figure is recorded in runs/ yet.
+The workload run gives 518 and 12. The run records r04 and r06 in runs/ hold
+these figures and sign-off's judgement of them.
 
 Test and scan
 =============

@@ -397,32 +397,42 @@ counts follow the flop count of the first synthesis.
 Sizes and margins
 =================
 
-These figures are derived, not measured. Those marked as estimates rest on
-the estimated 0.5 mm2 of cells and are fixed at RTL freeze from the placed
-cell area.
+The outline was fixed at RTL freeze from the placed standard-cell area, and
+the other figures are derived. Figures that rest on the SRAM's typical-only
+timing view are estimates.
 
 =======================  =============================================  ==========================
 Quantity                 Derivation                                     Value
 =======================  =============================================  ==========================
 Macro area               8 x 479.78 x 397.5 um                          1,525,700 um2
 Macros with halos        8 x 499.78 x 417.5 um                          1,669,265 um2
-Free area at 45%         0.5 mm2 of cells / 0.45                        1.11 mm2 (estimate)
-L outline                Macros, halos and free area                    2.78 mm2 (estimate)
-Bounding box             L / 0.75, the notch being a quarter            3.7 mm2, about 2,200 by
-                                                                        1,680 um (estimate)
-West arm                 2,200 / 2 against 1,070 um for the block       30 um spare (estimate)
-Accumulator row          2,200 less 4 x 499.78 um                       About 200 um for rows and
-                                                                        the middle gap (estimate)
+Placed cells and taps    Detailed placement of the frozen RTL           613,138 um2
+Free area at 45%         613,138 um2 / 0.45                             1,362,529 um2
+L outline                Macros, halos and free area, snapped to the    3,032,244 um2, of which
+                         rows and sites                                 1,362,979 um2 are free
+Core bounding box        L / 0.75 at 2,200 : 1,680, snapped to rows     2,300.92 x 1,757.12 um
+Die                      Core and a 5 um margin on each side            2,311.04 x 1,768.00 um,
+                                                                        4,085,919 um2
+Notch                    North-east quarter, snapped to the rows        From (1,155.52, 884.00) to
+                                                                        the north-east corner
+West arm                 1,155.52 um against 1,079 um for the block     A 96 um corridor by the
+                         and its west strip                             notch
 Cycles per subframe      252 beats x 2 + start, against 1,008/2 + 56    504 + start <= 560
 Latency                  Rows 1 to 11 and 1 to 12                       11 and 12 <= 12
 out_stream depth         Credit loop of about 13 cycles                 16 beats
 =======================  =============================================  ==========================
 
-The outline is fixed from the placed cell area at RTL freeze, keeping the
-aspect ratio, and the estimate block sets a floor on it. Below about
-0.43 mm2 of cells the outline at 45% would leave the west arm narrower than
-the 1,070 um that the block needs, and the fit check fails. You then change
-the aspect ratio, not the utilization.
+The estimate block sets a floor on the outline. Below about 0.43 mm2 of cells
+the outline at 45% would leave the west arm narrower than the block, and the
+fit check fails. You then change the aspect ratio, not the utilization.
+
+The block leaves three ways north past its lower macros, which block met1 to
+met4: the strip west of it (24 um of rows beyond the halo), the 60 um column
+channel and the corridor by the notch. They carry each lane's estimate words
+south to the combining logic and the upper macros' port-0 wires north to the
+top strip. Global placement keeps the corridor nearly free of cells, and the
+strip and the channel hold no logic. With these, the first global route's
+overflow of 1,124 tracks fell to 5.
 
 In a final repetition a FIFO read takes two credits, one for each element
 pair. Reads come every second cycle, so credits are used at one a cycle. A
@@ -442,14 +452,20 @@ ranges are derived and not yet simulated. The vector generator
 hops with the recommended gains, and it prints "0 sign errors" for the last
 combined subframe of the workload run against the data that it sent.
 
+RTL freeze
+==========
+
+The RTL is frozen at commit 39b042b, and the outline above is derived from its
+placed cell area. After the freeze an RTL change needs a reason from a report,
+a review or a failing test, and its commit and run record give that reason.
+Coverage of lines and branches is part of CI from the freeze on.
+
 Status and known weaknesses
 ===========================
 
-The reference model and the vectors in ``tests/cases`` have been generated and
-checked as above. No result of the testbench on RTL or netlists, synthesis,
-layout or sign-off is recorded in runs/ yet, so the cycle count, the latency
-and the cell count have no measured figure. They will come from the workload
-run and the first synthesis. These weaknesses are known and open:
+The README gives the measured figures against the targets, with the run and
+commit of each, and says what is signed off and what is open. These
+weaknesses are known and open:
 
 * The pilot reference is fixed (see Rules of the design). The block decodes
   only the synthetic signal until the reference generator is built.
@@ -460,3 +476,17 @@ run and the first synthesis. These weaknesses are known and open:
   size of the correlation.
 * The phase advances per element pair, not per symbol. Within one symbol this
   differs from the oscillator by at most 36 x F, about one degree at 40 Hz.
+* An FFT reset that lands in a final repetition ends the block with padding.
+  A probe outside the bench found two timings in which the RTL and the model
+  may differ: the padding may start one beat earlier than in the model, and a
+  flush that lands between a subframe's start and its first beat may count
+  that slot. The bench's reset_fft run does not land in either window, so
+  neither case is settled.
+* The eight scan chains are balanced within each clock but not across the two
+  clocks (see the pending list in signoff/).
+* The layout holds buffers that drive nothing. The repair after the clock
+  tree left eight buf_1 cells on one net, and the antenna repair hung two
+  open-output loads on clock-tree nets. They cost area and clock load, not
+  function.
+* The equivalence check of sign-off proves all but 628 of 24,001 compare
+  points (the lanes' MRC sums), which rest on 20,000 random cycles.

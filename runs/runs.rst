@@ -3,8 +3,10 @@ Runs
 
 Each row is one run of the flow or of a check that decided something. Setup slack is at
 ss_100C_1v60 with 5% OCV, the specification's uncertainties and ideal clocks until the clock tree
-exists. Area is the standard-cell area without the macros. A record of each run stands beside this
-table.
+exists, and hold is the worst over the corners from the tree on. Up to detailed routing the flow's
+own estimates give the figures; r06 and later rows are sign-off's. Area is the standard-cell area
+without the macros. A record of each run stands beside this table, and runs/signoff.csv holds the
+figures of the last recorded sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -12,7 +14,7 @@ table.
    * - Run
      - Commit
      - Stage reached
-     - clk_core WNS / TNS (ns)
+     - clk_core WNS / TNS (ns); from r05 the worst setup scene
      - clk_fft WNS (ns)
      - Hold
      - Overflow
@@ -63,3 +65,30 @@ table.
      - n/a
      - n/a
      - placed netlist equal to the RTL
+   * - `r05 <r05_first_route.rst>`_
+     - 543c6f5
+     - global route, first try
+     - -0.499 / -1.268
+     - not split by clock
+     - +0.101
+     - 1,124 tracks
+     - not routed
+     - 58% of the core
+   * - `r05 <r05_first_route.rst>`_
+     - 543c6f5
+     - detailed route
+     - +0.843 / 0 (flow's rules)
+     - not split by clock
+     - -0.009 (1 endpoint)
+     - 5 tracks at global route
+     - 0 router markers
+     - 589,285 um2
+   * - `r06 <r06_first_signoff.rst>`_
+     - 57a4802
+     - whole sign-off, FAIL
+     - +0.295 / 0
+     - not split by clock
+     - +0.089
+     - n/a
+     - 4 (npc.2), 11 slew pins
+     - 589,285 um2, 54,044 cells
