@@ -7,43 +7,63 @@ combining in two lanes, and streams the combined elements to the soft demapper. 
 sky130hd at 80 MHz, with eight `sky130_sram_1kbyte_1rw1r_32x256_8` macros in place of the withdrawn
 512x32 macro, on an L-shaped outline whose north-east quarter holds the modem's FFT.
 
-![Placed pdsch_rx](doc/placed.png)
+![Routed pdsch_rx](doc/routed.png)
 
-The picture is the placed design at commit d2f55bc (run r03): the four estimate macros in the west
-arm, the four accumulator macros along the south edge, and the notch.
+The picture is the routed design of run r06 (commit 57a4802): the four estimate macros in the west
+arm, the four accumulator macros along the south edge, the logic between them, and the notch.
 
 ## Targets and results
 
-The design is **not signed off**. The flow ends at detailed placement; clock trees, routing and the
-whole sign-off run are not done yet.
+The design is **not signed off**. The first whole sign-off run (r06) failed on DRC (4 npc.2 markers),
+slew (11 scan-enable pins) and the missing figure record; the fixes are in the flow, and the second
+run (r07) on the layout that they give is recorded below.
 
 | Target | Limit | Result | Run and commit |
 |---|---|---|---|
-| clk_core setup, ss_100C_1v60, 5% OCV | slack >= 0 at 12.5 ns | +0.252 ns, placed, ideal clocks | r03, commit d2f55bc |
-| clk_fft setup | slack >= 0 at 16.276 ns | +6.238 ns, placed, ideal clocks | r03, commit d2f55bc |
-| Latency, FIFO read to accumulator write | at most 12 cycles | 12 (`FIGURE latency_cycles`) | bench workload run, commit f9be5cb |
-| Cycles per subframe at two lanes | at most 560 | 518 (`FIGURE subframe_cycles`) | bench workload run, commit f9be5cb |
-| Withdrawn 512x32 macro | no instance | none | floorplan check, commit d2f55bc |
-| Utilization of the free L area | 45% | 44.9% sizing basis, 55.5% placed | floorplan check, commit d2f55bc |
-| Synthesized cells | at most 114,000 | 39,311 (planned about 38,000) | r01, commit d2f55bc |
-| Macro area | 1,525,000 to 1,526,500 um2 | 1,525,700 um2 by the LEF (8 x 479.78 x 397.5), not yet measured by sign-off | not run |
-| Hold, both corners | slack >= 0 | not run | |
-| Static IR drop | 3% per rail | not run | |
-| DRC, LVS, antennas, routing | clean | not run | |
+| clk_core setup, func, ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | slack >= 0 at 12.5 ns | +0.295 ns | r06, 57a4802 |
+| clk_fft setup | slack >= 0 at 16.276 ns | met (sign-off's slack check, all clocks) | r06, 57a4802 |
+| Hold, every corner and mode, 50 ps uncertainty | slack >= 0 | +0.089 ns (ff_n40C_1v95) | r06, 57a4802 |
+| Shift mode at 20 MHz | slack >= 0 | setup +4.711 ns, hold +0.089 ns | r06, 57a4802 |
+| Latency, FIFO read to accumulator write | at most 12 cycles | 12 (`FIGURE latency_cycles`) | r06, sign-off's bench and goals |
+| Cycles per subframe at two lanes | at most 560 | 518 (`FIGURE subframe_cycles`) | r06, sign-off's bench and goals |
+| Withdrawn 512x32 macro | no instance | none | floorplan check on the final layout, r06 |
+| Utilization of the free L area | 45%, fixes the outline at RTL freeze | outline sized for 45.0%; the final cells fill 44.9% | floorplan check, r06 |
+| Static IR drop, 3 mW a macro | at most 3% per rail | 0.03% | r06, 57a4802 |
+| Slew, capacitance, fanout | Liberty and 0.5 ns | 11 pins at up to 0.677 ns | r06, 57a4802 (ECO added since) |
+| DRC | clean | 4 npc.2 markers | r06, 57a4802 (padding added since) |
+| LVS, antennas, router checks | clean | clean | r06, 57a4802 |
+| Scan chains, balance | 8 chains within 10% | 6 at 1,084 to 1,088 flops, 2 at 653 and 654: 66.6% (pending) | floorplan check, r06 |
+| Synthesized cells | at most 76,000 | 39,303 (planned about 38,000) | r06 |
+| Lines and branches covered | at least 90% | 97.4% and 97.0% | r06 |
+
+Sign-off's own figures of the last recorded run are in [runs/signoff.csv](runs/signoff.csv).
+
+### Outline at RTL freeze
+
+The RTL is frozen at commit 39b042b. The outline comes from its placed standard-cell area of
+613,138 um2 (cells and taps) at 45% of the area that the macros, their halos and the notch leave free:
+
+| Figure | Value |
+|---|---|
+| Die (bounding box) | 2,311.04 x 1,768.00 um, die_area_um2 4,085,919 |
+| Core | 2,300.92 x 1,757.12 um |
+| Notch | from (1,155.52, 884.00) to the north-east corner, 1,155.52 x 884.00 um |
+| Free L area | 1,362,979 um2 |
 
 ## What is closed and what is open
 
 Closed: the specification and interface in [doc/](doc/), the bit-exact reference model and its
-vectors, the full RTL at full size, the self-checking testbench (eight runs, all passing on the RTL
-under the simulator and Verilator), coverage and mutants at their bars, the constraints for both
-modes, the floorplan, power grid, scan insertion and placement on the designed outline, the
-equivalence of the placed netlist with the RTL, the four-state reset check, and the early sign-off
-run on the placed layout.
+vectors, the full RTL at full size, the self-checking testbench (ten runs, passing on the RTL and the
+netlists), coverage and mutants above their bars, the constraints for both modes, the floorplan,
+power grid, scan insertion, clock trees, routing, the routed ECO, the merged GDS and the hand-off
+views, the equivalence of the placed netlist with the RTL, and the project's own checks (four-state
+reset, floorplan and scan targets, clock skew and insertion, scan flush through every chain on the
+routed netlist), each also seen to fail on a bad input.
 
-Open: the clock trees, routing, GDS and hand-off views, the whole sign-off run, the scan chain balance
-(listed in `signoff/pending`, because no split of eight single-clock chains comes within 10% at this
-design's flop counts), and the cell-specific pilot reference sequence, which the specification
-requires and the design does not build yet.
+Open: the sign-off itself (see the table), the scan chain balance (listed in `signoff/pending`,
+because no split of eight single-clock chains comes within 10% at this design's flop counts), and
+the cell-specific pilot reference sequence, which the specification requires and the design does not
+build yet. The specification lists the other known weaknesses.
 
 ## Building and testing
 
@@ -53,10 +73,14 @@ You need the installed tools listed in [tools/README.rst](tools/README.rst) and 
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: the bench with coverage and mutants, the flow to detailed placement with the floorplan and scan check, the equivalence of the placed netlist, the four-state reset check and the early sign-off run |
+| `make signoff` | Builds everything to the merged GDS, runs the whole sign-off and then the project's own checks on the final layout, each also on its bad input (about an hour) |
 | `make model` | Regenerates the testbench vectors in `tests/cases/` from the reference model |
 | `make place` | Synthesis, floorplan, power grid, scan insertion and placement |
+| `make cts`, `make route`, `make eco` | Clock trees, routing, and the routed ECO on the slow extraction rules |
+| `make final` | The final database, DEF, netlists, SDC and the GDS |
+| `make views` | The hand-off views in `build/views`: GDS, abstract LEF, a Liberty model per corner, netlist, SPEF and SDC |
 | `make equiv` | Proves the placed netlist equal to the RTL |
 | `make reset-x` | Four-state simulation: no control output is unknown after reset |
-| `make check-floorplan` | Holds the placed design to the floorplan and scan targets |
+| `make check-floorplan`, `make check-clocks`, `make scan-flush` | The floorplan and scan targets, the clock skew and insertion delay, and the scan shift through every chain |
 
 Run records are in [runs/](runs/runs.rst).
