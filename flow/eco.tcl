@@ -8,9 +8,27 @@ read_scenes
 set_dont_use $::env(PNR_DONT_USE_CELLS)
 set_placement_padding -masters $::env(PADDED_CELLS) -left 1 -right 1
 
-# Repair limits and timing on wires extracted with the slow rules that sign-off uses. The flow's own rules
-# read up to a quarter less capacitance, which left eleven scan-enable pins over the slew limit.
 remove_fillers
+
+# Repair the slew of the nets that hold a constant in every mode, the trees of scan_en and test_mode.
+# Extraction leaves them out, and the case analysis keeps their transitions from the timer, but sign-off
+# times their slew: eleven scan-enable pins on one inverter were at 0.66 ns. Time them from their places
+# with the case analysis lifted, and route what changes.
+global_route -start_incremental
+foreach mode {func shift} {
+  set_mode $mode
+  unset_case_analysis [get_ports {scan_en test_mode}]
+}
+estimate_parasitics -placement
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+read_mode_constraints
+detailed_placement
+global_route -end_incremental
+detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -droute_time_limit $::env(DETAILED_ROUTE_SECONDS)
+
+# Repair limits and timing on wires extracted with the slow rules that sign-off uses. The flow's own rules
+# read up to a quarter less capacitance than these.
 repair_routed_timing -extract_args [list -ext_model_file $::env(EXTRACTION_RULES)] \
   -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) -design_args [list -slew_margin $::env(ECO_SLEW_MARGIN)]
 
