@@ -202,7 +202,8 @@ signoff: final
 	    RESET_X_NETLIST=$(PNR_DIR)/final_sim.v || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: the sign-off command and every own check passed"
+	pending=$$({ grep -v '^[^ ]*:' signoff/pending || true; } | cut -d' ' -f1 | tr '\n' ' '); \
+	echo "signoff: the sign-off command and every own check passed; own items still pending: $${pending:-none}"
 
 clean:
 	rm -rf $(SYNTH_DIR) $(PNR_DIR)

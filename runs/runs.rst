@@ -5,8 +5,9 @@ Each row is one run of the flow or of a check that decided something. Setup slac
 ss_100C_1v60 with 5% OCV, the specification's uncertainties and ideal clocks until the clock tree
 exists, and hold is the worst over the corners from the tree on. Up to detailed routing the flow's
 own estimates give the figures; r06 and later rows are sign-off's. Area is the standard-cell area
-without the macros. A record of each run stands beside this table, and runs/signoff.csv holds the
-figures of the last recorded sign-off run.
+without the macros. A record of each run stands beside this table. runs/signoff.csv holds the
+figures of the last recorded sign-off run; ``signoff run --record`` (``make signoff
+SIGNOFF_FLAGS=--record``) writes it, and it is not edited by hand.
 
 .. list-table::
    :header-rows: 1
@@ -92,3 +93,12 @@ figures of the last recorded sign-off run.
      - n/a
      - 4 (npc.2), 11 slew pins
      - 589,285 um2, 54,044 cells
+   * - `r07 <r07_signoff_pass.rst>`_
+     - 6fcdca8
+     - whole sign-off, PASS
+     - +0.320 / 0
+     - not split by clock
+     - +0.095
+     - 6 tracks at global route
+     - 0
+     - 593,135 um2, 53,897 cells

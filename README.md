@@ -9,34 +9,41 @@ sky130hd at 80 MHz, with eight `sky130_sram_1kbyte_1rw1r_32x256_8` macros in pla
 
 ![Routed pdsch_rx](doc/routed.png)
 
-The picture is the routed design of run r06 (commit 57a4802): the four estimate macros in the west
+The picture is the routed design of run r07 (commit 6fcdca8): the four estimate macros in the west
 arm, the four accumulator macros along the south edge, the logic between them, and the notch.
 
 ## Targets and results
 
-The design is **not signed off**. The first whole sign-off run (r06) failed on DRC (4 npc.2 markers),
-slew (11 scan-enable pins) and the missing figure record; the fixes are in the flow, and the second
-run (r07) on the layout that they give is recorded below.
+The sign-off command passes on the routed design (`SIGNOFF PASS pdsch_rx: 29 passed`, run r07), and
+the project's own checks pass on the same layout but one: the scan chain balance is pending, because
+no split of eight single-clock chains comes within 10% at this design's flop counts. The design is
+therefore **not fully signed off**.
 
 | Target | Limit | Result | Run and commit |
 |---|---|---|---|
-| clk_core setup, func, ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | slack >= 0 at 12.5 ns | +0.295 ns | r06, 57a4802 |
-| clk_fft setup | slack >= 0 at 16.276 ns | met (sign-off's slack check, all clocks) | r06, 57a4802 |
-| Hold, every corner and mode, 50 ps uncertainty | slack >= 0 | +0.089 ns (ff_n40C_1v95) | r06, 57a4802 |
-| Shift mode at 20 MHz | slack >= 0 | setup +4.711 ns, hold +0.089 ns | r06, 57a4802 |
-| Latency, FIFO read to accumulator write | at most 12 cycles | 12 (`FIGURE latency_cycles`) | r06, sign-off's bench and goals |
-| Cycles per subframe at two lanes | at most 560 | 518 (`FIGURE subframe_cycles`) | r06, sign-off's bench and goals |
-| Withdrawn 512x32 macro | no instance | none | floorplan check on the final layout, r06 |
-| Utilization of the free L area | 45%, fixes the outline at RTL freeze | outline sized for 45.0%; the final cells fill 44.9% | floorplan check, r06 |
-| Static IR drop, 3 mW a macro | at most 3% per rail | 0.03% | r06, 57a4802 |
-| Slew, capacitance, fanout | Liberty and 0.5 ns | 11 pins at up to 0.677 ns | r06, 57a4802 (ECO added since) |
-| DRC | clean | 4 npc.2 markers | r06, 57a4802 (padding added since) |
-| LVS, antennas, router checks | clean | clean | r06, 57a4802 |
-| Scan chains, balance | 8 chains within 10% | 6 at 1,084 to 1,088 flops, 2 at 653 and 654: 66.6% (pending) | floorplan check, r06 |
-| Synthesized cells | at most 76,000 | 39,303 (planned about 38,000) | r06 |
-| Lines and branches covered | at least 90% | 97.4% and 97.0% | r06 |
+| clk_core setup, func, ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | slack >= 0 at 12.5 ns | +0.320 ns | r07, 6fcdca8 |
+| clk_fft setup, 0.5 ns uncertainty | slack >= 0 at 16.276 ns | met (sign-off's slack check, every clock) | r07, 6fcdca8 |
+| Hold, every corner and mode, 50 ps uncertainty | slack >= 0 | +0.095 ns (ff_n40C_1v95) | r07, 6fcdca8 |
+| Shift mode at 20 MHz | slack >= 0 | setup +4.439 ns, hold +0.095 ns | r07, 6fcdca8 |
+| Latency, FIFO read to accumulator write | at most 12 cycles | 12 (`FIGURE latency_cycles`) | r07, sign-off's bench and goals |
+| Cycles per subframe at two lanes | at most 560 | 518 (`FIGURE subframe_cycles`) | r07, sign-off's bench and goals |
+| Withdrawn 512x32 macro | no instance | none | floorplan check on the final layout, r07 |
+| Utilization of the free L area | 45%, fixes the outline at RTL freeze | outline sized for 45.0%; the final cells fill 45.2% | floorplan check, r07 |
+| Static IR drop, 3 mW a macro | at most 3% per rail | 0.03% (estimate, fed over the met5 pins) | r07, 6fcdca8 |
+| Slew, capacitance, fanout | Liberty's and 0.5 ns | met | r07, 6fcdca8 |
+| DRC, LVS, antennas, router checks | clean | clean (SRAMs as the kit's black boxes) | r07, 6fcdca8 |
+| Clock skew, clock insertion (own check) | spread within 0.3 ns | clk_core 0.259 ns, insertion 3.69 to 3.95 ns at ss; clk_fft 0.031 ns, 2.10 to 2.13 ns | r07, check-clocks |
+| Scan flush through every chain (own check) | every chain shifts | 8 of 8 on the routed netlist | r07, scan-flush |
+| Four-state reset (own check) | no unknown control output | none, on the routed netlist | r07, reset-x |
+| Scan chains, balance | 8 chains within 10% | 6 at 1,084 to 1,088 flops, 2 at 653 and 654: 66.6% (pending) | r07, floorplan check |
+| Synthesized cells | at most 76,000 | 39,303 (planned about 38,000) | r07 |
+| Lines and branches covered | at least 90% | 97.4% and 97.0% | r07 |
 
-Sign-off's own figures of the last recorded run are in [runs/signoff.csv](runs/signoff.csv).
+Sign-off's own figures of this run are in [runs/signoff.csv](runs/signoff.csv), which the command
+wrote (`--record`). The latency and cycle targets are judged by sign-off's goals check on the bench's
+figures, so the project has no script of its own for them. The first whole run (r06) failed on four
+npc.2 markers and eleven scan-enable pins over the slew limit; [runs/](runs/runs.rst) records both
+fixes.
 
 ### Outline at RTL freeze
 
@@ -55,15 +62,17 @@ The RTL is frozen at commit 39b042b. The outline comes from its placed standard-
 Closed: the specification and interface in [doc/](doc/), the bit-exact reference model and its
 vectors, the full RTL at full size, the self-checking testbench (ten runs, passing on the RTL and the
 netlists), coverage and mutants above their bars, the constraints for both modes, the floorplan,
-power grid, scan insertion, clock trees, routing, the routed ECO, the merged GDS and the hand-off
-views, the equivalence of the placed netlist with the RTL, and the project's own checks (four-state
+power grid, scan insertion, clock trees, routing, the routed ECO, the merged GDS, the whole sign-off
+run (SIGNOFF PASS, r07), the hand-off views (`make views`, written from the r07 layout; the LEF and
+timing models were not tried in a top design), the equivalence of the placed netlist with the RTL, and the project's own checks (four-state
 reset, floorplan and scan targets, clock skew and insertion, scan flush through every chain on the
 routed netlist), each also seen to fail on a bad input.
 
-Open: the sign-off itself (see the table), the scan chain balance (listed in `signoff/pending`,
-because no split of eight single-clock chains comes within 10% at this design's flop counts), and
-the cell-specific pilot reference sequence, which the specification requires and the design does not
-build yet. The specification lists the other known weaknesses.
+Open: the scan chain balance (listed in `signoff/pending`), and the cell-specific pilot reference
+sequence, which the specification requires and the design does not build yet, so the block decodes
+only the testbench's synthetic signal. The specification lists the other known weaknesses, among
+them the notes that sign-off prints without failing: 628 of 24,001 equivalence points rest on random
+cycles, density rules are not checked, and power and IR drop are estimates.
 
 ## Building and testing
 
