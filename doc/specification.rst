@@ -485,8 +485,8 @@ weaknesses are known and open:
 * The eight scan chains are balanced within each clock but not across the two
   clocks (see the pending list in signoff/).
 * The layout holds buffers that drive nothing. The repair after the clock
-  tree left eight buf_1 cells on one net, and the antenna repair hung two
-  open-output loads on clock-tree nets. They cost area and clock load, not
-  function.
+  tree left eight buf_1 cells on one net, and the antenna repair added seven
+  open-output loads in the r07 layout, some of them on clock-tree nets. They
+  cost area and clock load, not function.
 * The equivalence check of sign-off proves all but 628 of 24,001 compare
   points (the lanes' MRC sums), which rest on 20,000 random cycles.
