@@ -8,8 +8,10 @@ hop from the cell reference signals, aligns the hops to one phase, combines the
 repetitions of a transport block by maximum-ratio combining over two antennas,
 and streams the combined elements to the soft demapper. The block runs at
 80 MHz on sky130hd and is hardened flat as one level. It contains eight
-``sky130_sram_1kbyte_1rw1r_32x256_8`` macros and about 38,000 placed instances
-(estimate). The chip carries one such receiver.
+``sky130_sram_1kbyte_1rw1r_32x256_8`` macros. The plan estimated about 38,000
+placed instances. Synthesis gives 39,303 cells, and the routed layout holds
+53,897 cells once scan, the clock trees, repair buffers and antenna diodes are
+in (run r07). The chip carries one such receiver.
 
 The SRAM release withdrew the 512x32 macro that the earlier plan was built on.
 No instance of it is left, and the build removes its views from the run-time
