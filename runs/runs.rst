@@ -102,3 +102,12 @@ SIGNOFF_FLAGS=--record``) writes it, and it is not edited by hand.
      - 6 tracks at global route
      - 0
      - 593,135 um2, 53,897 cells
+   * - `r08 <r08_clean_rebuild.rst>`_
+     - 07458db
+     - make signoff from a clean clone, PASS
+     - +0.320 / 0
+     - not split by clock
+     - +0.095
+     - 6 tracks at global route
+     - 0
+     - 593,135 um2, 53,897 cells

@@ -40,7 +40,8 @@ therefore **not fully signed off**.
 | Lines and branches covered | at least 90% | 97.4% and 97.0% | r07 |
 
 Sign-off's own figures of this run are in [runs/signoff.csv](runs/signoff.csv), which the command
-wrote (`--record`). The latency and cycle targets are judged by sign-off's goals check on the bench's
+wrote (`--record`). `make signoff` in a clean clone of commit 07458db rebuilt the same layout and gave
+the same verdict and figures in 43 minutes (r08). The latency and cycle targets are judged by sign-off's goals check on the bench's
 figures, so the project has no script of its own for them. The first whole run (r06) failed on four
 npc.2 markers and eleven scan-enable pins over the slew limit; [runs/](runs/runs.rst) records both
 fixes.
