@@ -3,9 +3,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/scenes.tcl
 
-read_db $::env(PNR_DIR)/6_place_detail.odb
-read_scenes 0
-set_dont_use $::env(PNR_DONT_USE_CELLS)
+load_scene_stage 6_place_detail 0
 set_placement_padding -masters $::env(PADDED_CELLS) -left 1 -right 1
 
 # Buffer the data ports

@@ -3,9 +3,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/scenes.tcl
 
-read_db $::env(PNR_DIR)/9_route.odb
-read_scenes
-set_dont_use $::env(PNR_DONT_USE_CELLS)
+load_scene_stage 9_route
 set_placement_padding -masters $::env(PADDED_CELLS) -left 1 -right 1
 
 remove_fillers
@@ -32,16 +30,8 @@ detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_laye
 repair_routed_timing -extract_args [list -ext_model_file $::env(EXTRACTION_RULES)] \
   -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) -design_args [list -slew_margin $::env(ECO_SLEW_MARGIN)]
 
-# Fill the rows again
-filler_placement $::env(FILL_CELLS)
-connect_supplies
-check_placement -verbose
-
-# Count what is left
-set markers [finish_route]
-set faults [check_wiring]
-check_antennas -report_file $::env(PNR_DIR)/reports/10_eco_antenna.rpt
-puts "eco: $markers router markers and $faults wiring faults left"
+# Fill the rows again and count what is left
+fill_and_count eco 10_eco_antenna.rpt
 
 save_stage 10_eco
 

@@ -3,9 +3,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/scenes.tcl
 
-read_db $::env(PNR_DIR)/7_cts.odb
-read_scenes
-set_dont_use $::env(PNR_DONT_USE_CELLS)
+load_scene_stage 7_cts
 set_placement_padding -masters $::env(PADDED_CELLS) -left 1 -right 1
 
 # Keep clock trunks on the upper signal layers

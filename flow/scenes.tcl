@@ -17,6 +17,24 @@ proc read_scenes {{tree_built 1}} {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 }
 
+# Open a stage saved from the clock tree on
+proc load_scene_stage {stage {tree_built 1}} {
+  read_db $::env(PNR_DIR)/$stage.odb
+  read_scenes $tree_built
+  set_dont_use $::env(PNR_DONT_USE_CELLS)
+}
+
+# Fill the rows, join the supplies, and count the router markers, wiring faults and antennas left
+proc fill_and_count {label report} {
+  filler_placement $::env(FILL_CELLS)
+  connect_supplies
+  check_placement -verbose
+  set markers [finish_route]
+  set faults [check_wiring]
+  check_antennas -report_file $::env(PNR_DIR)/reports/$report
+  puts "$label: $markers router markers and $faults wiring faults left"
+}
+
 # Read each mode's constraints; after the tree their port budgets count from its mean arrival
 proc read_mode_constraints {} {
   foreach sdc $::env(MODE_SDC_FILES) {
