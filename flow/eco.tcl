@@ -8,10 +8,10 @@ set_placement_padding -masters $::env(PADDED_CELLS) -left 1 -right 1
 
 remove_fillers
 
-# Repair the slew of the nets that hold a constant in every mode, the trees of scan_en and test_mode.
-# Extraction leaves them out, and the case analysis keeps their transitions from the timer, but sign-off
-# times their slew: eleven scan-enable pins on one inverter were at 0.66 ns. Time them from their places
-# with the case analysis lifted, and route what changes.
+# Repair the slew of the nets that hold a constant in every mode, the trees of scan_en and test_mode,
+# again on their routed wires. Placement sized them, but extraction leaves them out and the case analysis
+# hides their transitions, while sign-off times their slew. Time them from their places with the case
+# analysis lifted, and route what changes.
 global_route -start_incremental
 foreach mode {func shift} {
   set_mode $mode

@@ -5,9 +5,13 @@ source [file join [file dirname [info script]] common.tcl]
 load_stage 5_scan_stitch
 set_dont_use $::env(PNR_DONT_USE_CELLS)
 
-# Buffer the scan enable and the other long nets, and repair slew, load and fanout
+# Buffer the scan enable and the other long nets, and repair slew, load and fanout. scan_en and test_mode
+# hold a constant in every mode, so their case analysis is lifted here; else their trees are never timed,
+# and sign-off, which judges their slew, found eleven scan-enable pins at 0.66 ns on the routed layout.
+unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Repair setup against the ideal clocks, resizing and buffering only, so that the logic keeps its form
 estimate_parasitics -placement

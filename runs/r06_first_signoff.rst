@@ -1,10 +1,11 @@
 r06: the first whole sign-off run
 =================================
 
-The whole sign-off ran on the routed layout of r05 (the final stage taken from the detailed route,
-before the routed ECO existed) at commit 57a4802's flow, in func and shift at ss_100C_1v60,
-tt_025C_1v80 and ff_n40C_1v95. It took 39 minutes, most of them in the DRC deck (2,362 s) and the
-RTL and LVS checks. The verdict::
+The whole sign-off ran on the routed layout of r05, in func and shift at ss_100C_1v60,
+tt_025C_1v80 and ff_n40C_1v95. The layout came from the detailed route of commit 543c6f5, and its
+final DEF and GDS from earlier versions of the final-stage and GDS-merge scripts, which were still
+uncommitted and landed revised in commit 57a4802. The routed ECO did not exist yet. The run took
+39 minutes, most of them in the DRC deck (2,362 s) and the RTL and LVS checks. The verdict::
 
   SIGNOFF FAIL pdsch_rx (not signed off): 27 passed; failed: drc, electrical, record;
   not applicable: frozen, rebuilt, levels, faults

@@ -85,7 +85,7 @@ SIGNOFF_FLAGS=--record``) writes it, and it is not edited by hand.
      - 0 router markers
      - 589,285 um2
    * - `r06 <r06_first_signoff.rst>`_
-     - 57a4802
+     - 543c6f5, final stage before 57a4802
      - whole sign-off, FAIL
      - +0.295 / 0
      - not split by clock
