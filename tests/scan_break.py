@@ -7,7 +7,7 @@ import sys
 
 STATEMENT = re.compile(r"^\s*(sky130_fd_sc_hd__\w+)\s+(\\\S+\s|\S+)\s*\((.*)\)\s*$", re.S)
 PIN = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[^(),{}]*?)\s*\)")
-REPEATER = re.compile(r"__(buf|bufbuf|clkbuf|inv|clkinv|bufinv|dlygate4sd\d|dlymetal6s\d+s)_\d+$")
+REPEATER = re.compile(r"__(buf|bufbuf|clkbuf|inv|clkinv|bufinv|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\d+s)_\d+$")
 
 
 def read_cells(text):
