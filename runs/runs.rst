@@ -111,3 +111,12 @@ SIGNOFF_FLAGS=--record``) writes it, and it is not edited by hand.
      - 6 tracks at global route
      - 0
      - 593,135 um2, 53,897 cells
+   * - `r09 <r09_tree_sizing.rst>`_
+     - e797233
+     - whole sign-off, PASS; one own check's tool fixed and run again
+     - +0.234 / 0
+     - not split by clock
+     - +0.144
+     - 19 tracks at global route
+     - 0
+     - 590,571 um2, 55,490 cells

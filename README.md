@@ -9,42 +9,44 @@ sky130hd at 80 MHz, with eight `sky130_sram_1kbyte_1rw1r_32x256_8` macros in pla
 
 ![Routed pdsch_rx](doc/routed.png)
 
-The picture is the routed design of run r07 (commit 6fcdca8): the four estimate macros in the west
+The picture is the routed design of run r09 (commit e797233): the four estimate macros in the west
 arm, the four accumulator macros along the south edge, the logic between them, and the notch.
 
 ## Targets and results
 
-The sign-off command passes on the routed design (`SIGNOFF PASS pdsch_rx: 29 passed`, run r07), and
+The sign-off command passes on the routed design (`SIGNOFF PASS pdsch_rx: 29 passed`, run r09), and
 the project's own checks pass on the same layout but one: the scan chain balance is pending, because
 no split of eight single-clock chains comes within 10% at this design's flop counts. The design is
 therefore **not fully signed off**.
 
 | Target | Limit | Result | Run and commit |
 |---|---|---|---|
-| clk_core setup, func, ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | slack >= 0 at 12.5 ns | +0.320 ns | r07, 6fcdca8 |
-| clk_fft setup, 0.5 ns uncertainty | slack >= 0 at 16.276 ns | met (sign-off's slack check, every clock) | r07, 6fcdca8 |
-| Hold, every corner and mode, 50 ps uncertainty | slack >= 0 | +0.095 ns (ff_n40C_1v95) | r07, 6fcdca8 |
-| Shift mode at 20 MHz | slack >= 0 | setup +4.439 ns, hold +0.095 ns | r07, 6fcdca8 |
-| Latency, FIFO read to accumulator write | at most 12 cycles | 12 (`FIGURE latency_cycles`) | r07, sign-off's bench and goals |
-| Cycles per subframe at two lanes | at most 560 | 518 (`FIGURE subframe_cycles`) | r07, sign-off's bench and goals |
-| Withdrawn 512x32 macro | no instance | none | floorplan check on the final layout, r07 |
-| Utilization of the free L area | 45%, fixes the outline at RTL freeze | outline sized for 45.0%; the final cells fill 45.2% | floorplan check, r07 |
-| Static IR drop, 3 mW a macro | at most 3% per rail | 0.03% (estimate, fed over the met5 pins) | r07, 6fcdca8 |
-| Slew, capacitance, fanout | Liberty's and 0.5 ns | met | r07, 6fcdca8 |
-| DRC, LVS, antennas, router checks | clean | clean (SRAMs as the kit's black boxes) | r07, 6fcdca8 |
-| Clock skew, clock insertion (own check) | spread within 0.3 ns | clk_core 0.259 ns, insertion 3.69 to 3.95 ns at ss; clk_fft 0.031 ns, 2.10 to 2.13 ns | r07, check-clocks |
-| Scan flush through every chain (own check) | every chain shifts | 8 of 8 on the routed netlist | r07, scan-flush |
-| Four-state reset (own check) | no unknown control output | none, on the routed netlist | r07, reset-x |
-| Scan chains, balance | 8 chains within 10% | 6 at 1,084 to 1,088 flops, 2 at 653 and 654: 66.6% (pending) | r07, floorplan check |
-| Synthesized cells | at most 76,000 | 39,303 (planned about 38,000) | r07 |
-| Lines and branches covered | at least 90% | 97.4% and 97.0% | r07 |
+| clk_core setup, func, ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | slack >= 0 at 12.5 ns | +0.234 ns | r09, e797233 |
+| clk_fft setup, 0.5 ns uncertainty | slack >= 0 at 16.276 ns | met (sign-off's slack check, every clock) | r09, e797233 |
+| Hold, every corner and mode, 50 ps uncertainty | slack >= 0 | +0.144 ns | r09, e797233 |
+| Shift mode at 20 MHz | slack >= 0 | setup +4.592 ns, hold +0.144 ns | r09, e797233 |
+| Latency, FIFO read to accumulator write | at most 12 cycles | 12 (`FIGURE latency_cycles`) | r09, sign-off's bench and goals |
+| Cycles per subframe at two lanes | at most 560 | 518 (`FIGURE subframe_cycles`) | r09, sign-off's bench and goals |
+| Withdrawn 512x32 macro | no instance | none | floorplan check on the final layout, r09 |
+| Utilization of the free L area | 45%, fixes the outline at RTL freeze | outline sized for 45.0%; the final cells fill 45.0% | floorplan check, r09 |
+| Static IR drop, 3 mW a macro | at most 3% per rail | 0.03% (estimate, fed over the met5 pins) | r09, e797233 |
+| Slew, capacitance, fanout | Liberty's and 0.5 ns | met | r09, e797233 |
+| DRC, LVS, antennas, router checks | clean | clean (SRAMs as the kit's black boxes) | r09, e797233 |
+| Clock skew, clock insertion (own check) | spread within 0.3 ns | clk_core 0.160 ns, insertion 3.64 to 3.80 ns at ss; clk_fft 0.070 ns, 2.15 to 2.22 ns | r09, check-clocks |
+| Scan flush through every chain (own check) | every chain shifts | 8 of 8 on the routed netlist | r09, scan-flush |
+| Four-state reset (own check) | no unknown control output | none, on the routed netlist | r09, reset-x |
+| Scan chains, balance | 8 chains within 10% | 6 at 1,084 to 1,088 flops, 2 at 653 and 654: 66.6% (pending) | r09, floorplan check |
+| Synthesized cells | at most 76,000 | 39,303 (planned about 38,000) | r09 |
+| Lines and branches covered | at least 90% | 97.4% and 97.0% | r09 |
 
-Sign-off's own figures of this run are in [runs/signoff.csv](runs/signoff.csv), which the command
-wrote (`--record`). `make signoff` in a clean clone of commit 07458db rebuilt the same layout and gave
-the same verdict and figures in 43 minutes (r08). The latency and cycle targets are judged by sign-off's goals check on the bench's
+Sign-off's own figures of r09 are in [runs/signoff.csv](runs/signoff.csv), which the command wrote
+(`--record`). The latency and cycle targets are judged by sign-off's goals check on the bench's
 figures, so the project has no script of its own for them. The first whole run (r06) failed on four
-npc.2 markers and eleven scan-enable pins over the slew limit; [runs/](runs/runs.rst) records both
-fixes.
+npc.2 markers and eleven scan-enable pins over the slew limit, and r07 passed with those fixed in the
+routed ECO. `make signoff` in a clean clone of commit 07458db reproduced r07 exactly (r08). r09 moved
+the scan-enable fix to placement, where that tree is built, and its own checks needed one repair of
+the scan chain breaker in tests/, after which that check alone was run again. [runs/](runs/runs.rst)
+records each run.
 
 ### Outline at RTL freeze
 
@@ -64,7 +66,7 @@ Closed: the specification and interface in [doc/](doc/), the bit-exact reference
 vectors, the full RTL at full size, the self-checking testbench (ten runs, passing on the RTL and the
 netlists), coverage and mutants above their bars, the constraints for both modes, the floorplan,
 power grid, scan insertion, clock trees, routing, the routed ECO, the merged GDS, the whole sign-off
-run (SIGNOFF PASS, r07), the hand-off views (`make views`, written from the r07 layout; the LEF and
+run (SIGNOFF PASS, r09), the hand-off views (`make views`, written from the r09 layout; the LEF and
 timing models were not tried in a top design), the equivalence of the placed netlist with the RTL, and the project's own checks (four-state
 reset, floorplan and scan targets, clock skew and insertion, scan flush through every chain on the
 routed netlist), each also seen to fail on a bad input.
