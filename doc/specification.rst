@@ -33,7 +33,7 @@ narrowband, estimate track and phase offset. For every subframe:
 #. elem_seq reads one beat from elem_fifo every second cycle and hands two
    elements a cycle to the lanes. Element k of a symbol goes to lane k mod 2.
 #. Each lane reads the hop's estimate, combines the two antennas, rotates the
-   result by the phase of its element pair and adds it into its accumulators.
+   result by the phase of its symbol and adds it into its accumulators.
 #. pilot_ref generates the cell's reference value of every pilot, and
    pilot_ls divides each pilot by its reference and sums them. When all 252
    beats have arrived, freq_interp,
@@ -181,11 +181,40 @@ the estimate is ``(a * P[i] + b * P[i+1]) >> 8``, where (a, b) is (256, 0),
 Derotation and track averaging
 ------------------------------
 
-Each interpolated estimate is rotated by exp(-j phi_m) with the lane's
-rotation formula and table (see Lane datapath), where phi_m is the hop's phase
-at the middle of the subframe. The new estimate is ``sat(rotated >> 2, 8)``
-for I and Q. Derotation removes the oscillator's drift, so that tracks taken
-at different times can be averaged.
+Each interpolated estimate is rotated by exp(-j phi_e) with the lane's
+rotation formula and table (see Lane datapath), where phi_e is the hop's phase
+at the time of the estimate's pilots. Pilots of symbols 0 and 7 lie at the
+middles of those symbols, on average 144 element pairs into the subframe, and
+those of symbols 4 and 11 at 288 pairs. Grid point i comes from symbols 0
+and 7 when i is even and the pilot shift v is below 3, or when i is odd and v
+is 3 or more, and from symbols 4 and 11 otherwise. An estimate with the low
+neighbour P[i] and fraction f (as above, f = 0 at both clamped ends) takes
+
+* ``phi_e = theta + (144 + 48 x f) x F + offset[h]`` when P[i] comes from
+  symbols 0 and 7,
+* ``phi_e = theta + (288 - 48 x f) x F + offset[h]`` when it comes from
+  symbols 4 and 11,
+
+so phi_e is one of four phases at 144, 192, 240 and 288 pairs, the phase that
+the two interpolation weights give (1/3 and 2/3 for the weights 85/256 and
+171/256). theta, F and offset[h] are the subframe's, as the data uses them.
+The new estimate is ``sat(rotated >> 2, 8)`` for I and Q. Derotation removes
+the oscillator's drift, so that tracks taken at different times can be
+averaged.
+
+Derotating the interpolated estimate, rather than each pilot sum before
+interpolation, leaves a small error. With weights a and b (a + b = 1), pilot
+values H1 and H2 at phases p1 and p2, and d = p2 - p1, the estimate
+derotated at a x p1 + b x p2 is ``a H1 exp(j b d) + b H2 exp(-j a d)``, where
+derotating each sum gives ``a H1 + b H2``. For a channel that is equal at both
+grid points the difference is ``-a b d^2 / 2`` to second order, a real factor
+that changes the magnitude and not the phase, and the phase error is
+``a b (b - a) d^3 / 6``. With a b at most 2/9, a b (b - a) at most 2/27
+and d = 144 x F, that is a loss of 0.06% in magnitude and under 0.001
+degrees at 40 Hz, and 2.2% and 0.06 degrees at 250 Hz. Where the channel differs between the two grid points the
+first-order term ``j a b d (H1 - H2)`` remains, at most 2/9 of d times the
+channel's change over three subcarriers. The weights 85/256 and 171/256 stand
+for 1/3 and 2/3, which moves phi_e by 0.2 x F, under 0.04 degrees at 250 Hz.
 
 est_track keeps a count c (0 to 3) for each hop. With c = 0 the new estimate
 becomes the track. Otherwise each component becomes
@@ -246,20 +275,37 @@ pairs per 1 ms subframe its LSB is about 0.030 Hz. At the start of a subframe:
 #. theta advances by 504 x F, with F from before the correction. The first
    subframe after a reset or a new channel takes theta = 0 instead.
 #. The correction from two slots before is added to F and to its hop's offset.
-#. The mid-subframe phase becomes ``phi_m = theta + 252 x F + offset[h]``.
+#. The four estimate phases ``theta + K x F + offset[h]`` for K = 144, 192,
+   240 and 288 are formed by shifts and adds, and kept as their top 10 bits,
+   which is all that the table reads.
 
-The pair phase starts at theta and advances by F before each element pair.
-The lanes rotate the pair by the pair phase plus offset[h]. This loop closes
-in one cycle (offset select and a 24-bit three-input add). Its output register
-is duplicated, one copy placed at each lane, so the loop does not drive the
-fan-out. A configuration beat also advances theta by gap x 504 x F.
+Every element of symbol s (0 to 13) is rotated by the phase at the middle of
+its symbol, ``theta + (36 x s + 18) x F + offset[h]``. The symbol phase starts
+at theta + 18 x F and advances by 36 x F after the pair at subcarriers 70 and
+71, the last of each symbol. Both steps are formed once a subframe, since F
+moves only at a subframe's start. The phase advances on the pair in row 2,
+which the lanes rotate, and each lane's copy of it is the symbol phase plus
+offset[h], taken with that pair. An assertion holds that a lane's copy
+changes only with a symbol's first pair. This loop closes in one cycle (a
+24-bit add of the held step). Its output register is duplicated, one copy
+placed at each lane, so the loop does not drive the fan-out. A configuration
+beat also advances theta by gap x 504 x F.
+
+The symbols are taken as evenly spaced, 36 pairs apart. In a 30.72 MHz
+sample grid the longer cyclic prefix of symbols 0 and 7 (160 samples against
+144) moves a symbol's middle by at most 16 of the 30,720 samples of a
+subframe, so the phase differs from the oscillator's by at most 16/30,720 x
+504 x F, about 0.26 x F (under 0.05 degrees at 250 Hz). The mean of the data
+phases over a subframe stays theta + 252 x F, and tracks taken at different
+times are derotated alike, so the drift loop, its gains and the 504 x F
+advance are those of release 1.0.
 
 Lane datapath
 -------------
 
 Each lane takes one element a cycle. E is the track word (8-bit I and Q per
-antenna), Y the received element (10-bit I and Q per antenna) and phi the pair
-phase plus the hop's offset. Sums run over both antennas.
+antenna), Y the received element (10-bit I and Q per antenna) and phi the
+symbol phase plus the hop's offset. Sums run over both antennas.
 
 ============  ==============================================  ==================
 Step          Operation                                       Width
@@ -583,23 +629,31 @@ frequency offset must keep that drift below half a turn. This gives ±125 Hz
 with four hops (4 ms between visits) and ±250 Hz with two (2 ms). The model
 confirms both edges (``python3 model/pull_in.py``, recommended gains, 96
 subframes to settle and then a block of eight). Inside the ranges F settles
-to within 0.3 Hz of the offset in 25 to 51 subframes and the last combined
+to within 0.3 Hz of the offset in 25 to 49 subframes and the last combined
 subframe has no sign errors. Beyond them the loop locks on an alias,
 F = f -/+ 1000/N Hz, which nothing in the block detects.
 
-=====  ==========  ===========  ========  ===================  ===================
-Hops   Offset      Factor of    F at end  Settled (subframes)  Sign errors of 960
+=====  ==========  ===========  ================  ===================  ===================
+Hops   Offset      Factor of    F at end (Hz)     Settled (subframes)  Sign errors of 960
                    the edge
-=====  ==========  ===========  ========  ===================  ===================
-4      ±100 Hz     0.80         ±100.1    25 and 33            0
-4      ±118.75 Hz  0.95         ±118.7    25 and 29            0
-4      ±131.25 Hz  1.05         ∓118.7    never                44 and 46
-4      ±150 Hz     1.20         ∓100.1    never                57 and 63
-2      ±200 Hz     0.80         ±200.1    39                   0
-2      ±237.5 Hz   0.95         ±237.5    38 and 51            0
-2      ±262.5 Hz   1.05         ∓237.4    never                479 and 483
-2      ±300 Hz     1.20         ∓200.1    never                480 and 483
-=====  ==========  ===========  ========  ===================  ===================
+=====  ==========  ===========  ================  ===================  ===================
+4      ±100 Hz     0.80         +99.95, -100.01   25 and 33            0
+4      ±118.75 Hz  0.95         +118.69, -118.66  25 and 29            0
+4      ±131.25 Hz  1.05         -118.75, +118.66  never                102 and 102
+4      ±150 Hz     1.20         -99.95, +100.01   never                102 and 100
+2      ±200 Hz     0.80         +200.04, -200.13  39 and 38            0
+2      ±237.5 Hz   0.95         +237.26, -237.74  49 and 38            0
+2      ±262.5 Hz   1.05         -237.56, +237.32  never                481 and 481
+2      ±300 Hz     1.20         -200.34, +199.77  never                481 and 480
+=====  ==========  ===========  ================  ===================  ===================
+
+Release 1.0 had the same edges and no sign errors inside them, and settled
+within two subframes of these counts (``python3 model/pull_in.py --release
+1.0`` gives its table). On an alias with four hops it showed 44 to 63 sign
+errors against 100 to 102 now. The alias leaves a phase ramp of f - F over
+each subframe. Release 1.0's own errors, the ramp within a symbol and the late
+derotation of the estimates of symbols 0 and 7, grow with F, which on an alias
+has the opposite sign to f - F, so they cancelled part of that ramp.
 
 The vector generator (``python3 model/make_cases.py``) applies a residual
 offset of 40 Hz with the recommended gains and sends the cell's true
@@ -608,6 +662,44 @@ elements" for the last combined subframe of each settled block of the
 workload and cell_sequence runs, against the data that it sent. The pilot
 positions are left out of that count, because their values change from one
 repetition to the next.
+
+Phase error
+-----------
+
+You get the phase error of the combined elements against an ideal oscillator
+from the model with ``python3 model/phase_error.py``, which runs release 1.0
+and release 1.1 on the same streams. The channel is
+static and frequency selective, without noise, at an amplitude of 350. The
+oscillator's phase is taken at the middle of each symbol's useful part in a
+30.72 MHz sample grid with the normal cyclic prefix. F is set to the offset's
+value, rounded, and the oscillator runs at exactly that F, with the drift
+corrections switched off, so only the time alignment of the phases is
+measured. Two hops take two blocks of four repetitions, once with pilot shift
+1 and once with 4. The error is the angle of each of the 960 data elements of
+the last combined subframe against the QPSK symbol sent, over both pilot
+shifts. The table gives the mean, RMS and maximum of its size in degrees.
+
+======  =====  =======  ====================  ========================  ===========
+Offset  F      Release  Measured              Expected                  Cyclic
+                        (mean, RMS, max)      (mean, RMS, max)          prefix
+======  =====  =======  ====================  ========================  ===========
+0 Hz    0      Both     0.29, 0.36, 0.95      0, 0, 0                   0
+40 Hz   1332   1.0      1.47, 1.78, 3.99      1.37, 1.68, 3.57          0.008
+40 Hz   1332   1.1      0.29, 0.36, 1.03      0.004, 0.005, 0.006       0.008
+250 Hz  8322   1.0      8.66, 10.61, 22.21    8.55, 10.53, 22.32        0.047
+250 Hz  8322   1.1      0.33, 0.41, 1.15      0.066, 0.081, 0.099       0.047
+======  =====  =======  ====================  ========================  ===========
+
+At 0 Hz every phase is zero, so that row is the rounding floor of the
+datapath. The expected error is that of a flat channel with evenly spaced
+symbols. For release 1.0 it is the ramp within a symbol (17 x F to -18 x F)
+less the estimate's error of -108 x F (symbols 0 and 7) or +36 x F (symbols 4
+and 11), interpolated. For release 1.1 it is the interpolation term and the
+weights of Derotation and track averaging. The last column is the cyclic
+prefix's bound, 16/30,720 x 504 x F, which adds to the expected maximum.
+Release 1.1 stays within 0.05 degrees of the floor on average at both
+offsets, and release 1.0 is off by 1.5 degrees on average at 40 Hz and by 9
+degrees at 250 Hz.
 
 Verification
 ============
@@ -673,8 +765,9 @@ The README gives the measured figures against the targets, with the run and
 commit of each, and says what is signed off and what is open. These
 weaknesses are known and open:
 
-* The phase advances per element pair, not per symbol. Within one symbol this
-  differs from the oscillator by at most 36 x F, about one degree at 40 Hz.
+* The data phase takes the symbols as evenly spaced, and each estimate is
+  derotated after interpolation. Both leave under 0.15 degrees at 250 Hz
+  (see Phase error), well below the datapath's rounding floor.
 * Sign-off's comparison of the final netlist with the RTL leaves 676 of its
   26,857 compare points to 20,000 random cycles (run r13). They are the
   registers behind products and sums of products: the MRC and rotation

@@ -40,12 +40,15 @@ class Channel:
         gain, phase, slope = self.taps[key]
         return gain * cmath.exp(1j * (phase + slope * subcarrier + self.hop_phase[narrowband]))
 
+    def drift(self, time_ms, symbol):
+        return cmath.exp(2j * math.pi * self.frequency_hz * (time_ms + symbol / 14.0) * 1e-3)
+
     def subframe(self, narrowband, time_ms, pilot_shift, data_seed, references, silent=False):
         data_random = random.Random(data_seed)
         beats = []
         sent = []
         for symbol in range(model.SYMBOLS):
-            drift = cmath.exp(2j * math.pi * self.frequency_hz * (time_ms + symbol / 14.0) * 1e-3)
+            drift = self.drift(time_ms, symbol)
             row = []
             for subcarrier in range(model.SUBCARRIERS):
                 if model.is_pilot(symbol, subcarrier, pilot_shift):
@@ -106,12 +109,16 @@ class Stream:
     """Input beats, model events and the expected output of one run."""
 
     fixed_reference = False
+    release = "1.1"
 
     def __init__(self, name, seed, cell_id, first_subframe, bandwidth, narrowbands):
         self.name = name
         self.channel = Channel(seed)
         self.data_random = random.Random(seed + 1000)
-        self.receiver = FixedReferenceReceiver() if self.fixed_reference else model.Receiver()
+        if self.fixed_reference:
+            self.receiver = FixedReferenceReceiver(self.release)
+        else:
+            self.receiver = model.Receiver(self.release)
         self.beats = []
         self.time_ms = 0
         self.sent = []

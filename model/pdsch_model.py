@@ -14,6 +14,8 @@ PHASE_BITS = 24
 PHASE_MASK = (1 << PHASE_BITS) - 1
 CORDIC_STEPS = 14
 INTERP_WEIGHTS = ((256, 0), (171, 85), (85, 171))
+PAIRS_PER_SYMBOL = SUBCARRIERS // 2
+RELEASES = ("1.0", "1.1")
 PILOTS_PER_SYMBOL = SUBCARRIERS // 6
 BANDWIDTHS = (6, 15, 25, 50, 75, 100)
 MAX_BANDWIDTH = 110
@@ -190,21 +192,44 @@ def is_pilot(symbol, subcarrier, pilot_shift):
     return False
 
 
+def grid_neighbour(subcarrier, grid_offset):
+    """Low grid point and fraction of a subcarrier, the fraction 0 at both clamped ends."""
+    if subcarrier <= grid_offset:
+        return 0, 0
+    if subcarrier >= 3 * (PILOT_GRID - 1) + grid_offset:
+        return PILOT_GRID - 1, 0
+    return divmod(subcarrier - grid_offset, 3)
+
+
 def interpolate(pilots, subcarrier, grid_offset):
     """Linear interpolation of one component across the pilot grid."""
-    if subcarrier <= grid_offset:
-        return pilots[0]
-    if subcarrier >= 3 * (PILOT_GRID - 1) + grid_offset:
-        return pilots[PILOT_GRID - 1]
-    index, fraction = divmod(subcarrier - grid_offset, 3)
+    index, fraction = grid_neighbour(subcarrier, grid_offset)
+    if fraction == 0:
+        return pilots[index]
     weight_low, weight_high = INTERP_WEIGHTS[fraction]
     return (weight_low * pilots[index] + weight_high * pilots[index + 1]) >> 8
 
 
-class Receiver:
-    """Beat-level model of the clk_core side. Timing does not change the outputs."""
+def estimate_step(subcarrier, pilot_shift):
+    """Pairs from the subframe start to the time of an interpolated estimate's pilots."""
+    index, fraction = grid_neighbour(subcarrier, pilot_shift % 3)
+    if (index % 2 == 0) == (pilot_shift < 3):
+        return 144 + 48 * fraction
+    return 288 - 48 * fraction
 
-    def __init__(self):
+
+class Receiver:
+    """Beat-level model of the clk_core side. Timing does not change the outputs.
+
+    Release 1.0 rotates each element pair by its own pair phase and derotates every estimate at the middle of the
+    subframe. Release 1.1 rotates by the phase at the middle of each symbol and derotates each estimate at the time
+    of its pilots.
+    """
+
+    def __init__(self, release="1.1"):
+        if release not in RELEASES:
+            raise ValueError("unknown release %r" % (release,))
+        self.release = release
         self.reset()
 
     def reset(self):
@@ -273,6 +298,10 @@ class Receiver:
         self.contribution_seen = self.contribution_seen or self.contributing
         self.middle_phase = wrap(self.theta + 252 * self.frequency + self.offset[self.hop])
         self.pair_phase = self.theta
+        self.symbol_phase = wrap(self.theta + (PAIRS_PER_SYMBOL // 2) * self.frequency)
+        self.estimate_phases = {
+            step: wrap(self.theta + step * self.frequency + self.offset[self.hop]) for step in (144, 192, 240, 288)
+        }
         self.pilot_sums = [[[0, 0] for _ in range(2)] for _ in range(PILOT_GRID)]
         self.references = self.subframe_references()
         self.subframe_slot = self.slot
@@ -288,7 +317,10 @@ class Receiver:
         symbol, beat_in_symbol = divmod(self.beat, BEATS_PER_SYMBOL)
         for pair in range(2):
             self.pair_phase = wrap(self.pair_phase + self.frequency)
-            phase = wrap(self.pair_phase + self.offset[self.hop])
+            if self.release == "1.0":
+                phase = wrap(self.pair_phase + self.offset[self.hop])
+            else:
+                phase = wrap(self.symbol_phase + self.offset[self.hop])
             words = []
             for lane in range(2):
                 subcarrier = 4 * beat_in_symbol + 2 * pair + lane
@@ -297,6 +329,10 @@ class Receiver:
             if self.final:
                 self.emit(words[0], words[1], last)
         self.extract_pilots(symbol, beat_in_symbol, elements)
+
+        # Step the symbol phase after the last pair of a symbol
+        if beat_in_symbol == BEATS_PER_SYMBOL - 1:
+            self.symbol_phase = wrap(self.symbol_phase + PAIRS_PER_SYMBOL * self.frequency)
         self.beat += 1
         if self.beat == BEATS_PER_SUBFRAME:
             self.update_track()
@@ -364,18 +400,23 @@ class Receiver:
     # Track update and drift estimate
     def update_track(self):
         hop = self.hop
-        grid_offset = self.config["pilot_shift"] % 3
+        pilot_shift = self.config["pilot_shift"]
+        grid_offset = pilot_shift % 3
         pilots = [[[self.pilot_sums[i][a][c] >> 2 for i in range(PILOT_GRID)] for c in range(2)] for a in range(2)]
         count = self.track_count[hop]
         shift = min(count, 3)
         correlation_i = 0
         correlation_q = 0
         for subcarrier in range(SUBCARRIERS):
+            if self.release == "1.0":
+                phase = self.middle_phase
+            else:
+                phase = self.estimate_phases[estimate_step(subcarrier, pilot_shift)]
             word = []
             for antenna in range(2):
                 estimate_i = interpolate(pilots[antenna][0], subcarrier, grid_offset)
                 estimate_q = interpolate(pilots[antenna][1], subcarrier, grid_offset)
-                rotated_i, rotated_q = rotate(estimate_i, estimate_q, self.middle_phase)
+                rotated_i, rotated_q = rotate(estimate_i, estimate_q, phase)
                 new_i = saturate(rotated_i >> 2, 8)
                 new_q = saturate(rotated_q >> 2, 8)
                 old_i, old_q = self.track[hop][subcarrier][antenna]

@@ -47,10 +47,12 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--settle", type=int, default=96, help="subframes of the settling block")
     parser.add_argument("--seed", type=int, default=21)
+    parser.add_argument("--release", choices=model.RELEASES, default=cases.Stream.release)
     arguments = parser.parse_args()
+    cases.Stream.release = arguments.release
 
-    print("pull_in: kp_shift 0, ki_shift 13, %d settling subframes, then a block of 8 measured"
-          % arguments.settle)
+    print("pull_in: release %s, kp_shift 0, ki_shift 13, %d settling subframes, then a block of 8 measured"
+          % (arguments.release, arguments.settle))
     print("%4s %6s %7s %9s %10s %10s %8s %13s" % (
         "hops", "edge", "factor", "offset", "final F", "residual", "settled", "sign errors"))
     for hops in (4, 2):

@@ -10,7 +10,7 @@ module est_track (
   input  logic          launch,
   input  logic [1:0]    launch_hop,
   input  logic          launch_parity,
-  input  logic [23:0]   middle_phase,
+  input  logic [9:0]    estimate_phase [4],
   input  logic [2:0]    pilot_shift,
 
   // Pilot sums of the subframe
@@ -53,6 +53,9 @@ module est_track (
   logic signed [8:0] sine;
   logic signed [8:0] lut_cosine;
   logic signed [8:0] lut_sine;
+  logic [9:0] estimate_index [4];
+  logic       first_odd;
+  logic [1:0] phase_select;
 
   clock_gate u_gate (
     .clk         (clk),
@@ -61,8 +64,9 @@ module est_track (
     .gated_clock (gated_clock)
   );
 
+  // Each estimate is derotated at the phase of its pilots' time, chosen by its interpolation weights
   rotate_lut u_lut (
-    .index  (middle_phase[23:14]),
+    .index  (estimate_index[phase_select]),
     .cosine (lut_cosine),
     .sine   (lut_sine)
   );
@@ -90,7 +94,9 @@ module est_track (
     .sums        (sums),
     .subcarrier  (read_subcarrier),
     .grid_offset (grid_offset),
-    .estimate    (interpolated)
+    .first_odd   (first_odd),
+    .estimate    (interpolated),
+    .phase_select (phase_select)
   );
 
   always_ff @(posedge gated_clock or negedge reset_n) begin
@@ -234,8 +240,12 @@ module est_track (
       drift_start <= 1'b0;
       drift_finish <= 1'b0;
       grid_offset <= '0;
+      first_odd <= 1'b0;
       cosine <= '0;
       sine <= '0;
+      for (int code = 0; code < 4; code++) begin
+        estimate_index[code] <= '0;
+      end
       for (int track = 0; track < 4; track++) begin
         count[track] <= '0;
       end
@@ -243,6 +253,8 @@ module est_track (
       done <= 1'b0;
       drift_start <= 1'b0;
       drift_finish <= 1'b0;
+      cosine <= lut_cosine;
+      sine <= lut_sine;
       if (clear) begin
         busy <= 1'b0;
         waiting <= 1'b0;
@@ -256,8 +268,10 @@ module est_track (
         hop <= launch_hop;
         done_parity <= launch_parity;
         grid_offset <= pilot_shift >= 3'd3 ? 2'(pilot_shift - 3'd3) : pilot_shift[1:0];
-        cosine <= lut_cosine;
-        sine <= lut_sine;
+        first_odd <= pilot_shift >= 3'd3;
+        for (int code = 0; code < 4; code++) begin
+          estimate_index[code] <= estimate_phase[code];
+        end
         drift_start <= 1'b1;
       end else if (busy && !waiting) begin
         cycle <= cycle + 8'd1;

@@ -5,7 +5,9 @@ module freq_interp (
   input  logic [1151:0] sums,
   input  logic [6:0]    subcarrier,
   input  logic [1:0]    grid_offset,
-  output logic [39:0]   estimate
+  input  logic          first_odd,
+  output logic [39:0]   estimate,
+  output logic [1:0]    phase_select
 );
 
   logic [6:0] distance;
@@ -46,13 +48,19 @@ module freq_interp (
     endcase
   end
 
-  // Select the two neighbours, then weight them a cycle later
+  // Select the two neighbours, then weight them a cycle later. Grid points of symbols 0 and 7 (even ones,
+  // or odd ones where the first pilot is in the second half of the grid) carry the phase at 144 pairs, those
+  // of symbols 4 and 11 that at 288; the estimate takes 144 + 48 x code pairs as its weights give it.
   logic [8:0] low_weight_held;
   logic [8:0] high_weight_held;
+  logic       low_early;
+
+  assign low_early = low_index[0] == first_odd;
 
   always_ff @(posedge clk) begin
     low_weight_held <= low_weight;
     high_weight_held <= high_weight;
+    phase_select <= low_early ? fraction : 2'd3 - fraction;
   end
 
   for (genvar antenna = 0; antenna < 2; antenna++) begin : g_antenna

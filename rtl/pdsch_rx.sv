@@ -251,7 +251,7 @@ module pdsch_rx (
   );
 
   // Phase accumulator
-  logic [23:0] middle_phase;
+  logic [9:0]  estimate_phase [4];
   logic [23:0] lane_phase [LANES];
   logic        drift_valid;
   logic        drift_parity;
@@ -271,9 +271,10 @@ module pdsch_rx (
     .subframe_abort        (subframe_abort),
     .subframe_hop          (subframe_hop),
     .subframe_parity       (subframe_parity),
-    .middle_phase          (middle_phase),
+    .estimate_phase        (estimate_phase),
     .pair_valid            (pair_valid),
     .pair_pad              (pair_pad),
+    .pair_subcarrier       (pair_subcarrier),
     .pair_hop              (pair_hop),
     .lane_phase            (lane_phase),
     .result_valid          (drift_valid),
@@ -305,7 +306,7 @@ module pdsch_rx (
     .launch           (update_launch),
     .launch_hop       (update_hop),
     .launch_parity    (update_parity),
-    .middle_phase     (middle_phase),
+    .estimate_phase   (estimate_phase),
     .pilot_shift      (pilot_shift),
     .read_bank        (read_bank),
     .sums             (pilot_sums),

@@ -18,11 +18,12 @@ module phase_acc #(
   input  logic        subframe_abort,
   input  logic [1:0]  subframe_hop,
   input  logic        subframe_parity,
-  output logic [23:0] middle_phase,
+  output logic [9:0]  estimate_phase [4],
 
   // Element pair at row 2
   input  logic        pair_valid,
   input  logic        pair_pad,
+  input  logic [6:0]  pair_subcarrier,
   input  logic [1:0]  pair_hop,
   output logic [23:0] lane_phase [LANES],
 
@@ -39,6 +40,8 @@ module phase_acc #(
   logic [23:0] frequency;
   logic [23:0] offset [4];
   logic [23:0] accumulator;
+  logic [23:0] symbol_step;
+  logic [23:0] estimate_base;
   logic        prepare;
   logic [1:0]  prepare_hop;
   logic [3:0]  gap_step;
@@ -48,7 +51,6 @@ module phase_acc #(
   logic [23:0] held_offset_step [2];
   logic [23:0] held_frequency_step [2];
   logic [23:0] frequency_subframe;
-  logic [23:0] frequency_half;
   logic [23:0] gap_term;
   logic [23:0] saved_theta;
   logic        saved_theta_valid;
@@ -58,9 +60,9 @@ module phase_acc #(
   logic [1:0]  saved_hop;
   logic [23:0] saved_offset;
 
-  // Advance of one subframe (504 pairs) and of half a subframe
+  // Advance of one subframe (504 pairs), the same in every symbol's phase since a symbol is 36 pairs
   assign frequency_subframe = (frequency << 9) - (frequency << 3);
-  assign frequency_half = (frequency << 8) - (frequency << 2);
+  assign estimate_base = theta + offset[prepare_hop];
   assign gap_term = gap_bits[0] ? frequency_subframe << gap_step : 24'd0;
   assign busy = gap_step != 4'd8;
 
@@ -70,7 +72,10 @@ module phase_acc #(
       theta_valid <= 1'b0;
       frequency <= '0;
       accumulator <= '0;
-      middle_phase <= '0;
+      symbol_step <= '0;
+      for (int code = 0; code < 4; code++) begin
+        estimate_phase[code] <= '0;
+      end
       prepare <= 1'b0;
       prepare_hop <= '0;
       gap_step <= 4'd8;
@@ -141,12 +146,18 @@ module phase_acc #(
         prepare_hop <= subframe_hop;
       end
 
-      // Start the pair phase and the mid-subframe phase
+      // Start the data phase at the middle of symbol 0 (18 pairs), and form the step of one symbol (36
+      // pairs) and the estimate phases at 144, 192, 240 and 288 pairs, since F moves only at a subframe's start
       if (prepare) begin
-        accumulator <= theta;
-        middle_phase <= theta + frequency_half + offset[prepare_hop];
-      end else if (pair_valid && !pair_pad) begin
-        accumulator <= accumulator + frequency;
+        accumulator <= theta + (frequency << 4) + (frequency << 1);
+        symbol_step <= (frequency << 5) + (frequency << 2);
+        estimate_phase[0] <= 10'((estimate_base + (frequency << 7) + (frequency << 4)) >> 14);
+        estimate_phase[1] <= 10'((estimate_base + (frequency << 7) + (frequency << 6)) >> 14);
+        estimate_phase[2] <= 10'((estimate_base + (frequency << 8) - (frequency << 4)) >> 14);
+        estimate_phase[3] <= 10'((estimate_base + (frequency << 8) + (frequency << 5)) >> 14);
+      end else if (pair_valid && !pair_pad && pair_subcarrier == 7'd70) begin
+        // Step to the next symbol's middle after the row-2 pair at subcarriers 70 and 71
+        accumulator <= accumulator + symbol_step;
       end
     end
   end
@@ -164,13 +175,17 @@ module phase_acc #(
     end
   end
 
-  // One copy of the pair phase at each lane
+  // One copy of the symbol's phase at each lane, taken with the pair that the lane rotates
   for (genvar lane = 0; lane < LANES; lane++) begin : g_copy
     always_ff @(posedge clk) begin
       if (pair_valid) begin
-        lane_phase[lane] <= accumulator + frequency + offset[pair_hop];
+        lane_phase[lane] <= accumulator + offset[pair_hop];
       end
     end
+
+    // The lanes' phase changes only at a symbol's first pair
+    assert property (@(posedge clk) disable iff (!reset_n)
+      pair_valid && pair_subcarrier != 7'd0 |=> $stable(lane_phase[lane]));
   end
 
 endmodule
