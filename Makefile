@@ -138,10 +138,12 @@ $(PNR_DIR)/routed.png: $(PNR_DIR)/final.odb flow/picture.tcl
 
 picture: $(PNR_DIR)/placed.png $(PNR_DIR)/routed.png
 
-# Floorplan and scan targets of the placed design
-check-floorplan: $(PNR_DIR)/6_place_detail.odb
+# Floorplan and scan targets of the placed design: the patched layout since release 1.1
+FLOORPLAN_DB := $(PNR_DIR)/11_patch.odb
+
+check-floorplan: $(FLOORPLAN_DB)
 	@mkdir -p $(PNR_DIR)/logs
-	CHECK_DB=$(PNR_DIR)/6_place_detail.odb CHECK_EDITS=$(CHECK_EDITS) \
+	CHECK_DB=$(FLOORPLAN_DB) CHECK_EDITS=$(CHECK_EDITS) \
 	  $(call pnr_run,scripts/check_floorplan.tcl,$(PNR_DIR)/logs/check_floorplan.log) | grep -v '^\[INFO\|^read \|^generated-by'
 
 # The same targets on the final layout, and on the placed design with the bad edits, which must fail
@@ -149,14 +151,16 @@ check-floorplan-final: $(PNR_DIR)/final.odb
 	CHECK_DB=$(PNR_DIR)/final.odb CHECK_EDITS= \
 	  $(call pnr_run,scripts/check_floorplan.tcl,$(PNR_DIR)/logs/check_floorplan_final.log) | grep -v '^\[INFO\|^read \|^generated-by'
 
-check-floorplan-bad: $(PNR_DIR)/6_place_detail.odb
-	! CHECK_DB=$(PNR_DIR)/6_place_detail.odb CHECK_EDITS=tests/cases/floorplan_bad_edits.tcl \
+check-floorplan-bad: $(FLOORPLAN_DB)
+	! CHECK_DB=$(FLOORPLAN_DB) CHECK_EDITS=tests/cases/floorplan_bad_edits.tcl \
 	  $(call pnr_run,scripts/check_floorplan.tcl,$(PNR_DIR)/logs/check_floorplan_bad.log) > /dev/null
 	@grep -E '^FAIL' $(PNR_DIR)/logs/check_floorplan_bad.log
 	@for key in macros pins notch chain_balance layers; do \
 	  grep -q "^FAIL *floorplan_$$key:" $(PNR_DIR)/logs/check_floorplan_bad.log || \
 	    { echo "check-floorplan-bad: the bad edits did not fail floorplan_$$key"; exit 1; }; \
 	done
+	@grep -q "^FAIL *floorplan_chains:.*plain flip-flops are on no chain" $(PNR_DIR)/logs/check_floorplan_bad.log || \
+	  { echo "check-floorplan-bad: the plain flip-flop on no chain did not fail floorplan_chains"; exit 1; }
 	@echo "check-floorplan-bad: the check fails on the bad edits, as it must"
 
 # Cells whose output drives nothing, on the final layout, and on it with one buffer's output cut, which must
@@ -182,6 +186,9 @@ check-open-outputs-bad:
 
 # Final database, GDS and hand-off views
 include flow/views.mk
+include flow/start.mk
+include flow/patch.mk
+include tools/patch.mk
 
 include tools/equiv.mk
 include tools/reset_x.mk
@@ -201,8 +208,9 @@ model-test:
 	@grep '^test_sequence: FAIL' $(BUILD)/test_sequence_bad.log || { cat $(BUILD)/test_sequence_bad.log; exit 1; }
 	@echo "model-test: the perturbed second implementation fails, as it must"
 
-# Continuous integration: the model's pilot reference, the bench, coverage and mutants, the flow to detailed
-# placement with its checks, the equivalence of the placed netlist, the four-state reset check and the early sign-off run
+# Continuous integration: the model's pilot reference, the bench, coverage and mutants, the release 1.0 layout
+# rebuilt and compared with the release's, the patch of release 1.1 to placement with its checks, the
+# equivalence of the patched netlists, the four-state reset check and the early sign-off run
 SIGNOFF := signoff
 SIGNOFF_CONFIG := signoff/pdsch_rx.toml
 
@@ -211,14 +219,16 @@ ci:
 	$(MAKE) model-test
 	@echo "ci: bench, coverage and mutants"
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
-	@echo "ci: flow to detailed placement"
-	$(MAKE) place check-floorplan
-	@echo "ci: equivalence of the placed netlist"
-	$(MAKE) equiv
+	@echo "ci: release 1.0 rebuilt from its commit"
+	$(MAKE) start
+	@echo "ci: the patch to placement, with the floorplan and scan checks"
+	$(MAKE) $(PNR_DIR)/11_patch.odb check-floorplan check-spare-record
+	@echo "ci: equivalence of the spliced netlist and of the patched layout's netlist"
+	$(MAKE) equiv-synth equiv
 	@echo "ci: four-state reset check"
-	$(MAKE) reset-x
-	@echo "ci: early sign-off run on the placed layout"
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/6_place_detail.def --out $(BUILD)/signoff_early
+	$(MAKE) reset-x RESET_X_NETLIST=$(SPLICED_NETLIST)
+	@echo "ci: early sign-off run on the patched placement"
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/11_patch.def --out $(BUILD)/signoff_early
 	@echo "ci: done"
 
 # Sign-off's supply feed points, from the final DEF's supply pins, and the check that the committed list still
@@ -247,6 +257,7 @@ SIGNOFF_OUT := $(BUILD)/signoff_full
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-floorplan-final check-floorplan-bad check-clocks check-clocks-bad scan-flush scan-flush-broken \
   reset-x reset-x-bad check-open-outputs check-open-outputs-bad check-supply-sources check-supply-sources-bad \
+  check-spare-record check-spare-record-bad check-frozen-except check-frozen-except-bad \
   equiv-synth equiv-synth-bad views views-check views-check-bad
 
 signoff: final

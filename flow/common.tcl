@@ -158,9 +158,42 @@ proc open_output_cells {} {
   return $found
 }
 
-# Report the cells whose outputs drive nothing, and stop if there are any
-proc check_open_outputs {label} {
-  set cells [open_output_cells]
+# The spare cells of the record: each name with its cell type and place in microns
+proc read_spare_record {path} {
+  set spares [dict create]
+  set handle [open $path]
+  foreach line [split [read $handle] \n] {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    if {[llength $line] != 4} {
+      flow_error "spare record: cannot read the line '$line'"
+    }
+    lassign $line name master x y
+    dict set spares $name [list $master $x $y]
+  }
+  close $handle
+  return $spares
+}
+
+# Report the cells whose outputs drive nothing, and stop if there are any. The recorded spares, and they
+# alone, are exempt; each must stand in the layout as recorded.
+proc check_open_outputs {label {record ""}} {
+  set spares [dict create]
+  if {$record ne ""} {
+    set spares [read_spare_record $record]
+    dict for {name entry} $spares {
+      lassign $entry master x y
+      set inst [[ord::get_db_block] findInst $name]
+      if {$inst eq "NULL"} {
+        flow_error "$label: the recorded spare $name is not in the layout"
+      }
+      lassign [$inst getLocation] inst_x inst_y
+      if {[[$inst getMaster] getName] ne $master || abs([microns $inst_x] - $x) > 0.001 || abs([microns $inst_y] - $y) > 0.001} {
+        flow_error "$label: the spare $name is not the recorded $master at $x $y"
+      }
+    }
+    puts "$label: [dict size $spares] recorded spare cells are exempt"
+  }
+  set cells [lmap inst [open_output_cells] {expr {[dict exists $spares [$inst getName]] ? [continue] : $inst}}]
   puts "$label: [llength $cells] cells whose output drives nothing"
   foreach inst [lrange $cells 0 19] {
     set inputs {}
@@ -267,6 +300,71 @@ proc next_stage {flop} {
     return ""
   }
   return $cell
+}
+
+# Scan chains in order, from each scan input through data pins and buffers
+proc chain_next {net} {
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {[llength [$net getBTerms]] && [[lindex [$net getBTerms] 0] getIoType] eq "OUTPUT"} {
+      return [list port [lindex [$net getBTerms] 0]]
+    }
+    foreach load [input_iterms $net] {
+      if {[[$load getMTerm] getName] eq "SCD"} {
+        return [list flop [$load getInst]]
+      }
+      if {[repeater_kind [$load getInst]] ne ""} {
+        lappend queue [[lindex [repeater_pins [$load getInst]] 1] getNet]
+      }
+    }
+  }
+  return {}
+}
+
+proc scan_chains {} {
+  set block [ord::get_db_block]
+  set chains {}
+  for {set index 0} {$index < $::env(SCAN_CHAINS)} {incr index} {
+    set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+    set flops {}
+    while 1 {
+      lassign [chain_next $net] kind item
+      if {$kind eq "flop"} {
+        lappend flops $item
+        set net [[$item findITerm Q] getNet]
+      } elseif {$kind eq "port"} {
+        break
+      } else {
+        set loads [lmap load [input_iterms $net] {concat [[$load getInst] getName] [[$load getMTerm] getName]}]
+        flow_error "scan chain $index ends at [$net getName] after [llength $flops] flops, loads: $loads"
+      }
+    }
+    lappend chains $flops
+  }
+  return $chains
+}
+
+# Keep the signal nets that join start cells alone from repair, so that the paths of the start keep their loads;
+# the start cells are those that the dictionary names. Returns the nets so kept.
+proc protect_start_nets {start_cells} {
+  set kept {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    set start 1
+    foreach iterm [$net getITerms] {
+      if {![dict exists $start_cells [[$iterm getInst] getName]]} {
+        set start 0
+        break
+      }
+    }
+    if {$start} {
+      $net setDoNotTouch 1
+      lappend kept $net
+    }
+  }
+  puts "[llength $kept] nets between start cells alone kept from repair"
+  return $kept
 }
 
 set_thread_count $::env(THREADS)

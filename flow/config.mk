@@ -87,8 +87,25 @@ FILL_CELLS := sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__f
 EXTRACTION_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 ECO_SLEW_MARGIN := 10
 
-# Final stage: the last stage of the layout
-FINAL_INPUT := 10_eco
+# Release 1.1: the functional ECO on the release 1.0 layout. New cells are first placed at the mean of what
+# they connect to, leaving out nets with more pins than the limit (resets, enables). The chains of a clock
+# stay within the balance rule. Spare clusters stand on a grid over the logic area.
+PATCH_FANOUT_LIMIT := 32
+PATCH_DENSITY := 0.60
+PATCH_LEAF_SINKS := 2
+PATCH_LEAF_REACH := 60
+PATCH_LEAF_SLACK := 0.6
+PATCH_SETUP_MARGIN := 0.8
+PATCH_ISOLATION_BUFFER := sky130_fd_sc_hd__buf_2
+PATCH_PLACEMENT := -timing_driven
+SCAN_BALANCE := 0.10
+SPARE_ROWS := 8
+SPARE_COLUMNS := 9
+SPARE_CELLS := nand2_1 2 nor2_1 2 inv_2 2 mux2_1 1 dfxtp_1 2
+SPARE_RECORD := signoff/spare_cells.txt
+
+# Final stage: the last stage of the layout, the repaired patch since release 1.1 (release 1.0 ended at 10_eco)
+FINAL_INPUT := 13_patch_repair
 
 # Hand-off views: a timing model and parasitics for each corner of sign-off, with its extraction rules, and the
 # cut resistances of the kit's nominal technology LEF, which sign-off takes at every corner

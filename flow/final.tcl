@@ -34,8 +34,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "final: $instance_count instances, $physical_count of them physical-only"
 
-# Stop on cells whose output drives nothing
-check_open_outputs final
+# Stop on cells whose output drives nothing, but for the recorded spares
+check_open_outputs final $::env(SPARE_RECORD)
 
 save_stage final
 

@@ -10,7 +10,8 @@ GDS_PYTHON ?= $(PYTHON_EXE)
 export FINAL_INPUT VIEWS_DIR
 
 # Final database, DEF, netlists and constraints
-$(eval $(call pnr_stage,final,flow/final.tcl,$(PNR_DIR)/$(FINAL_INPUT).odb,$(SCENE_INPUTS),FINAL_INPUT FAST_LIB MODE_SDC_FILES))
+export SPARE_RECORD
+$(eval $(call pnr_stage,final,flow/final.tcl,$(PNR_DIR)/$(FINAL_INPUT).odb,$(SCENE_INPUTS) $(SPARE_RECORD),FINAL_INPUT FAST_LIB MODE_SDC_FILES))
 
 FINAL_FILES := $(addprefix $(PNR_DIR)/final,.def .v _sim.v .sdc)
 
@@ -85,7 +86,12 @@ $(addprefix $(VIEWS_DIR)/$(TOP),.gds .v _sim.v): $(VIEWS_DIR)/$(TOP)%: $(PNR_DIR
 	@test -s $< || { echo "views: $< is missing"; exit 1; }
 	cp $< $@
 
-VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef .v _pg.v _sim.v) $(VIEW_SPEFS) $(VIEW_LIBS) $(VIEW_SDCS)
+# Order of the scan chains, read from the final database
+$(VIEWS_DIR)/$(TOP)_scan_chains.txt: $(VIEWS_DIR)/views.hash scripts/scan_order.tcl
+	@mkdir -p $(VIEWS_DIR)/logs
+	CHECK_DB=$(PNR_DIR)/final.odb SCAN_ORDER=$@ $(call pnr_run,scripts/scan_order.tcl,$(VIEWS_DIR)/logs/scan_order.log) | grep '^scan order'
+
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef .v _pg.v _sim.v _scan_chains.txt) $(VIEW_SPEFS) $(VIEW_LIBS) $(VIEW_SDCS)
 
 views: $(VIEW_FILES)
 	@echo "views: $(VIEWS_DIR) holds $(notdir $^)"

@@ -314,6 +314,19 @@ proc scan_loads {net} {
   return $found
 }
 
+# Every flip-flop is a scan flop, or a spare that the record lists
+set spares [dict create]
+if {[info exists ::env(SPARE_RECORD)] && [file exists $::env(SPARE_RECORD)]} {
+  set spares [read_spare_record $::env(SPARE_RECORD)]
+}
+set plain {}
+foreach inst $cells {
+  if {[regexp {__s?e?df[a-z]+_\d+$} [[$inst getMaster] getName]] && [$inst findITerm SCD] eq "NULL" &&
+      ![dict exists $spares [$inst getName]]} {
+    lappend plain [$inst getName]
+  }
+}
+
 set flops {}
 set unselected 0
 foreach inst $cells {
@@ -380,6 +393,9 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
 set missed [expr {[llength $flops] - [dict size $on_chain]}]
 if {$missed} {
   lappend problems "$missed scan flops are on no chain"
+}
+if {[llength $plain]} {
+  lappend problems "[llength $plain] plain flip-flops are on no chain and not listed spares, first [lindex $plain 0]"
 }
 judge chains [expr {![llength $problems]}] [expr {[llength $problems] ? [join [lrange $problems 0 9] "; "] : "[llength $flops] scan flops on $::env(SCAN_CHAINS) chains of [join $lengths /] flops, one clock each"}]
 

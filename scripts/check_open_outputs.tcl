@@ -8,5 +8,5 @@ if {[info exists ::env(CHECK_EDITS)] && $::env(CHECK_EDITS) ne ""} {
   source $::env(CHECK_EDITS)
 }
 
-check_open_outputs check
-puts "check: PASS, no cell drives nothing"
+check_open_outputs check $::env(SPARE_RECORD)
+puts "check: PASS, no cell but the recorded spares drives nothing"

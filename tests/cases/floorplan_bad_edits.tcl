@@ -35,6 +35,12 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Add a plain flip-flop that is on no chain and no listed spare
+set plain [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__dfxtp_1] check_plain_flop]
+lassign [[lindex [$block getRows] 0] getOrigin] row_x row_y
+$plain setLocation $row_x $row_y
+$plain setPlacementStatus PLACED
+
 # Route signals up to met5
 set ::env(MAX_ROUTING_LAYER) met5
 
