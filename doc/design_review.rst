@@ -5,7 +5,8 @@ Design review
 The pdsch_rx design was reviewed by working concrete cases through the plan.
 Each row below is a fault found that way, with the change made for it and the
 run that covers it. Rows DR-9 to DR-13 come from a second review of the plan,
-and rows DR-14 and DR-15 from the first routed design and its own checks.
+rows DR-14 and DR-15 from the first routed design and its own checks, and
+rows DR-16 to DR-21 from the review of the plan for release 1.1.
 
 =====  ========  ==============================================================  ====================================================  ===========================
 ID     Severity  Failing case                                                    Fix or status                                         Covered by
@@ -75,6 +76,41 @@ DR-15  medium    The static IR analysis fed VDD and VSS along every met5 strap  
                  and gave 0.03%. met5 is the top metal, so no chip-level layer   ends on the outline, the block's supply pins are      those feed points
                  can reach the straps from above, and the chip connects only     those ends, and the integration notes say where the
                  where the straps meet the outline.                              chip must connect.
+DR-16  high      The last pair of every symbol (subcarriers 70 and 71) took the  The step is taken on the row-2 pair, after the pair   The bench's twelve runs
+                 next symbol's phase, because elem_seq's symbol counter moves    at subcarrier 70, and the lanes' copy is the          against the release 1.1
+                 one cycle before that pair reaches phase_acc's row-2            accumulator plus the offset. An assertion in          model (bit-exact), with the
+                 registers. Keyed to a change of the pair's symbol instead, the  phase_acc holds that a lane's copy changes only with  assertion in every run
+                 first pair kept the old phase. The lanes' copy, accumulator +   a symbol's first pair.
+                 F + offset, would also have put every symbol one F late.
+DR-17  high      Every estimate was derotated at the subframe's middle, but      Each interpolated estimate is derotated at 144, 192,  model/phase_error.py at 40
+                 grid points of symbols 0 and 7 carry the phase at 144 x F and   240 or 288 pairs, as its low grid point and weights   and 250 Hz for both
+                 those of symbols 4 and 11 at 288 x F: 19 and 6 degrees at 250   give it. The specification derives the error of this  releases, and the bench
+                 Hz, more than the ramp within a symbol. Release 1.0's           form (Derotation and track averaging).                against the new model
+                 specification did not state it.
+DR-18  high      A new register hung on a neighbouring unit's gated clock        Each new flop takes the clock and reset net of a      The floorplan and scan
+                 missed its load whenever that unit was idle, and equivalence,   start register that shares them in the new            check with a plain flop as
+                 which proves gates as enables, failed. Synthesis maps no scan   synthesis, moved to the nearest leaf of that tree,    its failing input, the scan
+                 flops, so copied flops arrive plain, and the floorplan check    is a scan flop, and joins the nearest clk_core chain  flush through every chain,
+                 saw only flops with a scan data pin, so a missed swap passed.   within the 10% rule. The floorplan check fails on a   and sign-off's equivalence
+                 Appending flops changed a chain that the chip's patterns and    flip-flop on no chain that is not a recorded spare.
+                 the integration notes describe.                                 The integration notes give the new chains.
+DR-19  medium    Spare cells drive nothing, so the final stage's check of cells  Spares are dont_touch with inputs tied low. Spare     The open-output check on
+                 that drive nothing stopped the ECO, and its bad input, which    flops are non-scan and clocked from the nearest       the patched layout and on
+                 expects one counted cell, failed too. Spare flops made after    ungated clk_core leaf as added sinks. The open-       its bad input, and make
+                 the tree need a clock that no tree step gives them, and as      output check exempts exactly the recorded spares and  check-spare-record
+                 scan flops they failed the chain check.                         still fails on one cut output that is not a spare.
+DR-20  medium    Repair only on new cells could not meet the frozen checks: an   Start cells are locked and kept from sizing while     Sign-off's frozen check
+                 upsized driver is moved by the legaliser, a clock buffer on a   the patch is placed and repaired, and the patch       with its figures, the clock
+                 leaf that gains a flop is resized, and the router moves         stage fails if one moved. Repair buffers nets and     spread check, and slack at
+                 neighbours and clock trunks, which can eat the +0.129 ns hold   sizes new cells. The frozen check's exceptions name   every corner
+                 margin or the 0.3 ns clock spread.                              each removed cell and each added sink.
+DR-21  medium    Resynthesis of the whole block built register copies and        The equivalence run between the start's and the new   That equivalence run (make
+                 product trees outside phase_acc in other forms than release     syntheses names the registers that differ. Only the   patch-netlist), make equiv-
+                 1.0, so the final netlist (1.0's trees plus the copied cones)   changed units' cones are copied, and the comparison   synth, and sign-off's
+                 would be compared with a netlist that no proof can match.       netlist is the release 1.0 synthesis with them        equivalence
+                                                                                 spliced in, proved equal to the new RTL register by
+                                                                                 register by the own check.
+
 =====  ========  ==============================================================  ====================================================  ===========================
 
 The covering runs are part of the testbench, and you find their vectors,

@@ -25,6 +25,7 @@ pdsch_rx_CORNER.spef        Parasitics at ss_100C_1v60, ff_n40C_1v95 and tt_025C
 pdsch_rx_CORNER.lib         Timing model at each of the three corners
 pdsch_rx_func.sdc           Constraints of the functional mode, every number resolved
 pdsch_rx_shift.sdc          Constraints of the scan shift mode, every number resolved
+pdsch_rx_scan_chains.txt    Order of the scan chains: chain, position from scan_in, flip-flop
 ==========================  ===============================================================
 
 Outline and placement
@@ -195,12 +196,17 @@ Scan
 ====
 
 Full scan uses mux-D flops in eight chains, stitched by location. No chain
-crosses a clock domain, so no lockup latch is needed.
+crosses a clock domain, so no lockup latch is needed. Release 1.1 inserted its
+108 new flops into the clk_core chains beside the nearest flop, and removed
+the 10 flops that it dropped, so the lengths and the order of chains 0 to 5
+differ from release 1.0's. ``make views`` writes the order of every chain
+(``pdsch_rx_scan_chains.txt``: chain, position from scan_in, flip-flop).
+Regenerate your patterns from it.
 
 =======  ===============  =================  ========
 Chain    Ports            Clock              Flops
 =======  ===============  =================  ========
-0 to 5   scan_in[0..5],   clk_core           1,244 to 1,246
+0 to 5   scan_in[0..5],   clk_core           1,252 to 1,275
          scan_out[0..5]
 6 and 7  scan_in[6..7],   clk_fft            653 and 654
          scan_out[6..7]
@@ -210,7 +216,19 @@ For shift, drive test_mode and scan_en high and hold both resets inactive.
 With test_mode high every reset comes straight from its port, and scan_en
 opens every clock gate. Both clocks shift at 20 MHz. In the functional mode
 keep test_mode and scan_en low. The longest chain sets the shift time, and a
-flush of every chain through the routed netlist passes (run r13).
+flush of every chain through the routed netlist passes (run r15).
+
+Spare cells
+===========
+
+Clusters of spare cells stand on a grid over the logic area, for a later fix
+in metal alone. Each cluster holds two nand2_1, two nor2_1, two inv_2, one
+mux2_1 and two non-scan dfxtp_1, with every input tied low by the cluster's
+own conb_1 (LO pin). Each spare flip-flop is clocked from the nearest leaf of
+the ungated clk_core tree, so a fix can use it without touching the tree.
+The spares are kept from optimisation. ``signoff/spare_cells.txt`` lists
+every spare by name, cell and place, and the block's check of cells that
+drive nothing exempts exactly those.
 
 SRAM timing view
 ================

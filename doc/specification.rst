@@ -758,6 +758,15 @@ subframe's start when an FFT reset flushes its first beat before it is read
 (testbench run reset_fft_edges). They add 952 registers (7,825 to 8,777)
 and about 8% of the cell area, on the frozen outline.
 
+Release 1.1 changes phase_acc and est_track (see Phase accumulator and
+Derotation and track averaging). Its reason is the phase error of release
+1.0 against the oscillator, within each symbol and in the estimates, which
+Phase error gives. The change is made as a functional ECO on the release 1.0
+layout: the new RTL is synthesized with release 1.0's settings, and only the
+cones of the registers that differ in phase_acc and est_track are copied
+into the routed database, beside spare cells for a later fix in metal. The
+integration notes and the run records give the patch and its figures.
+
 Status and known weaknesses
 ===========================
 

@@ -95,6 +95,8 @@ PATCH_DENSITY := 0.60
 PATCH_LEAF_SINKS := 2
 PATCH_LEAF_REACH := 60
 PATCH_LEAF_SLACK := 0.6
+PATCH_CLOSE_SLACK := 0.15
+PATCH_CLOSE_ROOM := 6
 PATCH_SETUP_MARGIN := 0.8
 PATCH_ISOLATION_BUFFER := sky130_fd_sc_hd__buf_2
 PATCH_PLACEMENT := -timing_driven
@@ -105,7 +107,7 @@ SPARE_CELLS := nand2_1 2 nor2_1 2 inv_2 2 mux2_1 1 dfxtp_1 2
 SPARE_RECORD := signoff/spare_cells.txt
 
 # Final stage: the last stage of the layout, the repaired patch since release 1.1 (release 1.0 ended at 10_eco)
-FINAL_INPUT := 13_patch_repair
+FINAL_INPUT := 14_patch_close
 
 # Hand-off views: a timing model and parasitics for each corner of sign-off, with its extraction rules, and the
 # cut resistances of the kit's nominal technology LEF, which sign-off takes at every corner

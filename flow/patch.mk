@@ -6,10 +6,12 @@ PATCH_DIFF := $(PATCH_DIR)/diff/report.json
 PATCH_DATA := $(PATCH_DIR)/patch.tcl
 SPLICED_NETLIST := $(PATCH_DIR)/spliced.v
 START_DB := $(START_DIR)/final.odb
+START_DEF := $(START_DIR)/final.def
 START_SYNTH := $(START_DIR)/synth.v
 START_STAGES := $(START_SOURCE)/build/synth/stages
 
-export START_DB PATCH_DATA PATCH_LEAF_SLACK PATCH_LEAF_REACH PATCH_ISOLATION_BUFFER PATCH_SETUP_MARGIN PATCH_LEAF_SINKS PATCH_FANOUT_LIMIT PATCH_DENSITY PATCH_PLACEMENT SCAN_BALANCE SPARE_ROWS SPARE_COLUMNS SPARE_CELLS
+PNR_CLOSE_HOOKS := tools/pnr_close.tcl
+export PATCH_CLOSE_ROOM PATCH_CLOSE_SLACK PNR_CLOSE_HOOKS START_DB START_DEF PATCH_DATA PATCH_LEAF_SLACK PATCH_LEAF_REACH PATCH_ISOLATION_BUFFER PATCH_SETUP_MARGIN PATCH_LEAF_SINKS PATCH_FANOUT_LIMIT PATCH_DENSITY PATCH_PLACEMENT SCAN_BALANCE SPARE_ROWS SPARE_COLUMNS SPARE_CELLS
 
 .PHONY: patch-netlist patch
 
@@ -37,7 +39,9 @@ $(eval $(call pnr_stage,11_patch,flow/patch.tcl,$(START_DB) $(PATCH_DATA),$(SCEN
 $(eval $(call pnr_stage,12_patch_route,flow/patch_route.tcl,$(PNR_DIR)/11_patch.odb,$(SCENE_INPUTS),$(ROUTE_SETTINGS)))
 $(eval $(call pnr_stage,13_patch_repair,flow/patch_repair.tcl,$(PNR_DIR)/12_patch_route.odb,$(SCENE_INPUTS) $(EXTRACTION_RULES),$(ROUTE_SETTINGS) ECO_SLEW_MARGIN))
 
-patch: $(PNR_DIR)/13_patch_repair.odb
+$(eval $(call pnr_stage,14_patch_close,flow/patch_close.tcl,$(PNR_DIR)/13_patch_repair.odb,$(SCENE_INPUTS) $(EXTRACTION_RULES) $(START_DEF) $(PNR_CLOSE_HOOKS),$(ROUTE_SETTINGS) PATCH_CLOSE_SLACK PATCH_CLOSE_ROOM))
+
+patch: $(PNR_DIR)/14_patch_close.odb
 
 # The record of the spare cells, from the patched layout, and the check that the committed one matches it
 .PHONY: spare-record check-spare-record
@@ -61,15 +65,15 @@ check-spare-record-bad: $(PNR_DIR)/11_patch.odb
 # The exceptions of sign-off's frozen check, from the patch stage's record, and the check that the committed
 # ones still match it, also on a copy of the configuration with one name dropped, which must fail
 .PHONY: frozen-except check-frozen-except check-frozen-except-bad
-FROZEN_EXCEPT = python3 scripts/frozen_except.py --record $(PNR_DIR)/patch_cells.txt
+FROZEN_EXCEPT = python3 scripts/frozen_except.py --record $(PNR_DIR)/patch_cells.txt --record $(PNR_DIR)/patch_close_cells.txt
 
-frozen-except: $(PNR_DIR)/11_patch.odb
+frozen-except: $(PNR_DIR)/14_patch_close.odb
 	$(FROZEN_EXCEPT) --toml $(SIGNOFF_CONFIG)
 
-check-frozen-except: $(PNR_DIR)/11_patch.odb
+check-frozen-except: $(PNR_DIR)/14_patch_close.odb
 	$(FROZEN_EXCEPT) --toml $(SIGNOFF_CONFIG) --check
 
-check-frozen-except-bad: $(PNR_DIR)/11_patch.odb
+check-frozen-except-bad: $(PNR_DIR)/14_patch_close.odb
 	@mkdir -p $(BUILD)/checks
 	awk '/^  '"'"'_/ && !dropped { dropped = 1; next } { print }' $(SIGNOFF_CONFIG) > $(BUILD)/checks/frozen_except_bad.toml
 	! $(FROZEN_EXCEPT) --toml $(BUILD)/checks/frozen_except_bad.toml --check

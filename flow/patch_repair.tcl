@@ -29,28 +29,14 @@ foreach inst [$block getInsts] {
   }
 }
 puts "patch repair: [llength $locked] start cells locked"
-set start_cells [dict create]
-foreach inst $locked {
-  dict set start_cells [$inst getName] 1
-}
-set start_nets [protect_start_nets $start_cells]
 
-# Repair limits, then setup where it misses and hold, on the wires extracted with sign-off's slow rules,
-# and route what changed
+# Repair limits, setup and hold on the wires extracted with sign-off's slow rules, in rounds that route what
+# changed and keep a round only if it gains
 extract_for_timing $::env(EXTRACTION_RULES)
 report_scene_slack "patch before repair"
-global_route -start_incremental
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-detailed_placement
-global_route -end_incremental
-route_detail
+repair_routed $::env(EXTRACTION_RULES) $::env(SETUP_MARGIN) $::env(HOLD_MARGIN) $::env(ECO_SLEW_MARGIN)
 cure_antennas patch_repair
 
-foreach net $start_nets {
-  $net setDoNotTouch 0
-}
 foreach inst $locked {
   if {![string match spare_* [$inst getName]]} {
     $inst setDoNotTouch 0

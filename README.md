@@ -83,17 +83,23 @@ A stage reruns only when the content of its inputs or settings changes.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the model against the second implementation, the bench with coverage and mutants, the flow to detailed placement with the floorplan and scan check, the equivalence of the placed netlist, the four-state reset check and the early sign-off run |
+| `make ci` | The test command: the model against the second implementation, the bench with coverage and mutants, release 1.0 rebuilt and compared with its release run, the patch to placement with the floorplan, scan and spare checks, the equivalence of the spliced and the patched netlists, the four-state reset check and the early sign-off run |
 | `make signoff` | Builds everything to the merged GDS, runs the whole sign-off, then every own check on the final layout, each also on its bad input, and the hand-off views with their read-back (about an hour) |
 | `make model`, `make model-test` | Regenerates the testbench vectors from the reference model, and checks the model's pilot sequence |
-| `make place` | Synthesis, floorplan, power grid, scan insertion and placement |
-| `make cts`, `make route`, `make eco` | Clock trees, routing, and the routed ECO on the slow extraction rules |
+| `make start` | Rebuilds release 1.0 from its commit in `build/start` with that commit's own flow, and checks that its final DEF equals the release run's (sha256 373fc4b9...) |
+| `make patch-netlist` | Synthesizes the RTL with release 1.0's settings, runs the equivalence between the two syntheses, and writes the patch and the spliced netlist |
+| `make patch` | The patch on the release 1.0 layout (`11_patch`), its detailed routing (`12_patch_route`) and timing repair (`13_patch_repair`) |
 | `make final` | The final database, DEF, netlists, SDC and the GDS |
+| `make spare-record`, `make frozen-except` | Writes the record of the spare cells and the frozen check's exceptions from the patch; `check-spare-record` and `check-frozen-except` compare the committed ones |
+| `make place`, `make cts`, `make route`, `make eco` | The release 1.0 flow from synthesis to the routed ECO, on the present RTL; the patch does not use it |
 | `make views` | The hand-off views in `build/views`: GDS, abstract LEF, netlists with and without supply pins, SPEF and a Liberty model for each corner, an SDC for each mode |
 | `make views-check` | Reads the views back as the chip would and compares them with the final layout and flat timing |
-| `make equiv`, `make equiv-synth` | Proves the placed netlist equal to the RTL, and the synthesized netlist register by register |
+| `make equiv`, `make equiv-synth` | Proves the patched placement's netlist equal to the RTL, and the spliced netlist register by register |
 | `make reset-x` | Four-state simulation: no control output is unknown after reset |
 | `make check-floorplan`, `make check-clocks`, `make scan-flush`, `make check-open-outputs`, `make check-supply-sources` | The floorplan and scan targets, clock spread and insertion, the scan shift through every chain, cells that drive nothing, and sign-off's feed points against the layout |
+
+Release 1.0 stays buildable: `make start` builds it from commit 3919297 with that commit's files
+alone, or check out that commit and run `make final` or `make signoff` there.
 
 The [pdsch_rx integration notes](doc/integration.rst) tell you how to place, feed, clock, time and
 test the block in a chip.
