@@ -24,6 +24,9 @@ $(START_DIR)/final.def: | $(START_DIR)
 	$(MAKE) --no-print-directory start-check START_CHECK_DEF=$@.new
 	mv $@.new $@
 
+$(START_DIR)/final.odb $(START_DIR)/final.v $(START_DIR)/synth.v: $(START_DIR)/final.def
+	@test -s $@ || { echo "start: $@ was not written with $<"; exit 1; }
+
 $(START_DIR):
 	mkdir -p $@
 
