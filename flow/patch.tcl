@@ -671,7 +671,20 @@ for {set row 0} {$row < $::env(SPARE_ROWS)} {incr row} {
 }
 puts "patch: [llength $spares] spare cells in $cluster clusters"
 
-# Legalise the spares with every other cell locked, then clock each spare flop from the nearest leaf
+# Give each spare flop the nearest leaf of the ungated clk_core tree that has room and slack, and move it into
+# that leaf's box, so that it adds little wire to the leaf. Then legalise the spares with every other cell locked.
+set spare_leaf [dict create]
+foreach inst $spares {
+  if {[$inst findITerm CLK] eq "NULL"} continue
+  set leaf [early_leaf $core_leaves $inst 0]
+  if {$leaf eq ""} {
+    flow_error "patch: no clock leaf for [$inst getName]"
+  }
+  dict set spare_leaf [$inst getName] $leaf
+  lassign [location $inst] x y
+  lassign [leaf_box $leaf] x0 y0 x1 y1
+  $inst setLocation [expr {min(max($x, $x0), $x1)}] [expr {min(max($y, $y0), $y1)}]
+}
 set new_locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && ![string match spare_* [$inst getName]]} {
@@ -683,15 +696,8 @@ detailed_placement
 foreach inst $new_locked {
   $inst setPlacementStatus PLACED
 }
-foreach inst $spares {
-  set clock [$inst findITerm CLK]
-  if {$clock ne "NULL"} {
-    set leaf [early_leaf $core_leaves $inst 0]
-    if {$leaf eq ""} {
-      flow_error "patch: no clock leaf for [$inst getName]"
-    }
-    $clock connect $leaf
-  }
+dict for {name leaf} $spare_leaf {
+  [[$block findInst $name] findITerm CLK] connect $leaf
 }
 
 # Check that no start cell moved, and unlock the start cells

@@ -16,7 +16,7 @@ $(START_DIR)/final.def: | $(START_DIR)
 	rm -rf $(START_SOURCE)
 	mkdir -p $(START_SOURCE)
 	git archive $(START_COMMIT) | tar -x -C $(START_SOURCE)
-	cd $(START_SOURCE) && env -i $(START_ENV) make final > ../build.log 2>&1 || { tail -20 $(START_DIR)/build.log; echo "start: the release 1.0 flow failed"; exit 1; }
+	cd $(START_SOURCE) && env -i $(START_ENV) make final > ../build.log 2>&1 || { tail -20 ../build.log; echo "start: the release 1.0 flow failed"; exit 1; }
 	cp $(START_PNR)/final.odb $(START_DIR)/final.odb
 	cp $(START_PNR)/final.v $(START_DIR)/final.v
 	cp $(START_SOURCE)/build/synth/$(TOP).v $(START_DIR)/synth.v
