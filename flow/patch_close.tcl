@@ -47,6 +47,37 @@ foreach inst [$block getInsts] {
   $inst setDoNotTouch 1
   lappend locked $inst
 }
+# Size up the start cells that sign-off's limit checks named, one drive strength, and let them move like the rest
+foreach name $::env(PATCH_UPSIZE_CELLS) {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    flow_error "patch close: no cell $name to size up"
+  }
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*)_(\d+)$} $master -> function drive]} {
+    flow_error "patch close: $master has no drive strength"
+  }
+  set larger ""
+  foreach step {2 4 8 12 16} {
+    if {$step > $drive && [[ord::get_db] findMaster ${function}_$step] ne "NULL"} {
+      set larger ${function}_$step
+      break
+    }
+  }
+  if {$larger eq ""} {
+    flow_error "patch close: no larger size of $master"
+  }
+  set index [lsearch -exact $locked $inst]
+  if {$index >= 0} {
+    set locked [lreplace $locked $index $index]
+  }
+  lappend open [list $name $master [$inst getLocation]]
+  $inst setDoNotTouch 0
+  $inst setPlacementStatus PLACED
+  $inst swapMaster [[ord::get_db] findMaster $larger]
+  puts "patch close: $name sized up from $master to $larger"
+}
+
 # Their neighbours within a few microns may move aside, unsized, so that a larger size finds room
 set room [dbu $::env(PATCH_CLOSE_ROOM)]
 set boxes [lmap entry $open {[$block findInst [lindex $entry 0]] getBBox}]
@@ -65,7 +96,7 @@ foreach inst $locked {
 }
 puts "patch close: [llength $open] start cells on paths within $::env(PATCH_CLOSE_SLACK) ns of failing may be sized, [llength $neighbours] neighbours may move aside"
 
-repair_routed_last $::env(EXTRACTION_RULES) $::env(SETUP_MARGIN) $::env(HOLD_MARGIN) $::env(ECO_SLEW_MARGIN)
+repair_routed_last $::env(EXTRACTION_RULES) $::env(SETUP_MARGIN) $::env(HOLD_MARGIN) $::env(PATCH_CLOSE_SLEW_MARGIN)
 cure_antennas patch_close
 
 foreach inst $locked {
