@@ -99,8 +99,9 @@ PATCH_CLOSE_SLACK := 0.15
 PATCH_CLOSE_ROOM := 6
 PATCH_CLOSE_SLEW_MARGIN := 25
 # Start cells that sign-off's electrical check named after the patch: load_slew31011 drove 0.511 ns against
-# 0.5 ns at ss once the patch's isolation buffer joined its net, a slew that the flow's extraction reads lower
-PATCH_UPSIZE_CELLS := load_slew31011
+# 0.5 ns at ss once the patch's isolation buffer joined its net, a slew that the flow's extraction reads lower,
+# and once it was larger, load_slew31010 drove 0.515 ns into it
+PATCH_UPSIZE_CELLS := load_slew31010 load_slew31011
 PATCH_SETUP_MARGIN := 0.8
 PATCH_ISOLATION_BUFFER := sky130_fd_sc_hd__buf_2
 PATCH_PLACEMENT := -timing_driven
