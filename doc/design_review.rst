@@ -101,9 +101,12 @@ DR-19  medium    Spare cells drive nothing, so the final stage's check of cells 
                  scan flops they failed the chain check.                         still fails on one cut output that is not a spare.
 DR-20  medium    Repair only on new cells could not meet the frozen checks: an   Start cells are locked and kept from sizing while     Sign-off's frozen check
                  upsized driver is moved by the legaliser, a clock buffer on a   the patch is placed and repaired, and the patch       with its figures, the clock
-                 leaf that gains a flop is resized, and the router moves         stage fails if one moved. Repair buffers nets and     spread check, and slack at
-                 neighbours and clock trunks, which can eat the +0.129 ns hold   sizes new cells. The frozen check's exceptions name   every corner
-                 margin or the 0.3 ns clock spread.                              each removed cell and each added sink.
+                 leaf that gains a flop is resized, and the router moves         stage fails if one moved. A last stage lets repair    spread check, and slack at
+                 neighbours and clock trunks, which can eat the +0.129 ns hold   size the start cells on the paths within 0.15 ns of   every corner
+                 margin or the 0.3 ns clock spread.                              failing and move their neighbours aside; it moved or
+                                                                                 removed 32, each named with its reason in the frozen
+                                                                                 check's exceptions, beside each removed cell and
+                                                                                 each added sink.
 DR-21  medium    Resynthesis of the whole block built register copies and        The equivalence run between the start's and the new   That equivalence run (make
                  product trees outside phase_acc in other forms than release     syntheses names the registers that differ. Only the   patch-netlist), make equiv-
                  1.0, so the final netlist (1.0's trees plus the copied cones)   changed units' cones are copied, and the comparison   synth, and sign-off's
@@ -118,4 +121,6 @@ made by the reference model, in ``tests/cases/``. The run records hold their
 results. These are the first synthesis (r01), the testbench, coverage and
 mutants (r04, r06), the floorplan checks (r04, r06), and the whole sign-off
 run with its crossing, timing and layout checks (r06, and for DR-9, DR-14 and
-DR-15 the closure run r13 and the release run r14).
+DR-15 the closure run r13 and the release run r14). DR-16 to DR-21 are covered
+by the bench against the release 1.1 model, the phase error simulation, the
+patch run r15 and the release run r16.

@@ -28,6 +28,14 @@ pdsch_rx_shift.sdc          Constraints of the scan shift mode, every number res
 pdsch_rx_scan_chains.txt    Order of the scan chains: chain, position from scan_in, flip-flop
 ==========================  ===============================================================
 
+Release 1.1 changes the phase alignment inside phase_acc and est_track. For
+the chip, the pins, the outline, the supply pins and the place of every
+release 1.0 cell but 32 (on and beside one path that the last repair sized)
+stay as they were, while the GDS, the netlists, the timing models and the
+parasitics are new. The scan chains hold the 108 new flip-flops and have new
+lengths and a new order, and 240 spare cells stand over the logic area (see
+Scan and Spare cells). The ports' functions and the latency are unchanged.
+
 Outline and placement
 =====================
 
@@ -64,7 +72,7 @@ West                met3    clk_core, rst_core_n, test_mode, scan_en, scan_in[7:
 
 Each signal pin is 0.28 by 2.0 um (met2) or 2.0 by 0.30 um (met3) at the
 edge. ``make views-check`` compares every pin of the LEF with the final DEF
-(run r13).
+(run r16).
 
 Power
 =====
@@ -86,8 +94,8 @@ Notch, west face            x = 1,153.02 um, y = 889.44 to     32        33
                             1,759.84
 ==========================  =================================  ========  ========
 
-The static IR drop inside the block, fed at these pins only, is 4.2 mV
-(0.23%) on VDD and 4.2 mV (0.23%) on VSS at 87.2 mW, against 3% (run r13). The
+The static IR drop inside the block, fed at these pins only, is 4.3 mV
+(0.24%) on VDD and 4.2 mV (0.24%) on VSS at 88.1 mW, against 3% (run r16). The
 feed points of that analysis are listed in the sign-off configuration
 (``signoff/pdsch_rx.toml``, section power). The drop of your own grid up to
 these pins adds to the block's, so the two together must stay within your
@@ -113,16 +121,15 @@ sky130_fd_sc_hd__buf_4.
 ========  ============  ===============================  ======================
 Clock     Corner        Registers, min / mean / max      SRAM clock pins
 ========  ============  ===============================  ======================
-clk_core  ss_100C_1v60  4.034 / 4.131 / 4.232 ns         4.057 to 4.379 ns
-clk_core  ff_n40C_1v95  1.581 / 1.634 / 1.679 ns         1.585 to 1.753 ns
+clk_core  ss_100C_1v60  4.068 / 4.173 / 4.285 ns         4.064 to 4.414 ns
+clk_core  ff_n40C_1v95  1.597 / 1.653 / 1.729 ns         1.589 to 1.767 ns
 clk_fft   ss_100C_1v60  2.155 / 2.189 / 2.213 ns         none
 clk_fft   ff_n40C_1v95  0.837 / 0.856 / 0.873 ns         none
 ========  ============  ===============================  ======================
 
-These are the block's own clock check on the routed layout (run r13). At
-tt_025C_1v80 the mean arrival is 2.33 ns on clk_core and 1.21 ns on clk_fft
-(sign-off's clock check, run r13). The registers of one clock lie within
-0.199 ns of each other at ss and 0.097 ns at ff.
+These are the block's own clock check on the routed layout (run r16). The
+registers of clk_core lie within 0.217 ns of each other at ss and 0.132 ns
+at ff, and those of clk_fft within 0.057 ns and 0.036 ns.
 
 The port budgets below count from the mean arrival of the clock at the
 block's registers, not from the clock port. The register outside the block
@@ -165,7 +172,7 @@ own variation adds up to 0.41 ns (dm_ready) to the setup at ss and up to
 0.20 ns on fft_data (run r12), so leave that margin at the ports or time
 the block flat with its netlist and SPEF. ``make views-check`` times each port path of each
 model against the flat netlist at the same corner, both without on-chip
-variation, and every arc agrees within 10 ps (run r12). The reset and scan
+variation, and every arc agrees within 10 ps (7.6 ps at most, run r16). The reset and scan
 ports are bound by path delays, which a model arc cannot carry, and are not
 in the models' comparison. The hand-off SDCs carry those bounds.
 
@@ -224,8 +231,9 @@ Spare cells
 Clusters of spare cells stand on a grid over the logic area, for a later fix
 in metal alone. Each cluster holds two nand2_1, two nor2_1, two inv_2, one
 mux2_1 and two non-scan dfxtp_1, with every input tied low by the cluster's
-own conb_1 (LO pin). Each spare flip-flop is clocked from the nearest leaf of
-the ungated clk_core tree, so a fix can use it without touching the tree.
+own conb_1 (LO pin). Each spare flip-flop is clocked from a leaf of the
+ungated clk_core tree near its cluster, and stands inside that leaf's box, so
+a fix can use it without touching the tree.
 The spares are kept from optimisation. ``signoff/spare_cells.txt`` lists
 every spare by name, cell and place, and the block's check of cells that
 drive nothing exempts exactly those.

@@ -292,10 +292,10 @@ Where requests meet
      - Delays the FIFO read through out_stream's 16 credits, and fft_ready
        falls once elem_fifo is full. The 12-cycle path never waits, and no
        beat is lost or repeated.
-   * - Correction and pair advance on the phase
+   * - Correction and symbol advance on the phase
      - Corrections and the gap advance are applied at block and subframe
-       start, before the first element pair, never in the same cycle as a
-       pair advance.
+       start, before the first element pair, never in the same cycle as the
+       step to the next symbol's phase.
 
 Latency at the macros
 =====================

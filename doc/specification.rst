@@ -777,18 +777,20 @@ weaknesses are known and open:
 * The data phase takes the symbols as evenly spaced, and each estimate is
   derotated after interpolation. Both leave under 0.15 degrees at 250 Hz
   (see Phase error), well below the datapath's rounding floor.
-* Sign-off's comparison of the final netlist with the RTL leaves 676 of its
-  26,857 compare points to 20,000 random cycles (run r13). They are the
+* Sign-off's comparison of the final netlist with the RTL leaves 672 of its
+  27,133 compare points to 20,000 random cycles (run r16; 676 of 26,857 in
+  release 1.0, run r13). They are the
   registers behind products and sums of products: the MRC and rotation
   products of both lanes, the tracker's correlation, rotation and
   interpolation products, the phase sums, the derotation sums and grid index
   of the pilot path, and the c_init product of the reference generator.
   Synthesis builds these as trees of its own form, which that comparison,
   given no hints, does not match. The
-  project's own check proves the synthesized netlist equal to the RTL
-  register by register, and sign-off proves the final netlist equal to the
-  synthesized one, so the two proofs together cover these registers (runs
-  r11 and r13).
+  project's own check proves the netlist that sign-off compares with (the
+  release 1.0 synthesis with release 1.1's cones spliced in) equal to the RTL
+  register by register, and sign-off proves the final netlist equal to that
+  one, so the two proofs together cover these registers (runs r11, r13 and
+  r16).
 * The drift loop locks on an alias, F off by 1000/N Hz, when the residual
   offset lies beyond its pull-in range (see Sizes and margins). Nothing in the
   block detects it.

@@ -166,3 +166,22 @@ without the macros. A record of each run stands beside this table.
      - 287 tracks at global route
      - 0
      - 652,568 um2, 62,381 cells
+   * - `r15 <r15_patch.rst>`_
+     - 09922f7
+     - release 1.1 patch on the rebuilt release 1.0 layout, to the final layout, with sign-off's
+       frozen and slack checks
+     - +0.058 / 0 (flow's extraction)
+     - n/a
+     - +0.152 (flow's extraction)
+     - 843 tracks at the ECO's global route
+     - 0 router markers
+     - 43,858 synthesized cells; 2,932 cells copied, 871 swept, 240 spares
+   * - `r16 <r16_release.rst>`_
+     - ebd0533
+     - make signoff with --record in the working tree of r15, PASS
+     - +0.167 / 0
+     - met
+     - +0.140
+     - 843 tracks at the ECO's global route
+     - 0
+     - 679,515 um2, 66,495 cells

@@ -8,71 +8,80 @@ soft demapper. It is hardened flat on sky130hd at 80 MHz, with eight
 `sky130_sram_1kbyte_1rw1r_32x256_8` macros in place of the withdrawn 512x32 macro, on an L-shaped
 outline whose north-east quarter holds the modem's FFT.
 
-This is release 1.0, commit 3919297, tagged `v1.0`. Run r14 built it from a clean clone with
-`make signoff` and `make views`: `SIGNOFF PASS pdsch_rx: 30 passed`, and every own check passed.
+This is release 1.1. It aligns the phase of the data and of the channel estimates with the
+oscillator in time: every element is rotated at the middle of its symbol, and every estimate is
+derotated at its own pilots' time (the specification's Phase accumulator and Derotation and track
+averaging). It was made as a functional ECO on the release 1.0 layout, which the build first
+rebuilds from its commit and compares with the release run, and it leaves 240 spare cells for a
+later fix in metal alone. Run r16 ran `make signoff SIGNOFF_FLAGS=--record` on commit ebd0533:
+`SIGNOFF PASS pdsch_rx: 30 passed`, and every own check passed on the final layout and failed on its bad input. The continuous integration built the same flow to the patched
+placement from a clean clone; the whole release run from a clean clone was not made for this
+commit (r16 says why).
 
 ![Routed pdsch_rx](doc/routed.png)
 
-The picture is the released layout (run r13): the four estimate macros in the west arm, the four
-accumulator macros along the south edge, the logic between them, and the notch.
+The picture is the layout of release 1.1 (run r16): the four estimate macros in the west arm, the
+four accumulator macros along the south edge, the logic between them, and the notch.
 
 ## Targets and results
 
-The sign-off command passes on the released layout (`SIGNOFF PASS`, run r14), and so does every own
-check. The release run reproduced the layout of run r13 byte for byte, so the figures below are
-those of both runs. They are sign-off's unless the row names an own check.
+The figures of release 1.1 are sign-off's on the layout of run r16 unless the row names an own
+check. Release 1.0's figures stand beside them, from runs r13 and r14 (commit 3919297).
 
-| Target | Limit | Result | Run, commit |
+| Target | Limit | Release 1.1 (r16, ebd0533) | Release 1.0 (r13, r14) |
 |---|---|---|---|
-| clk_core setup, func, ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | slack >= 0 at 12.5 ns | +0.152 ns | r13 (7930d13), r14 (3919297) |
-| clk_fft setup, 0.5 ns uncertainty | slack >= 0 at 16.276 ns | met (+6.24 ns on clk_fft paths) | r13 (7930d13), r14 (3919297) |
-| Hold, every corner and mode, 50 ps uncertainty | slack >= 0 | +0.129 ns (ff_n40C_1v95) | r13 (7930d13), r14 (3919297) |
-| Shift mode at 20 MHz | slack >= 0 | setup +3.298 ns, hold +0.129 ns | r13 (7930d13), r14 (3919297) |
-| Latency, FIFO read to accumulator write | at most 12 cycles | 12 (`FIGURE latency_cycles`) | r13 (7930d13), r14 (3919297) |
-| Cycles per subframe at two lanes | at most 560 | 518 (`FIGURE subframe_cycles`) | r13 (7930d13), r14 (3919297) |
-| Withdrawn 512x32 macro | no instance | none | r13 (7930d13), r14 (3919297), floorplan check |
-| Utilization of the free L area | 45%, fixes the outline at RTL freeze | outline sized for 45.0% at freeze; the final cells fill 49.5% | r13 (7930d13), r14 (3919297), floorplan check |
-| Outline (locked at RTL freeze) | die_area_um2 4,085,900 to 4,085,940 | 4,085,919 (2,311.04 x 1,768.00 um) | r13 (7930d13), r14 (3919297) |
-| Static IR drop, fed at the met5 strap ends, 3 mW a macro | at most 3% per rail | 0.23% on VDD and on VSS (estimate) | r13 (7930d13), r14 (3919297) |
-| Slew, capacitance, fanout | Liberty's and 0.5 ns | met | r13 (7930d13), r14 (3919297) |
-| DRC, LVS, antennas, router checks | clean | clean (SRAMs as the kit's black boxes) | r13 (7930d13), r14 (3919297) |
-| Clock spread and insertion (own check) | spread within 0.3 ns | clk_core 0.199 ns, insertion 4.03 to 4.23 ns at ss; clk_fft 0.058 ns, 2.16 to 2.21 ns | r13 (7930d13), r14 (3919297) |
-| Scan flush through every chain (own check) | every chain shifts | 8 of 8 on the routed netlist | r13 (7930d13), r14 (3919297) |
-| Scan chain balance (own check) | each clock's share of the chains with the shortest longest chain, 10% within a clock | 6 on clk_core (1,244 to 1,246 flops), 2 on clk_fft (653, 654), 0.2% within a clock | r13 (7930d13), r14 (3919297) |
-| Hand-off views read back (own check) | LEF equal to the final DEF, model arcs within 10 ps of flat timing | 254 pins, 0 mismatches; worst arc 7.4 ps | r12 (f0d1313), r14 (3919297) |
-| Four-state reset (own check) | no unknown control output | none, on the routed netlist | r13 (7930d13), r14 (3919297) |
-| Cells whose output drives nothing (own check) | none | none | r13 (7930d13), r14 (3919297) |
-| Synthesized cells | at most 76,000 | 42,576 | r13 (7930d13), r14 (3919297) |
-| Lines and branches covered | at least 90% | 98.3% and 97.8% | r13 (7930d13), r14 (3919297) |
-| Mutants caught | sign-off's bars | 100% data, 95% control | r13 (7930d13), r14 (3919297) |
-| Power, workload at 80 MHz | none | 87.2 mW, 48.8 mW of it in the macros (estimate) | r13 (7930d13), r14 (3919297) |
+| clk_core setup, func, ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | slack >= 0 at 12.5 ns | +0.167 ns | +0.152 ns |
+| Hold, every corner and mode, 50 ps uncertainty | slack >= 0 | +0.140 ns (ff_n40C_1v95) | +0.129 ns |
+| Shift mode at 20 MHz | slack >= 0 | setup +3.209 ns, hold +0.140 ns | setup +3.298 ns, hold +0.129 ns |
+| Latency, FIFO read to accumulator write | at most 12 cycles | 12 (`FIGURE latency_cycles`) | 12 |
+| Cycles per subframe at two lanes | at most 560 | 518 (`FIGURE subframe_cycles`) | 518 |
+| Phase error of the combined elements against the oscillator, mean, 40 Hz / 250 Hz | none (DR-16, DR-17) | 0.29 / 0.33 degrees, the datapath's rounding floor (`model/phase_error.py`) | 1.47 / 8.66 degrees |
+| Withdrawn 512x32 macro | no instance | none | none |
+| Outline (locked at RTL freeze), pins, pin order, start cells' places, clock trees | unchanged from release 1.0 | frozen check passes: no change outside the 1,069 named exceptions; 4,995 cells added, 881 removed, 13 resized, 32 moved, 9,496 nets rerouted | (the start) |
+| Static IR drop, fed at the met5 strap ends, 3 mW a macro | at most 3% per rail | 0.24% on VDD and on VSS (estimate) | 0.23% on VDD and on VSS |
+| Slew, capacitance, fanout | Liberty's and 0.5 ns | met | met |
+| DRC, LVS, antennas, router checks | clean | clean (0 DRC markers, LVS clean, 0 router violations, no antenna violation) | clean |
+| Clock spread and insertion (own check) | spread within 0.3 ns | clk_core 0.217 ns, insertion 4.07 to 4.29 ns at ss; clk_fft 0.057 ns, 2.16 to 2.21 ns | clk_core 0.199 ns, 4.03 to 4.23 ns at ss |
+| Scan flush through every chain (own check) | every chain shifts | 8 of 8 on the routed netlist (1,252 to 1,275 and 654, 653 flops) | 8 of 8 |
+| Scan chain balance (own check) | 6 and 2 chains, 10% within a clock | clk_core 1,252 to 1,275 flops (1.8%), clk_fft 654 and 653 | 1,244 to 1,246, 653 and 654 |
+| Spare cells (own checks) | a few tenths of a percent, recorded | 240 cells in 24 clusters (0.36% of the 66,495 placed cells), record matches | none |
+| Hand-off views read back (own check) | LEF equal to the final DEF, model arcs within 10 ps of flat timing | 254 pins, 0 mismatches; worst arc 7.6 ps (r16) | 254 pins, 0 mismatches; 7.4 ps |
+| Four-state reset, cells whose output drives nothing (own checks) | none unknown, none but the spares | none unknown; none but the 240 recorded spares | none, none |
+| Equivalence (own check and sign-off) | spliced netlist equal to the RTL, final equal to it | spliced netlist proved equal to the RTL register by register; sign-off's equivalence of the final netlist with it passes | 8,793 pairs |
+| Lines and branches covered | at least 90% | 98.3% and 97.8% | 98.3% and 97.8% |
+| Mutants caught | sign-off's bars | 100% data, 95% control | 100%, 95% |
+| Power, workload at 80 MHz | none | 88.1 mW, 48.8 mW of it in the macros (estimate) | 87.2 mW (estimate) |
 
-Run r13 is the whole sign-off and every own check on the layout of commit 7930d13, which the
-release builds again unchanged. Its only miss was the record of sign-off's figures, which still held
-those of the layout before the pilot reference, so the figures were recorded anew, and the record
-passes in r14
-([`runs/signoff.csv`](runs/signoff.csv)). The [run records](runs/runs.rst) give the worst paths and
-the history, from the first synthesis to the release.
-
-The figures for power and IR drop, and every slack on a path to or from a macro, are estimates,
-because the SRAM has a typical timing view only (derated by 10%) and each macro is taken at 3 mW.
+The [run records](runs/runs.rst) give the patch (r15) and the release run (r16), with the worst
+paths and the frozen check's figures. The figures for power and IR drop, and every slack on a path
+to or from a macro, are estimates, because the SRAM has a typical timing view only (derated by 10%)
+and each macro is taken at 3 mW.
 
 ## What is closed and what is open
 
-Closed: the specification, interface document and integration notes in [doc/](doc/), the bit-exact reference
-model with its vectors and a second implementation of the pilot sequence, the RTL at full size with
-the cell-specific pilot reference, the self-checking testbench (twelve runs, on the RTL and the
-netlists), coverage and mutants, the constraints of both modes, the floorplan, power grid with its
-feed points, scan, clock trees, routing, the routed ECO, the merged GDS, the whole sign-off, the
-hand-off views and their read-back, and the project's own checks, each also seen to fail on a bad
-input.
+Closed: the specification, interface document and integration notes in [doc/](doc/), the bit-exact
+reference model of both releases with its vectors, the phase error and pull-in simulations, and a
+second implementation of the pilot sequence, the RTL at full size, the self-checking testbench
+(twelve runs, on the RTL and the netlists), coverage and mutants, the constraints of both modes,
+release 1.0's layout rebuilt from its commit and equal to its release run, the functional ECO of
+release 1.1 on it (equivalence between the two syntheses, copied cones, spliced netlist proved equal
+to the RTL, placement, scan insertion, spare cells, routing, repair), the merged GDS, the whole
+sign-off with the frozen check against release 1.0, the hand-off views and their read-back, and the
+project's own checks, each also seen to fail on a bad input.
 
-Open: the weaknesses that the specification lists (Status and known weaknesses). Among them are
-the following.
+Open: the weaknesses that the specification lists (Status and known weaknesses), and these.
 
-- Sign-off's comparison of the final netlist with the RTL leaves 676 of 26,857 points to random
-  cycles, which the project's own register-by-register proof of the synthesized netlist covers.
-- The drift loop locks on an alias beyond its pull-in range, and nothing detects it.
+- Global routing of release 1.0 overflowed 287 tracks, and the ECO's incremental global route 843
+  tracks on 749 gcell edges (r15). Detailed routing ends with 0 markers. Only a new base removes them.
+- The last repair moved or removed 44 start cells and sized others on and beside the release 1.0 path
+  from F to theta, which the router's moves had slowed (r15); each is named in the frozen check's
+  exceptions and in the patch's record. The aim was that no start cell moves.
+- The equivalence run between the two syntheses names 328 to 331 registers from run to run; the patch
+  takes whole vectors, so it came out the same each time it was seen.
+- Sign-off's comparison of the final netlist with the RTL leaves 672 of 27,133 points to random
+  cycles (r16), which the project's own register-by-register proof of the spliced netlist covers.
+- The drift loop locks on an alias beyond its pull-in range, and nothing detects it; on such an alias
+  release 1.1 gives more sign errors than release 1.0 (specification, pull-in table).
 - The models were read back but not yet used in a chip-level design.
 
 ## Building and testing
