@@ -39,7 +39,8 @@ insertion 4.068 to 4.285 ns; 0.132 ns at ff), scan flush through all eight chain
 cells that drive nothing (0 but the 240 recorded spares), feed points, spare record, frozen
 exceptions, the spliced netlist's equivalence with the RTL, and the hand-off views written again from the patched layout and read back (LEF against the
 final DEF: 254 pins, 0 mismatches; model arcs within 7.6 ps of flat timing at all three corners).
-``make signoff`` took 69 minutes.
+``make signoff`` took 69 minutes. The patch stage's global route of this layout left 836 tracks of
+overflow on 753 gcell edges (843 on 749 in r15), and detailed routing 0 markers.
 
 .. list-table::
    :header-rows: 1

@@ -182,6 +182,6 @@ without the macros. A record of each run stands beside this table.
      - +0.167 / 0
      - met
      - +0.140
-     - 843 tracks at the ECO's global route
+     - 836 tracks at the ECO's global route
      - 0
      - 679,515 um2, 66,495 cells

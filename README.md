@@ -71,8 +71,9 @@ project's own checks, each also seen to fail on a bad input.
 
 Open: the weaknesses that the specification lists (Status and known weaknesses), and these.
 
-- Global routing of release 1.0 overflowed 287 tracks, and the ECO's incremental global route 843
-  tracks on 749 gcell edges (r15). Detailed routing ends with 0 markers. Only a new base removes them.
+- Global routing of release 1.0 overflowed 287 tracks, and the ECO's incremental global route 836
+  tracks on 753 gcell edges in the released layout (r16; 843 on 749 in r15). Detailed routing ends
+  with 0 markers. Only a new base removes them.
 - The last repair moved or removed 44 start cells and sized others on and beside the release 1.0 path
   from F to theta, which the router's moves had slowed (r15); each is named in the frozen check's
   exceptions and in the patch's record. The aim was that no start cell moves.
