@@ -289,6 +289,14 @@ proc leaf_box {net} {
   list $x0 $y0 $x1 $y1
 }
 
+# Move a cell into the box of a leaf's pins: its origin goes to the point of the box nearest its centre, and
+# legalisation places it from there
+proc move_into_leaf {inst net} {
+  lassign [location $inst] x y
+  lassign [leaf_box $net] x0 y0 x1 y1
+  $inst setLocation [expr {min(max($x, $x0), $x1)}] [expr {min(max($y, $y0), $y1)}]
+}
+
 # The leaf whose pins' box lies nearest, which adds the least wire to the leaf, nearer its driver among equals.
 # Each leaf takes a few added sinks at most, so that its slew and delay stay near the tree's.
 set ::added_sinks [dict create]
@@ -452,9 +460,7 @@ foreach entry $patch_new_flops {
     flow_error "patch: no clock leaf for [$flop getName]"
   }
   dict set clock_leaf [$flop getName] $leaf
-  lassign [location $flop] x y
-  lassign [leaf_box $leaf] x0 y0 x1 y1
-  $flop setLocation [expr {min(max($x, $x0), $x1)}] [expr {min(max($y, $y0), $y1)}]
+  move_into_leaf $flop $leaf
   $flop setPlacementStatus LOCKED
   lappend anchored $flop
 }
@@ -681,9 +687,7 @@ foreach inst $spares {
     flow_error "patch: no clock leaf for [$inst getName]"
   }
   dict set spare_leaf [$inst getName] $leaf
-  lassign [location $inst] x y
-  lassign [leaf_box $leaf] x0 y0 x1 y1
-  $inst setLocation [expr {min(max($x, $x0), $x1)}] [expr {min(max($y, $y0), $y1)}]
+  move_into_leaf $inst $leaf
 }
 set new_locked {}
 foreach inst [$block getInsts] {

@@ -19,7 +19,7 @@ $(FINAL_FILES): $(PNR_DIR)/final.odb
 	@test -s $@ || { echo "final: $@ was not written, see $(PNR_DIR)/logs/final.log"; exit 1; }
 
 # GDS from the final DEF and the kit's layouts
-GDS_INPUTS := $(PNR_DIR)/final.def scripts/merge_gds.py $(TECH_LEF) $(SC_LEF) $(SRAM_LEF) $(CELL_GDS) $(SRAM_GDS) $(LAYER_MAP)
+GDS_INPUTS := $(PNR_DIR)/final.def scripts/merge_gds.py scripts/def_text.py $(TECH_LEF) $(SC_LEF) $(SRAM_LEF) $(CELL_GDS) $(SRAM_GDS) $(LAYER_MAP)
 
 $(PNR_DIR)/final_gds.hash: FORCE $(PNR_DIR)/final.def
 	$(call write_hash,$@,$(GDS_INPUTS),TOP)

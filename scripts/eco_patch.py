@@ -62,26 +62,43 @@ def split_nets(expression):
 
 
 def tokenize_list(inner):
-    items = []
-    current = ""
+    pieces = split_outside_names(inner, ",")
+    items = [normal_name(piece) for piece in pieces[:-1]]
+    if pieces[-1].strip():
+        items.append(normal_name(pieces[-1]))
+    return items
+
+
+# The pieces of Verilog text between separators that stand outside escaped names and comments; the last piece
+# is what follows the last separator
+def split_outside_names(text, separator):
+    pieces = []
+    piece = ""
     index = 0
-    while index < len(inner):
-        char = inner[index]
+    while index < len(text):
+        char = text[index]
         if char == "\\":
-            end = inner.find(" ", index)
-            end = len(inner) if end == -1 else end
-            current += inner[index:end]
+            end = text.find(" ", index)
+            end = len(text) if end == -1 else end + 1
+            piece += text[index:end]
             index = end
             continue
-        if char == ",":
-            items.append(normal_name(current))
-            current = ""
+        if text.startswith("/*", index):
+            end = text.find("*/", index)
+            index = len(text) if end == -1 else end + 2
+            continue
+        if text.startswith("//", index):
+            end = text.find("\n", index)
+            index = len(text) if end == -1 else end
+            continue
+        if char == separator:
+            pieces.append(piece)
+            piece = ""
         else:
-            current += char
+            piece += char
         index += 1
-    if current.strip():
-        items.append(normal_name(current))
-    return items
+    pieces.append(piece)
+    return pieces
 
 
 def normal_name(name):
@@ -147,28 +164,8 @@ class Netlist:
 
     @staticmethod
     def statements(body):
-        statement = ""
-        index = 0
-        while index < len(body):
-            char = body[index]
-            if char == "\\":
-                end = body.find(" ", index)
-                end = len(body) if end == -1 else end
-                statement += body[index:end + 1]
-                index = end + 1
-                continue
-            if body.startswith("/*", index):
-                index = body.find("*/", index) + 2
-                continue
-            if body.startswith("//", index):
-                index = body.find("\n", index)
-                continue
-            if char == ";":
-                yield statement.strip()
-                statement = ""
-            else:
-                statement += char
-            index += 1
+        for statement in split_outside_names(body, ";")[:-1]:
+            yield statement.strip()
 
     def direction(self, cell, pin):
         base = pin.split("[")[0]

@@ -9,6 +9,8 @@ from collections import Counter
 
 import klayout.db as db
 
+from def_text import def_lines
+
 ROUTE_STARTS = {"ROUTED", "FIXED", "COVER", "NOSHIELD", "NEW"}
 KEYWORDS = {"RECT", "MASK", "VIRTUAL", "SHAPE", "STYLE", "TAPER", "TAPERRULE", "USE", "SOURCE", "WEIGHT", "PROPERTY",
             "DO", "BY", "STEP", "+", "*"}
@@ -57,58 +59,50 @@ def scan_def(path):
     vias = Counter()
     segments = Counter()
     design = None
-    section = None
     state = None
-    with open(path) as handle:
-        for line in handle:
-            tokens = line.split()
-            if not tokens:
-                continue
-            if section is None:
-                if tokens[0] == "DESIGN":
-                    design = tokens[1]
-                elif tokens[0] in ("COMPONENTS", "NETS", "SPECIALNETS"):
-                    section = tokens[0]
-                continue
-            if tokens[0] == "END" and tokens[1:2] == [section]:
-                section = None
-                continue
-            if section == "COMPONENTS":
-                if tokens[0] == "-":
-                    masters[tokens[2]] += 1
-                continue
+    for section, tokens, line in def_lines(path):
+        if section is None:
+            if tokens[0] == "DESIGN":
+                design = tokens[1]
+            continue
+        if section == "COMPONENTS":
+            if tokens[0] == "-":
+                masters[tokens[2]] += 1
+            continue
+        if section not in ("NETS", "SPECIALNETS"):
+            continue
 
-            # Follow the routing statements token by token, taking a name right after a point as a via
-            for index, token in enumerate(tokens):
-                if token == ";":
-                    state = None
-                elif token in ROUTE_STARTS:
-                    state = "layer"
-                elif state is None:
-                    continue
-                elif state == "layer":
-                    layer = token
-                    points = 0
-                    state = "path"
-                elif state in ("point", "rect"):
-                    if token == ")":
-                        state = "after point" if state == "point" else "path"
-                elif token == "RECT":
-                    state = "rect"
-                elif token == "(":
-                    points += 1
-                    if points > 1:
-                        segments[layer] += 1
-                    state = "point"
-                elif state == "after point" and token not in KEYWORDS and not re.fullmatch(r"[-0-9.]+", token):
-                    count = 1
-                    if tokens[index + 1:index + 2] == ["DO"] and tokens[index + 3:index + 4] == ["BY"]:
-                        count = int(tokens[index + 2]) * int(tokens[index + 4])
-                    vias[token] += count
-                    points = 0
-                    state = "path"
-                else:
-                    state = "path"
+        # Follow the routing statements token by token, taking a name right after a point as a via
+        for index, token in enumerate(tokens):
+            if token == ";":
+                state = None
+            elif token in ROUTE_STARTS:
+                state = "layer"
+            elif state is None:
+                continue
+            elif state == "layer":
+                layer = token
+                points = 0
+                state = "path"
+            elif state in ("point", "rect"):
+                if token == ")":
+                    state = "after point" if state == "point" else "path"
+            elif token == "RECT":
+                state = "rect"
+            elif token == "(":
+                points += 1
+                if points > 1:
+                    segments[layer] += 1
+                state = "point"
+            elif state == "after point" and token not in KEYWORDS and not re.fullmatch(r"[-0-9.]+", token):
+                count = 1
+                if tokens[index + 1:index + 2] == ["DO"] and tokens[index + 3:index + 4] == ["BY"]:
+                    count = int(tokens[index + 2]) * int(tokens[index + 4])
+                vias[token] += count
+                points = 0
+                state = "path"
+            else:
+                state = "path"
     if design is None:
         fail(f"{path} has no DESIGN line")
     return design, masters, vias, segments

@@ -153,17 +153,16 @@ module pdsch_rx_tb;
     return -1;
   endfunction
 
-  // Read the vector files
-  task automatic load_vectors(string name);
+  // Read a vector file of lines "flag value", the value in hex of at most width bits, into beats whose top bit
+  // is the flag
+  task automatic read_beats(string path, int width, output logic [160:0] beats[$]);
     int           handle;
     int           count;
     int           flag;
     string        line;
-    string        path;
-    logic [159:0] beat;
-    logic [63:0]  word;
+    logic [159:0] value;
 
-    path = {"tests/cases/", name, "_in.hex"};
+    beats = {};
     handle = $fopen(path, "r");
     if (handle == 0) begin
       fail({"cannot open ", path});
@@ -173,36 +172,30 @@ module pdsch_rx_tb;
       if (line.len() == 0 || line.getc(0) inside {"#", "\n", "\r"}) begin
         continue;
       end
-      count = $sscanf(line, "%d %h", flag, beat);
-      if (count != 2 || !(flag inside {0, 1}) || $isunknown(beat)) begin
+      count = $sscanf(line, "%d %h", flag, value);
+      if (count != 2 || !(flag inside {0, 1}) || $isunknown(value) || (value >> width) != 0) begin
         fail({"unparsed line in ", path, ": ", line});
         continue;
       end
-      input_beats.push_back({flag[0], beat});
-      if (flag == 0) begin
+      beats.push_back({flag[0], value});
+    end
+    $fclose(handle);
+  endtask
+
+  // Read the vector files
+  task automatic load_vectors(string name);
+    logic [160:0] beats[$];
+
+    read_beats({"tests/cases/", name, "_in.hex"}, 160, input_beats);
+    foreach (input_beats[index]) begin
+      if (!input_beats[index][160]) begin
         element_beats++;
       end
     end
-    $fclose(handle);
-
-    path = {"tests/cases/", name, "_out.hex"};
-    handle = $fopen(path, "r");
-    if (handle == 0) begin
-      fail({"cannot open ", path});
-      return;
+    read_beats({"tests/cases/", name, "_out.hex"}, 64, beats);
+    foreach (beats[index]) begin
+      expected_beats.push_back({beats[index][160], beats[index][63:0]});
     end
-    while ($fgets(line, handle) != 0) begin
-      if (line.len() == 0 || line.getc(0) inside {"#", "\n", "\r"}) begin
-        continue;
-      end
-      count = $sscanf(line, "%d %h", flag, word);
-      if (count != 2 || !(flag inside {0, 1}) || $isunknown(word)) begin
-        fail({"unparsed line in ", path, ": ", line});
-        continue;
-      end
-      expected_beats.push_back({flag[0], word});
-    end
-    $fclose(handle);
 
     if (input_beats.size() == 0) begin
       fail({"no input beats in tests/cases/", name, "_in.hex"});
