@@ -96,7 +96,9 @@ PATCH_LEAF_SINKS := 2
 PATCH_LEAF_REACH := 60
 PATCH_LEAF_SLACK := 0.6
 PATCH_CLOSE_SLACK := 0.15
-PATCH_CLOSE_ROOM := 6
+# The last repair may size start cells on paths near failing; no neighbour moves aside for them. On the same
+# repaired layout, a room of 6 um ended with 13 start cells moved (8 of them unsized), a room of 0 with 4 (1).
+PATCH_CLOSE_ROOM := 0
 PATCH_CLOSE_SLEW_MARGIN := 25
 # Start cells that sign-off's electrical check named after the patch: load_slew31011 drove 0.511 ns against
 # 0.5 ns at ss once the patch's isolation buffer joined its net, a slew that the flow's extraction reads lower,

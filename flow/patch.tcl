@@ -478,6 +478,13 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+
+# From here to the end of the repair at placement, the isolation buffers stay, and in placement and repair, whose
+# buffering would otherwise take start outputs off their nets, the nets between start cells and isolation
+# buffers alone keep their loads. They are free while new flops join the tree leaves, since no pin joins a
+# net that is kept.
+set isolation [hold_isolation_buffers]
+set start_nets [protect_start_nets [dict merge $start_places $isolation]]
 set_placement_padding -masters $::env(PADDED_CELLS) -left 1 -right 1
 global_placement -incremental -density $::env(PATCH_DENSITY) {*}$::env(PATCH_PLACEMENT)
 foreach inst $locked {
@@ -489,6 +496,9 @@ foreach flop $anchored {
 
 # Legalise them before any reset or chain is chosen by distance
 detailed_placement
+foreach net $start_nets {
+  $net setDoNotTouch 0
+}
 
 # Join each new flop's clock to its leaf, and its reset to the nearest leaf of the reset tree
 set moved_pins 0
@@ -518,12 +528,12 @@ foreach entry $patch_new_flops {
 puts "patch: $moved_pins clock and reset pins of new flops joined to tree leaves"
 
 # Repair the new logic on placement estimates, with a margin for the routes to come, while the start cells
-# stay locked and unsized and the nets between start cells alone keep their loads
+# stay locked and unsized, and the nets between start cells and isolation buffers alone keep their loads again
 foreach inst $locked {
   $inst setPlacementStatus LOCKED
   $inst setDoNotTouch 1
 }
-set start_nets [protect_start_nets $start_places]
+set start_nets [protect_start_nets [dict merge $start_places $isolation]]
 estimate_parasitics -placement
 report_scene_slack "patch placed"
 repair_design
@@ -537,6 +547,7 @@ foreach inst $locked {
 foreach net $start_nets {
   $net setDoNotTouch 0
 }
+release_isolation_buffers $isolation
 
 # Insert the new flops into the clk_core chains, keeping the chains within the balance rule. A flop whose output
 # feeds one flop's data pin alone (a shift stage) must be followed on its chain by that flop, so such new flops

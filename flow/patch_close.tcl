@@ -96,8 +96,10 @@ foreach inst $locked {
 }
 puts "patch close: [llength $open] start cells on paths within $::env(PATCH_CLOSE_SLACK) ns of failing may be sized, [llength $neighbours] neighbours may move aside"
 
+set isolation [hold_isolation_buffers]
 repair_routed_last $::env(EXTRACTION_RULES) $::env(SETUP_MARGIN) $::env(HOLD_MARGIN) $::env(PATCH_CLOSE_SLEW_MARGIN)
 cure_antennas patch_close
+release_isolation_buffers $isolation
 
 foreach inst $locked {
   if {![string match spare_* [$inst getName]]} {

@@ -30,12 +30,28 @@ foreach inst [$block getInsts] {
 }
 puts "patch repair: [llength $locked] start cells locked"
 
+# The isolation buffers stay, and the nets between start cells and isolation buffers alone keep their loads, so
+# that repair mends the new logic without changing the start's paths
+set start_names [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match eco_* $name] && ![dict exists $patch_cells $name]} {
+    dict set start_names $name 1
+  }
+}
+set isolation [hold_isolation_buffers]
+set start_nets [protect_start_nets [dict merge $start_names $isolation]]
+
 # Repair limits, setup and hold on the wires extracted with sign-off's slow rules, in rounds that route what
 # changed and keep a round only if it gains
 extract_for_timing $::env(EXTRACTION_RULES)
 report_scene_slack "patch before repair"
 repair_routed $::env(EXTRACTION_RULES) $::env(SETUP_MARGIN) $::env(HOLD_MARGIN) $::env(ECO_SLEW_MARGIN)
 cure_antennas patch_repair
+foreach net $start_nets {
+  $net setDoNotTouch 0
+}
+release_isolation_buffers $isolation
 
 foreach inst $locked {
   if {![string match spare_* [$inst getName]]} {
