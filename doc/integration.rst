@@ -30,7 +30,7 @@ pdsch_rx_scan_chains.txt    Order of the scan chains: chain, position from scan_
 
 Release 1.1 changes the phase alignment inside phase_acc and est_track. For
 the chip, the pins, the outline, the supply pins and the place of every
-release 1.0 cell but 32 (on and beside one path that the last repair sized)
+release 1.0 cell but 4 (on the paths that the last repair sized, run r17)
 stay as they were, while the GDS, the netlists, the timing models and the
 parasitics are new. The scan chains hold the 108 new flip-flops and have new
 lengths and a new order, and 240 spare cells stand over the logic area (see
@@ -72,7 +72,7 @@ West                met3    clk_core, rst_core_n, test_mode, scan_en, scan_in[7:
 
 Each signal pin is 0.28 by 2.0 um (met2) or 2.0 by 0.30 um (met3) at the
 edge. ``make views-check`` compares every pin of the LEF with the final DEF
-(run r16).
+(run r17).
 
 Power
 =====
@@ -95,7 +95,7 @@ Notch, west face            x = 1,153.02 um, y = 889.44 to     32        33
 ==========================  =================================  ========  ========
 
 The static IR drop inside the block, fed at these pins only, is 4.3 mV
-(0.24%) on VDD and 4.2 mV (0.24%) on VSS at 88.1 mW, against 3% (run r16). The
+(0.24%) on VDD and 4.2 mV (0.24%) on VSS at 88.1 mW, against 3% (run r17). The
 feed points of that analysis are listed in the sign-off configuration
 (``signoff/pdsch_rx.toml``, section power). The drop of your own grid up to
 these pins adds to the block's, so the two together must stay within your
@@ -121,14 +121,14 @@ sky130_fd_sc_hd__buf_4.
 ========  ============  ===============================  ======================
 Clock     Corner        Registers, min / mean / max      SRAM clock pins
 ========  ============  ===============================  ======================
-clk_core  ss_100C_1v60  4.068 / 4.173 / 4.285 ns         4.064 to 4.414 ns
-clk_core  ff_n40C_1v95  1.597 / 1.653 / 1.729 ns         1.589 to 1.767 ns
-clk_fft   ss_100C_1v60  2.155 / 2.189 / 2.213 ns         none
-clk_fft   ff_n40C_1v95  0.837 / 0.856 / 0.873 ns         none
+clk_core  ss_100C_1v60  4.071 / 4.174 / 4.279 ns         4.067 to 4.413 ns
+clk_core  ff_n40C_1v95  1.598 / 1.653 / 1.729 ns         1.590 to 1.766 ns
+clk_fft   ss_100C_1v60  2.157 / 2.190 / 2.214 ns         none
+clk_fft   ff_n40C_1v95  0.837 / 0.857 / 0.873 ns         none
 ========  ============  ===============================  ======================
 
-These are the block's own clock check on the routed layout (run r16). The
-registers of clk_core lie within 0.217 ns of each other at ss and 0.132 ns
+These are the block's own clock check on the routed layout (run r17). The
+registers of clk_core lie within 0.208 ns of each other at ss and 0.131 ns
 at ff, and those of clk_fft within 0.057 ns and 0.036 ns.
 
 The port budgets below count from the mean arrival of the clock at the
@@ -172,7 +172,7 @@ own variation adds up to 0.41 ns (dm_ready) to the setup at ss and up to
 0.20 ns on fft_data (run r12), so leave that margin at the ports or time
 the block flat with its netlist and SPEF. ``make views-check`` times each port path of each
 model against the flat netlist at the same corner, both without on-chip
-variation, and every arc agrees within 10 ps (7.6 ps at most, run r16). The reset and scan
+variation, and every arc agrees within 10 ps (7.2 ps at most, run r17). The reset and scan
 ports are bound by path delays, which a model arc cannot carry, and are not
 in the models' comparison. The hand-off SDCs carry those bounds.
 
@@ -213,7 +213,7 @@ Regenerate your patterns from it.
 =======  ===============  =================  ========
 Chain    Ports            Clock              Flops
 =======  ===============  =================  ========
-0 to 5   scan_in[0..5],   clk_core           1,252 to 1,275
+0 to 5   scan_in[0..5],   clk_core           1,252 to 1,274
          scan_out[0..5]
 6 and 7  scan_in[6..7],   clk_fft            653 and 654
          scan_out[6..7]
@@ -223,7 +223,7 @@ For shift, drive test_mode and scan_en high and hold both resets inactive.
 With test_mode high every reset comes straight from its port, and scan_en
 opens every clock gate. Both clocks shift at 20 MHz. In the functional mode
 keep test_mode and scan_en low. The longest chain sets the shift time, and a
-flush of every chain through the routed netlist passes (run r15).
+flush of every chain through the routed netlist passes (run r17).
 
 Spare cells
 ===========

@@ -185,3 +185,13 @@ without the macros. A record of each run stands beside this table.
      - 836 tracks at the ECO's global route
      - 0
      - 679,515 um2, 66,495 cells
+   * - `r17 <r17_release.rst>`_
+     - 183e7c2
+     - make signoff with --record from a clean clone, PASS; continuous integration from a clean
+       clone, passed
+     - +0.130 / 0
+     - met
+     - +0.141
+     - 898 tracks at the ECO's global route
+     - 0
+     - 680,814 um2, 66,609 cells
