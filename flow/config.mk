@@ -95,15 +95,13 @@ PATCH_DENSITY := 0.60
 PATCH_LEAF_SINKS := 2
 PATCH_LEAF_REACH := 60
 PATCH_LEAF_SLACK := 0.6
-PATCH_CLOSE_SLACK := 0.15
-# The last repair may size start cells on paths near failing; no neighbour moves aside for them. On the same
-# repaired layout, a room of 6 um ended with 13 start cells moved (8 of them unsized), a room of 0 with 4 (1).
-PATCH_CLOSE_ROOM := 0
 PATCH_CLOSE_SLEW_MARGIN := 25
-# Start cells that sign-off's electrical check named after the patch: load_slew31011 drove 0.511 ns against
-# 0.5 ns at ss once the patch's isolation buffer joined its net, a slew that the flow's extraction reads lower,
-# and once it was larger, load_slew31010 drove 0.515 ns into it
-PATCH_UPSIZE_CELLS := load_slew31010 load_slew31011
+# Start drivers whose net the patch splits with a buffer of its own. load_slew31009 to load_slew31011 end a chain
+# of release 1.0 buffers from a tie cell to u_track.u_interp.high_weight_held[8], 210 to 260 um of wire each,
+# which the flow's timer takes as a constant and does not time. After the patch, sign-off read 0.524 ns at ss on
+# the net of load_slew31011 and, with that net split, 0.511 ns on the net of load_slew31010, against 0.5 ns; none
+# of the three has room in its row to be sized in place.
+PATCH_SPLIT_DRIVERS := load_slew31009 load_slew31010 load_slew31011
 PATCH_SETUP_MARGIN := 0.8
 PATCH_ISOLATION_BUFFER := sky130_fd_sc_hd__buf_2
 PATCH_PLACEMENT := -timing_driven

@@ -715,6 +715,61 @@ dict for {name leaf} $spare_leaf {
   [[$block findInst $name] findITerm CLK] connect $leaf
 }
 
+# Split the start nets that sign-off finds too slow where the flow's timer sees a constant (a tie's chain of
+# buffers, which it does not time): a buffer of the patch's own at the middle of the wire from the start driver
+# to its loads, legalised with every other cell locked, and kept from repair, so that no start cell is sized
+foreach name $::env(PATCH_SPLIT_DRIVERS) {
+  set driver [$block findInst $name]
+  if {$driver eq "NULL"} {
+    flow_error "patch: no cell $name to split the net of"
+  }
+  set output ""
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output $iterm
+    }
+  }
+  set net [$output getNet]
+  lassign [location $driver] x0 y0
+  set loads 0
+  set x1 0
+  set y1 0
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $output} continue
+    lassign [location [$iterm getInst]] x y
+    set x1 [expr {$x1 + $x}]
+    set y1 [expr {$y1 + $y}]
+    incr loads
+  }
+  if {!$loads} {
+    flow_error "patch: the net of $name has no load"
+  }
+  set index [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] eco_split_*]]
+  set buffer [odb::dbInst_create $block [$db findMaster $::env(PATCH_ISOLATION_BUFFER)] eco_split_$index]
+  set input [odb::dbNet_create $block eco_split_${index}_net]
+  $output disconnect
+  $output connect $input
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm X] connect $net
+  $buffer setLocation [expr {round(($x0 + $x1 / $loads) / 2)}] [expr {round(($y0 + $y1 / $loads) / 2)}]
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  dict set touched [$net getName] $net
+  dict set touched [$input getName] $input
+  set split_locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ne $buffer} {
+      $inst setPlacementStatus LOCKED
+      lappend split_locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $split_locked {
+    $inst setPlacementStatus PLACED
+  }
+  puts "patch: the net of $name split by [$buffer getName] at [location $buffer]"
+}
+
 # Check that no start cell moved, and unlock the start cells
 set moved 0
 dict for {name place} $start_places {

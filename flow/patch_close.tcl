@@ -1,4 +1,4 @@
-# pdsch_rx last setup repair of the patch
+# pdsch_rx last repair of the patch: the patch's own cells alone, with every start cell locked and unsized
 
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/scenes.tcl
@@ -11,19 +11,7 @@ remove_fillers
 extract_for_timing $::env(EXTRACTION_RULES)
 report_scene_slack "patch before closing"
 
-# The cells on the paths that miss setup or come within a margin of it, read from the timing report
-set failing [dict create]
-foreach scene [scene_names] {
-  with_output_to_variable text {report_checks -scenes $scene -path_delay max -slack_max $::env(PATCH_CLOSE_SLACK) -group_path_count 200 -endpoint_path_count 3 -digits 3}
-  foreach line [split $text \n] {
-    if {[regexp {^\s+[-0-9.]+\s+[-0-9.]+ [v^] (\S+)/\S+ \((sky130_fd_sc_hd__\S+)\)} $line -> name master]} {
-      dict set failing $name $master
-    }
-  }
-}
-
-# Start cells on those paths may be sized, and moved by the legaliser if a larger size needs room; the patch's
-# own cells may be repaired; every other cell of the start, as its DEF names them, stays locked and unsized
+# Every cell of the start, as its DEF names them, stays locked and unsized; the patch's own cells may be repaired
 set start [dict create]
 set handle [open $::env(START_DEF)]
 while {[gets $handle line] >= 0} {
@@ -33,68 +21,18 @@ while {[gets $handle line] >= 0} {
   if {[string match "END COMPONENTS*" $line]} break
 }
 close $handle
+set places [dict create]
 set locked {}
-set open {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $start $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-  if {[dict exists $failing [string map {\\ {}} $name]] && ![string match *clkbuf* [[$inst getMaster] getName]] &&
-      ![regexp {__s?e?df[a-z]+_\d+$} [[$inst getMaster] getName]]} {
-    lappend open [list $name [[$inst getMaster] getName] [$inst getLocation]]
-    continue
-  }
+  if {![dict exists $start $name]} continue
+  dict set places $name [list [[$inst getMaster] getName] [$inst getLocation]]
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
   $inst setPlacementStatus LOCKED
   $inst setDoNotTouch 1
   lappend locked $inst
 }
-# Size up the start cells that sign-off's limit checks named, one drive strength, and let them move like the rest
-foreach name $::env(PATCH_UPSIZE_CELLS) {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    flow_error "patch close: no cell $name to size up"
-  }
-  set master [[$inst getMaster] getName]
-  if {![regexp {^(.*)_(\d+)$} $master -> function drive]} {
-    flow_error "patch close: $master has no drive strength"
-  }
-  set larger ""
-  foreach step {2 4 8 12 16} {
-    if {$step > $drive && [[ord::get_db] findMaster ${function}_$step] ne "NULL"} {
-      set larger ${function}_$step
-      break
-    }
-  }
-  if {$larger eq ""} {
-    flow_error "patch close: no larger size of $master"
-  }
-  set index [lsearch -exact $locked $inst]
-  if {$index >= 0} {
-    set locked [lreplace $locked $index $index]
-  }
-  lappend open [list $name $master [$inst getLocation]]
-  $inst setDoNotTouch 0
-  $inst setPlacementStatus PLACED
-  $inst swapMaster [[ord::get_db] findMaster $larger]
-  puts "patch close: $name sized up from $master to $larger"
-}
-
-# Their neighbours within a few microns may move aside, unsized, so that a larger size finds room
-set room [dbu $::env(PATCH_CLOSE_ROOM)]
-set boxes [lmap entry $open {[$block findInst [lindex $entry 0]] getBBox}]
-set neighbours {}
-foreach inst $locked {
-  if {[regexp {__(clkbuf|clkinv|s?dlclkp|s?e?df[a-z]+)_\d+$} [[$inst getMaster] getName]]} continue
-  set box [$inst getBBox]
-  foreach open_box $boxes {
-    if {[$box xMax] > [$open_box xMin] - $room && [$box xMin] < [$open_box xMax] + $room &&
-        [$box yMax] > [$open_box yMin] - $room && [$box yMin] < [$open_box yMax] + $room} {
-      $inst setPlacementStatus PLACED
-      lappend neighbours [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation]]
-      break
-    }
-  }
-}
-puts "patch close: [llength $open] start cells on paths within $::env(PATCH_CLOSE_SLACK) ns of failing may be sized, [llength $neighbours] neighbours may move aside"
+puts "patch close: [llength $locked] start cells locked"
 
 set isolation [hold_isolation_buffers]
 repair_routed_last $::env(EXTRACTION_RULES) $::env(SETUP_MARGIN) $::env(HOLD_MARGIN) $::env(PATCH_CLOSE_SLEW_MARGIN)
@@ -105,34 +43,38 @@ foreach inst $locked {
   if {![string match spare_* [$inst getName]]} {
     $inst setDoNotTouch 0
   }
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
+  $inst setPlacementStatus PLACED
 }
 
-# Record each start cell that the repair sized or moved
+# Record each start cell that the repair sized, moved or removed; the stage fails on any
 set record [open $::env(PNR_DIR)/patch_close_cells.txt w]
-foreach entry [concat $open $neighbours] {
-  lassign $entry name master place
+set changed 0
+dict for {name entry} $places {
+  lassign $entry master place
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
-    puts $record "repaired $name removed by the repair"
-    puts "patch close: $name removed by the repair"
-    continue
+    set changes "removed by the repair"
+  } else {
+    set changes {}
+    if {[[$inst getMaster] getName] ne $master} {
+      lappend changes "sized from $master to [[$inst getMaster] getName]"
+    }
+    if {[$inst getLocation] ne $place} {
+      lappend changes "moved from $place to [$inst getLocation]"
+    }
+    set changes [join $changes {, }]
   }
-  set changes {}
-  if {[[$inst getMaster] getName] ne $master} {
-    lappend changes "sized from $master to [[$inst getMaster] getName]"
-  }
-  if {[$inst getLocation] ne $place} {
-    lappend changes "moved from $place to [$inst getLocation]"
-  }
-  if {[llength $changes]} {
-    puts $record "repaired [$inst getName] [join $changes {, }]"
-    puts "patch close: [$inst getName] [join $changes {, }]"
+  if {$changes ne ""} {
+    puts $record "repaired $name $changes"
+    puts "patch close: $name $changes"
+    incr changed
   }
 }
 close $record
+if {$changed} {
+  flow_error "patch close: the repair changed $changed start cells"
+}
+puts "patch close: no start cell sized, moved or removed"
 
 # Fill the rows again and count what is left
 fill_and_count patch_close 14_patch_antenna.rpt
