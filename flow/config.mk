@@ -97,7 +97,7 @@ PATCH_LEAF_REACH := 60
 PATCH_LEAF_SLACK := 0.6
 PATCH_CLOSE_SLEW_MARGIN := 25
 # Start drivers whose net the patch splits with a buffer of its own. load_slew31009 to load_slew31011 end a chain
-# of release 1.0 buffers from a tie cell to u_track.u_interp.high_weight_held[8], 210 to 260 um of wire each,
+# of release 1.0 buffers from a tie cell to u_track.u_interp.high_weight_held[8], about 260 um of wire each,
 # which the flow's timer takes as a constant and does not time. After the patch, sign-off read 0.524 ns at ss on
 # the net of load_slew31011 and, with that net split, 0.511 ns on the net of load_slew31010, against 0.5 ns; none
 # of the three has room in its row to be sized in place.
