@@ -99,17 +99,18 @@ DR-19  medium    Spare cells drive nothing, so the final stage's check of cells 
                  expects one counted cell, failed too. Spare flops made after    ungated clk_core leaf as added sinks. The open-       its bad input, and make
                  the tree need a clock that no tree step gives them, and as      output check exempts exactly the recorded spares and  check-spare-record
                  scan flops they failed the chain check.                         still fails on one cut output that is not a spare.
-DR-20  medium    Repair only on new cells could not meet the frozen checks: an   Start cells are locked and kept from sizing while     Sign-off's frozen check
-                 upsized driver is moved by the legaliser, a clock buffer on a   the patch is placed and repaired, the nets between    with its figures, the clock
-                 leaf that gains a flop is resized, and the router moves         start cells and the patch's isolation buffers are     spread check, and slack at
-                 neighbours and clock trunks, which can eat the +0.129 ns hold   kept from every repair, and the patch stage fails if  every corner (r17)
-                 margin or the 0.3 ns clock spread.                              a start cell moved. A last stage lets repair size
-                                                                                 the start cells on the paths within 0.15 ns of
-                                                                                 failing, and lets a cell off them move only where a
-                                                                                 buffer sized beforehand overlaps it; it sized 7 and
-                                                                                 moved 4 (r17), each named with its reason in the
-                                                                                 frozen check's exceptions, beside each removed cell
-                                                                                 and each added sink.
+DR-20  medium    Repair only on new cells could not meet the frozen checks: an   Start cells are locked and kept from sizing in every  Sign-off's frozen check
+                 upsized driver is moved by the legaliser, a clock buffer on a   stage of the patch, the nets between start cells and  with its figures, the
+                 leaf that gains a flop is resized, and the router moves         the patch's isolation buffers are kept from every     electrical check, the clock
+                 neighbours and clock trunks, which can eat the +0.129 ns hold   repair, and the patch stage fails if a start cell     spread check, and slack at
+                 margin or the 0.3 ns clock spread.                              moved, the last repair if one was sized, moved or     every corner (r18)
+                                                                                 removed. Three slow nets of a tie's buffer chain,
+                                                                                 which the flow's timer does not time and whose
+                                                                                 drivers have no room to grow, are split with buffers
+                                                                                 of the patch's own. No start cell was sized or moved
+                                                                                 (r18; 7 and 4 in r17); each removed cell and each
+                                                                                 added sink is named with its reason in the frozen
+                                                                                 check's exceptions.
 DR-21  medium    Resynthesis of the whole block built register copies and        The equivalence run between the start's and the new   That equivalence run (make
                  product trees outside phase_acc in other forms than release     syntheses names the registers that differ. Only the   patch-netlist), make equiv-
                  1.0, so the final netlist (1.0's trees plus the copied cones)   changed units' cones are copied, and the comparison   synth, and sign-off's
@@ -126,4 +127,4 @@ mutants (r04, r06), the floorplan checks (r04, r06), and the whole sign-off
 run with its crossing, timing and layout checks (r06, and for DR-9, DR-14 and
 DR-15 the closure run r13 and the release run r14). DR-16 to DR-21 are covered
 by the bench against the release 1.1 model, the phase error simulation, the
-patch run r15 and the release runs r16 and r17.
+patch run r15 and the release runs r16, r17 and r18.

@@ -29,12 +29,13 @@ pdsch_rx_scan_chains.txt    Order of the scan chains: chain, position from scan_
 ==========================  ===============================================================
 
 Release 1.1 changes the phase alignment inside phase_acc and est_track. For
-the chip, the pins, the outline, the supply pins and the place of every
-release 1.0 cell but 4 (on the paths that the last repair sized, run r17)
-stay as they were, while the GDS, the netlists, the timing models and the
-parasitics are new. The scan chains hold the 108 new flip-flops and have new
-lengths and a new order, and 240 spare cells stand over the logic area (see
-Scan and Spare cells). The ports' functions and the latency are unchanged.
+the chip, the pins, the outline, the supply pins, and the place and size of
+every release 1.0 cell that the patch kept (all but 881 that it removed, run
+r18) stay as they were, while the GDS, the netlists, the timing models and
+the parasitics are new. The scan chains hold the 108 new flip-flops and have
+new lengths and a new order, and 240 spare cells stand over the logic area
+(see Scan and Spare cells). The ports' functions and the latency are
+unchanged.
 
 Outline and placement
 =====================
@@ -72,7 +73,7 @@ West                met3    clk_core, rst_core_n, test_mode, scan_en, scan_in[7:
 
 Each signal pin is 0.28 by 2.0 um (met2) or 2.0 by 0.30 um (met3) at the
 edge. ``make views-check`` compares every pin of the LEF with the final DEF
-(run r17).
+(run r18).
 
 Power
 =====
@@ -95,7 +96,7 @@ Notch, west face            x = 1,153.02 um, y = 889.44 to     32        33
 ==========================  =================================  ========  ========
 
 The static IR drop inside the block, fed at these pins only, is 4.3 mV
-(0.24%) on VDD and 4.2 mV (0.24%) on VSS at 88.1 mW, against 3% (run r17). The
+(0.24%) on VDD and 4.2 mV (0.24%) on VSS at 88.1 mW, against 3% (run r18). The
 feed points of that analysis are listed in the sign-off configuration
 (``signoff/pdsch_rx.toml``, section power). The drop of your own grid up to
 these pins adds to the block's, so the two together must stay within your
@@ -121,14 +122,14 @@ sky130_fd_sc_hd__buf_4.
 ========  ============  ===============================  ======================
 Clock     Corner        Registers, min / mean / max      SRAM clock pins
 ========  ============  ===============================  ======================
-clk_core  ss_100C_1v60  4.071 / 4.174 / 4.279 ns         4.067 to 4.413 ns
-clk_core  ff_n40C_1v95  1.598 / 1.653 / 1.729 ns         1.590 to 1.766 ns
+clk_core  ss_100C_1v60  4.070 / 4.174 / 4.279 ns         4.066 to 4.412 ns
+clk_core  ff_n40C_1v95  1.597 / 1.653 / 1.729 ns         1.589 to 1.766 ns
 clk_fft   ss_100C_1v60  2.157 / 2.190 / 2.214 ns         none
 clk_fft   ff_n40C_1v95  0.837 / 0.857 / 0.873 ns         none
 ========  ============  ===============================  ======================
 
-These are the block's own clock check on the routed layout (run r17). The
-registers of clk_core lie within 0.208 ns of each other at ss and 0.131 ns
+These are the block's own clock check on the routed layout (run r18). The
+registers of clk_core lie within 0.210 ns of each other at ss and 0.132 ns
 at ff, and those of clk_fft within 0.057 ns and 0.036 ns.
 
 The port budgets below count from the mean arrival of the clock at the
@@ -172,7 +173,7 @@ own variation adds up to 0.41 ns (dm_ready) to the setup at ss and up to
 0.20 ns on fft_data (run r12), so leave that margin at the ports or time
 the block flat with its netlist and SPEF. ``make views-check`` times each port path of each
 model against the flat netlist at the same corner, both without on-chip
-variation, and every arc agrees within 10 ps (7.2 ps at most, run r17). The reset and scan
+variation, and every arc agrees within 10 ps (7.7 ps at most, run r18). The reset and scan
 ports are bound by path delays, which a model arc cannot carry, and are not
 in the models' comparison. The hand-off SDCs carry those bounds.
 
@@ -223,7 +224,7 @@ For shift, drive test_mode and scan_en high and hold both resets inactive.
 With test_mode high every reset comes straight from its port, and scan_en
 opens every clock gate. Both clocks shift at 20 MHz. In the functional mode
 keep test_mode and scan_en low. The longest chain sets the shift time, and a
-flush of every chain through the routed netlist passes (run r17).
+flush of every chain through the routed netlist passes (run r18).
 
 Spare cells
 ===========

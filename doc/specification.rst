@@ -778,7 +778,7 @@ weaknesses are known and open:
   derotated after interpolation. Both leave under 0.15 degrees at 250 Hz
   (see Phase error), well below the datapath's rounding floor.
 * Sign-off's comparison of the final netlist with the RTL leaves 669 of its
-  27,133 compare points to 20,000 random cycles (run r17; 676 of 26,857 in
+  27,133 compare points to 20,000 random cycles (run r18; 676 of 26,857 in
   release 1.0, run r13). They are the
   registers behind products and sums of products: the MRC and rotation
   products of both lanes, the tracker's correlation, rotation and
@@ -790,7 +790,7 @@ weaknesses are known and open:
   release 1.0 synthesis with release 1.1's cones spliced in) equal to the RTL
   register by register, and sign-off proves the final netlist equal to that
   one, so the two proofs together cover these registers (runs r11, r13, r16
-  and r17).
+  to r18).
 * The drift loop locks on an alias, F off by 1000/N Hz, when the residual
   offset lies beyond its pull-in range (see Sizes and margins). Nothing in the
   block detects it.

@@ -195,3 +195,13 @@ without the macros. A record of each run stands beside this table.
      - 898 tracks at the ECO's global route
      - 0
      - 680,814 um2, 66,609 cells
+   * - `r18 <r18_release.rst>`_
+     - ce0c0db
+     - make signoff with --record from a clean clone, PASS, with no start cell sized or moved;
+       continuous integration from a clean clone, passed
+     - +0.127 / 0
+     - met
+     - +0.141
+     - 919 tracks at the ECO's global route
+     - 0
+     - 680,947 um2, 66,637 cells

@@ -13,50 +13,50 @@ oscillator in time: every element is rotated at the middle of its symbol, and ev
 derotated at its own pilots' time (the specification's Phase accumulator and Derotation and track
 averaging). It was made as a functional ECO on the release 1.0 layout, which the build first
 rebuilds from its commit and compares with the release run, and it leaves 240 spare cells for a
-later fix in metal alone. Run r17 ran `make signoff SIGNOFF_FLAGS=--record` on commit 183e7c2 from a
-clean clone, with an empty build folder: `SIGNOFF PASS pdsch_rx: 29 passed` (the lock check does not
-apply in a clean clone, and passed on its own in the working tree), and every own check passed
-on the final layout and failed on its bad input. The continuous integration passed on a clean clone of
-the same commit.
+later fix in metal alone. No cell of release 1.0 was sized or moved. Run r18 ran `make signoff
+SIGNOFF_FLAGS=--record` on commit ce0c0db from a clean clone, with an empty build folder: `SIGNOFF
+PASS pdsch_rx: 29 passed` (the lock check does not apply in a clean clone, and passed on its own in
+the working tree), and every own check passed on the final layout and failed on its bad input. The
+continuous integration passed on a clean clone of the same commit.
 
 ![Routed pdsch_rx](doc/routed.png)
 
-The picture is the layout of release 1.1 (run r17): the four estimate macros in the west arm, the
+The picture is the layout of release 1.1 (run r18): the four estimate macros in the west arm, the
 four accumulator macros along the south edge, the logic between them, and the notch.
 
 ## Targets and results
 
-The figures of release 1.1 are sign-off's on the layout of run r17 unless the row names an own
+The figures of release 1.1 are sign-off's on the layout of run r18 unless the row names an own
 check. Release 1.0's figures stand beside them, from runs r13 and r14 (commit 3919297).
 
-| Target | Limit | Release 1.1 (r17, 183e7c2) | Release 1.0 (r13, r14) |
+| Target | Limit | Release 1.1 (r18, ce0c0db) | Release 1.0 (r13, r14) |
 |---|---|---|---|
-| clk_core setup, func, ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | slack >= 0 at 12.5 ns | +0.130 ns | +0.152 ns |
+| clk_core setup, func, ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | slack >= 0 at 12.5 ns | +0.127 ns | +0.152 ns |
 | Hold, every corner and mode, 50 ps uncertainty | slack >= 0 | +0.141 ns (ff_n40C_1v95) | +0.129 ns |
-| Shift mode at 20 MHz | slack >= 0 | setup +3.171 ns, hold +0.141 ns | setup +3.298 ns, hold +0.129 ns |
+| Shift mode at 20 MHz | slack >= 0 | setup +3.162 ns, hold +0.141 ns | setup +3.298 ns, hold +0.129 ns |
 | Latency, FIFO read to accumulator write | at most 12 cycles | 12 (`FIGURE latency_cycles`) | 12 |
 | Cycles per subframe at two lanes | at most 560 | 518 (`FIGURE subframe_cycles`) | 518 |
 | Phase error of the combined elements against the oscillator, mean, 40 Hz / 250 Hz | none (DR-16, DR-17) | 0.29 / 0.33 degrees, the datapath's rounding floor (`model/phase_error.py`) | 1.47 / 8.66 degrees |
 | Withdrawn 512x32 macro | no instance | none | none |
-| Outline (locked at RTL freeze), pins, pin order, start cells' places, clock trees | unchanged from release 1.0 | frozen check passes: no change outside the 1,041 named exceptions; 5,109 cells added, 881 removed, 7 resized, 4 moved, 9,787 nets rerouted | (the start) |
+| Outline (locked at RTL freeze), pins, pin order, start cells' places, clock trees | unchanged from release 1.0 | frozen check passes: no change outside the 1,037 named exceptions; 5,137 cells added, 881 removed, 0 resized, 0 moved, 9,817 nets rerouted | (the start) |
 | Static IR drop, fed at the met5 strap ends, 3 mW a macro | at most 3% per rail | 0.24% on VDD and on VSS (estimate) | 0.23% on VDD and on VSS |
 | Slew, capacitance, fanout | Liberty's and 0.5 ns | met | met |
 | DRC, LVS, antennas, router checks | clean | clean (0 DRC markers, LVS clean, 0 router violations, no antenna violation) | clean |
-| Clock spread and insertion (own check) | spread within 0.3 ns | clk_core 0.208 ns, insertion 4.07 to 4.28 ns at ss; clk_fft 0.057 ns, 2.16 to 2.21 ns | clk_core 0.199 ns, 4.03 to 4.23 ns at ss |
+| Clock spread and insertion (own check) | spread within 0.3 ns | clk_core 0.210 ns, insertion 4.07 to 4.28 ns at ss; clk_fft 0.057 ns, 2.16 to 2.21 ns | clk_core 0.199 ns, 4.03 to 4.23 ns at ss |
 | Scan flush through every chain (own check) | every chain shifts | 8 of 8 on the routed netlist (1,252 to 1,274 and 654, 653 flops) | 8 of 8 |
 | Scan chain balance (own check) | 6 and 2 chains, 10% within a clock | clk_core 1,252 to 1,274 flops (1.8%), clk_fft 654 and 653 | 1,244 to 1,246, 653 and 654 |
-| Spare cells (own checks) | a few tenths of a percent, recorded | 240 cells in 24 clusters (0.36% of the 66,609 placed cells), record matches | none |
-| Hand-off views read back (own check) | LEF equal to the final DEF, model arcs within 10 ps of flat timing | 254 pins, 0 mismatches; worst arc 7.2 ps (r17) | 254 pins, 0 mismatches; 7.4 ps |
+| Spare cells (own checks) | a few tenths of a percent, recorded | 240 cells in 24 clusters (0.36% of the 66,637 placed cells), record matches | none |
+| Hand-off views read back (own check) | LEF equal to the final DEF, model arcs within 10 ps of flat timing | 254 pins, 0 mismatches; worst arc 7.7 ps (r18) | 254 pins, 0 mismatches; 7.4 ps |
 | Four-state reset, cells whose output drives nothing (own checks) | none unknown, none but the spares | none unknown; none but the 240 recorded spares | none, none |
 | Equivalence (own check and sign-off) | spliced netlist equal to the RTL, final equal to it | spliced netlist proved equal to the RTL register by register; sign-off's equivalence of the final netlist with it passes | 8,793 pairs |
 | Lines and branches covered | at least 90% | 98.3% and 97.8% | 98.3% and 97.8% |
 | Mutants caught | sign-off's bars | 100% data, 95% control | 100%, 95% |
 | Power, workload at 80 MHz | none | 88.1 mW, 48.8 mW of it in the macros (estimate) | 87.2 mW (estimate) |
 
-The [run records](runs/runs.rst) give the patch (r15) and the release runs (r16, and r17 from a clean
-clone), with the worst paths and the frozen check's figures. The figures for power and IR drop, and every slack on a path
-to or from a macro, are estimates, because the SRAM has a typical timing view only (derated by 10%)
-and each macro is taken at 3 mW.
+The [run records](runs/runs.rst) give the patch (r15) and the release runs (r16, and r17 and r18
+from a clean clone), with the worst paths and the frozen check's figures. The figures for power and
+IR drop, and every slack on a path to or from a macro, are estimates, because the SRAM has a typical
+timing view only (derated by 10%) and each macro is taken at 3 mW.
 
 ## What is closed and what is open
 
@@ -67,22 +67,19 @@ second implementation of the pilot sequence, the RTL at full size, the self-chec
 release 1.0's layout rebuilt from its commit and equal to its release run, the functional ECO of
 release 1.1 on it (equivalence between the two syntheses, copied cones, spliced netlist proved equal
 to the RTL, placement, scan insertion, spare cells, routing, repair), the merged GDS, the whole
-sign-off with the frozen check against release 1.0, the hand-off views and their read-back, and the
-project's own checks, each also seen to fail on a bad input.
+sign-off with the frozen check against release 1.0, in which no start cell was sized or moved (r18;
+7 sized and 4 moved in r17), the hand-off views and their read-back, and the project's own checks,
+each also seen to fail on a bad input.
 
 Open: the weaknesses that the specification lists (Status and known weaknesses), and these.
 
-- Global routing of release 1.0 overflowed 287 tracks, and the ECO's incremental global route 898
-  tracks on 777 gcell edges in the released layout (r17; 836 on 753 in r16). Detailed routing ends
+- Global routing of release 1.0 overflowed 287 tracks, and the ECO's incremental global route 919
+  tracks on 799 gcell edges in the released layout (r18; 898 on 777 in r17). Detailed routing ends
   with 0 markers. Only a new base removes them.
-- The aim was that no start cell moves. The last repair sized 7 start cells, on release 1.0's paths
-  within 0.15 ns of failing and the two buffers that r16's electrical check named, and moved 4: three
-  of the sized ones and one unsized beside them (r17; 13 sized and 32 moved in r16). Each is named in
-  the frozen check's exceptions and in the patch's record.
 - The equivalence run between the two syntheses names 328 to 331 registers from run to run; the patch
   takes whole vectors, so it came out the same each time it was seen.
 - Sign-off's comparison of the final netlist with the RTL leaves 669 of 27,133 points to random
-  cycles (r17), which the project's own register-by-register proof of the spliced netlist covers.
+  cycles (r18), which the project's own register-by-register proof of the spliced netlist covers.
 - The drift loop locks on an alias beyond its pull-in range, and nothing detects it; on such an alias
   release 1.1 gives more sign errors than release 1.0 (specification, pull-in table).
 - The models were read back but not yet used in a chip-level design.
@@ -96,7 +93,7 @@ A stage reruns only when the content of its inputs or settings changes.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: the model against the second implementation, the bench with coverage and mutants, release 1.0 rebuilt and compared with its release run, the patch to placement with the floorplan, scan and spare checks, the equivalence of the spliced and the patched netlists, the four-state reset check and the early sign-off run |
-| `make signoff` | Builds everything to the merged GDS, runs the whole sign-off, then every own check on the final layout, each also on its bad input, and the hand-off views with their read-back (82 minutes from an empty build folder, r17) |
+| `make signoff` | Builds everything to the merged GDS, runs the whole sign-off, then every own check on the final layout, each also on its bad input, and the hand-off views with their read-back (85 minutes from an empty build folder, r18) |
 | `make model`, `make model-test` | Regenerates the testbench vectors from the reference model, and checks the model's pilot sequence |
 | `make start` | Rebuilds release 1.0 from its commit in `build/start` with that commit's own flow, and checks that its final DEF equals the release run's (sha256 373fc4b9...) |
 | `make patch-netlist` | Synthesizes the RTL with release 1.0's settings, runs the equivalence between the two syntheses, and writes the patch and the spliced netlist |
