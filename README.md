@@ -83,6 +83,10 @@ Open: the weaknesses that the specification lists (Status and known weaknesses),
 - The drift loop locks on an alias beyond its pull-in range, and nothing detects it; on such an alias
   release 1.1 gives more sign errors than release 1.0 (specification, pull-in table).
 - The models were read back but not yet used in a chip-level design.
+- One control mutant survives sign-off's draw (r18): `configured` in `rtl/cfg_decode.sv` stuck at 1,
+  which only the first configuration after a core reset could see, through the flag that clears the
+  tracks and offsets. That the reset has already cleared them, so no port changes, was argued (r04,
+  r06), not proved, and no test kills the mutant.
 
 ## Building and testing
 
