@@ -640,6 +640,25 @@ for {set index 0} {$index < [llength $chains]} {incr index} {
   puts [format "scan stitch: chain %d on %-8s %d flops" $index [clock_domain [lindex $flops 0]] [llength $flops]]
 }
 
+# Legalise the given cells alone: every other placed cell is locked while the legaliser runs
+proc legalise_alone {cells} {
+  set movable [dict create]
+  foreach inst $cells {
+    dict set movable [$inst getName] 1
+  }
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $movable [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # Spare cells for a later fix in metal: a cluster at each point of a grid over the logic area, inputs tied
 # low, each flop clocked from the nearest ungated clk_core leaf, all kept from optimisation
 set core [$block getCoreArea]
@@ -700,17 +719,7 @@ foreach inst $spares {
   dict set spare_leaf [$inst getName] $leaf
   move_into_leaf $inst $leaf
 }
-set new_locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![string match spare_* [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend new_locked $inst
-  }
-}
-detailed_placement
-foreach inst $new_locked {
-  $inst setPlacementStatus PLACED
-}
+legalise_alone $spares
 dict for {name leaf} $spare_leaf {
   [[$block findInst $name] findITerm CLK] connect $leaf
 }
@@ -744,7 +753,7 @@ foreach name $::env(PATCH_SPLIT_DRIVERS) {
   if {!$loads} {
     flow_error "patch: the net of $name has no load"
   }
-  set index [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] eco_split_*]]
+  set index [lsearch -exact $::env(PATCH_SPLIT_DRIVERS) $name]
   set buffer [odb::dbInst_create $block [$db findMaster $::env(PATCH_ISOLATION_BUFFER)] eco_split_$index]
   set input [odb::dbNet_create $block eco_split_${index}_net]
   $output disconnect
@@ -756,17 +765,7 @@ foreach name $::env(PATCH_SPLIT_DRIVERS) {
   $buffer setDoNotTouch 1
   dict set touched [$net getName] $net
   dict set touched [$input getName] $input
-  set split_locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && $inst ne $buffer} {
-      $inst setPlacementStatus LOCKED
-      lappend split_locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $split_locked {
-    $inst setPlacementStatus PLACED
-  }
+  legalise_alone [list $buffer]
   puts "patch: the net of $name split by [$buffer getName] at [location $buffer]"
 }
 
