@@ -1,19 +1,20 @@
 r18: release run of 1.1 with no start cell changed
 ==================================================
 
-This run is ``make signoff SIGNOFF_FLAGS=--record`` on commit ce0c0db, in a clean clone with an empty
-build folder and an empty home folder, as r17 was. It built every stage from committed files: release
-1.0's start with ``make start`` (the final DEF's sha256 373fc4b9..., equal to run r14's), the synthesis
-of the new RTL, the patch netlist, the patch stages ``11_patch`` to ``14_patch_close``, the merged GDS,
-the whole sign-off, every own check with its bad input, and the hand-off views with their read-back.
-The continuous integration (``.ci/run``) passed on a second clean clone of the same commit in 24
-minutes, run beside it.
+This run is ``make signoff SIGNOFF_FLAGS=--record`` on commit ce0c0db, in a clean clone with an
+empty build folder and an empty home folder, as r17 was. It built every stage from committed files:
+release 1.0's start with ``make start`` (the final DEF's sha256 373fc4b9..., equal to run r14's),
+the synthesis of the new RTL, the patch netlist, the patch stages ``11_patch`` to
+``14_patch_close``, the merged GDS, the whole sign-off, every own check with its bad input, and the
+hand-off views with their read-back. Commit e634a3c (the legalisation shared in one procedure)
+rebuilds the same patched database and final DEF byte for byte. The continuous integration
+(``.ci/run``) passed on a second clean clone of the same commit in 24 minutes, run beside it.
 
 What changed since r17, and why
 -------------------------------
 
 The aim of the patch is that no start cell moves. In r17 the last repair still sized 7 start cells and
-moved 4. Two causes were found in that run's records:
+moved 4, for two causes:
 
 * The last repair could size start cells on the paths within 0.15 ns of failing, and the legaliser
   moved some of them for their larger size. Since commit 183e7c2 keeps the start nets and the
@@ -26,10 +27,16 @@ moved 4. Two causes were found in that run's records:
   ``u_track.u_interp.high_weight_held[8]``, whose nets run about 260 um each and which the flow's
   timer takes as constant and does not time. With the drivers left as they were, sign-off read
   0.524 ns at ss on the net of ``load_slew31011`` and, with that net split, 0.511 ns on the net of
-  ``load_slew31010`` (partial sign-off runs on the working tree). None of the three drivers has room
-  in its row for a larger size. The patch stage now splits the nets of ``load_slew31009``,
-  ``load_slew31010`` and ``load_slew31011`` with a buffer of its own at the middle of each wire
-  (``eco_split_0`` to ``eco_split_2``), legalised with every other cell locked and kept from repair.
+  ``load_slew31010``, in two partial sign-off runs on the working tree (frozen, slack, electrical,
+  clocks, placement, routing and corners; not kept as run records), whose electrical check gave::
+
+    fail slew/func/ss_100C_1v60: 2 pins over; worst u_track.u_interp.high_weight_held[8]$_DFF_P_/D 0.5243 ns (at most 0.5), load_slew31011/X 0.524 ns (at most 0.5)
+    fail slew/func/ss_100C_1v60: 2 pins over; worst load_slew31011/A 0.5113 ns (at most 0.5), load_slew31010/X 0.511 ns (at most 0.5)
+
+  None of the three drivers has room in its row for a larger size. The patch stage now splits the
+  nets of ``load_slew31009``, ``load_slew31010`` and ``load_slew31011`` with a buffer of its own at
+  the middle of each wire (``eco_split_0`` to ``eco_split_2``), legalised with every other cell
+  locked and kept from repair.
 
 The flow's own figures, with sign-off's extraction rules, from this run's stage logs::
 
