@@ -38,6 +38,7 @@ module comb_lane #(
 );
 
   logic gated_clock;
+  logic row_clock [3:11];
   logic busy;
 
   // Row 2: estimate read address, lane input
@@ -59,6 +60,7 @@ module comb_lane #(
 
   sram_256x32 u_est_lo (
     .clk              (clk),
+    .scan_enable      (scan_enable),
     .port0_select_n   (track_select_low_n),
     .port0_write_n    (track_write_n),
     .port0_address    (track_address),
@@ -71,6 +73,7 @@ module comb_lane #(
 
   sram_256x32 u_est_hi (
     .clk              (clk),
+    .scan_enable      (scan_enable),
     .port0_select_n   (track_select_high_n),
     .port0_write_n    (track_write_n),
     .port0_address    (track_address),
@@ -96,7 +99,7 @@ module comb_lane #(
     end
   end
 
-  always_ff @(posedge gated_clock) begin
+  always_ff @(posedge row_clock[3]) begin
     pad_3 <= pair_pad;
     subcarrier_3 <= pair_subcarrier;
     symbol_3 <= pair_symbol;
@@ -140,7 +143,7 @@ module comb_lane #(
     end
   end
 
-  always_ff @(posedge gated_clock) begin
+  always_ff @(posedge row_clock[4]) begin
     pad_4 <= pad_3;
     subcarrier_4 <= subcarrier_3;
     symbol_4 <= symbol_3;
@@ -185,7 +188,7 @@ module comb_lane #(
     end
   end
 
-  always_ff @(posedge gated_clock) begin
+  always_ff @(posedge row_clock[5]) begin
     pad_5 <= pad_4;
     subcarrier_5 <= subcarrier_4;
     symbol_5 <= symbol_4;
@@ -212,7 +215,7 @@ module comb_lane #(
     assign track_i_wide = 17'(track_i);
     assign track_q_wide = 17'(track_q);
 
-    always_ff @(posedge gated_clock) begin
+    always_ff @(posedge row_clock[5]) begin
       real_5[antenna] <= track_i * sample_i + track_q * sample_q;
       imag_5[antenna] <= track_i * sample_q - track_q * sample_i;
       power_5[antenna] <= 17'(track_i_wide * track_i_wide + track_q_wide * track_q_wide);
@@ -249,7 +252,7 @@ module comb_lane #(
     end
   end
 
-  always_ff @(posedge gated_clock) begin
+  always_ff @(posedge row_clock[6]) begin
     pad_6 <= pad_5;
     subcarrier_6 <= subcarrier_5;
     symbol_6 <= symbol_5;
@@ -293,7 +296,7 @@ module comb_lane #(
     end
   end
 
-  always_ff @(posedge gated_clock) begin
+  always_ff @(posedge row_clock[7]) begin
     pad_7 <= pad_6;
     subcarrier_7 <= subcarrier_6;
     symbol_7 <= symbol_6;
@@ -341,7 +344,7 @@ module comb_lane #(
   end
 
   // Keep only contributing pairs
-  always_ff @(posedge gated_clock) begin
+  always_ff @(posedge row_clock[8]) begin
     pad_8 <= pad_7;
     symbol_8 <= symbol_7;
     use_base_8 <= use_base_7;
@@ -375,7 +378,7 @@ module comb_lane #(
     end
   end
 
-  always_ff @(posedge gated_clock) begin
+  always_ff @(posedge row_clock[9]) begin
     pad_9 <= pad_8;
     symbol_high_9 <= {3{symbol_8 >= 4'd7}};
     use_base_9 <= {3{use_base_8}};
@@ -437,7 +440,7 @@ module comb_lane #(
   end
 
   // Pad pairs carry zero elements
-  always_ff @(posedge gated_clock) begin
+  always_ff @(posedge row_clock[10]) begin
     symbol_high_10 <= symbol_high_9[0];
     final_10 <= final_9;
     last_10 <= last_9;
@@ -461,7 +464,7 @@ module comb_lane #(
     end
   end
 
-  always_ff @(posedge gated_clock) begin
+  always_ff @(posedge row_clock[11]) begin
     symbol_high_11 <= symbol_high_10;
     final_11 <= final_10;
     last_11 <= last_10;
@@ -472,6 +475,7 @@ module comb_lane #(
   // Row 11: the accumulator macro captures the write
   sram_256x32 u_acc_lo (
     .clk              (clk),
+    .scan_enable      (scan_enable),
     .port0_select_n   (~(valid_11 & ~symbol_high_11)),
     .port0_write_n    (1'b0),
     .port0_address    (accumulator_address_11),
@@ -484,6 +488,7 @@ module comb_lane #(
 
   sram_256x32 u_acc_hi (
     .clk              (clk),
+    .scan_enable      (scan_enable),
     .port0_select_n   (~(valid_11 & symbol_high_11)),
     .port0_write_n    (1'b0),
     .port0_address    (accumulator_address_11),
@@ -493,6 +498,31 @@ module comb_lane #(
     .port1_address    (accumulator_address_7),
     .port1_read_data  (accumulator_high)
   );
+
+  // Row gates (release 2.0): the data registers of row k load only when the pair behind them is valid,
+  // from the valid register that the row already carries. The valid chain stays on the lane's gate, and
+  // every consumer of a row's data is qualified by that row's valid, so a row that holds its last pair
+  // in place of a bubble changes no port.
+  logic row_enable [3:11];
+
+  assign row_enable[3] = pair_valid;
+  assign row_enable[4] = valid_3;
+  assign row_enable[5] = valid_4;
+  assign row_enable[6] = valid_5;
+  assign row_enable[7] = valid_6;
+  assign row_enable[8] = valid_7;
+  assign row_enable[9] = valid_8;
+  assign row_enable[10] = valid_9;
+  assign row_enable[11] = valid_10;
+
+  for (genvar row = 3; row <= 11; row++) begin : g_row_gate
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (row_enable[row]),
+      .test_enable (scan_enable),
+      .gated_clock (row_clock[row])
+    );
+  end
 
   assign busy = pair_valid | valid_3 | valid_4 | valid_5 | valid_6 | valid_7 | valid_8 | valid_9 | valid_10 | valid_11;
   assign result_valid = valid_11;

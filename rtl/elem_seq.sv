@@ -3,6 +3,7 @@
 module elem_seq (
   input  logic         clk,
   input  logic         reset_n,
+  input  logic         scan_enable,
   input  logic         flush,
 
   // Element FIFO
@@ -314,8 +315,19 @@ module elem_seq (
   assign subframe_number = subframe;
   assign subframe_parity = parity;
 
-  // Hold the beat for its two element pairs
-  always_ff @(posedge clk) begin
+  // Hold the beat for its two element pairs. A beat is read only in BEAT_FIRST, so the beat register's
+  // gate opens in that state (release 2.0); the read condition, which depends on the FIFO and the credits,
+  // stays in the data path.
+  logic beat_clock;
+
+  clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (state == BEAT_FIRST),
+    .test_enable (scan_enable),
+    .gated_clock (beat_clock)
+  );
+
+  always_ff @(posedge beat_clock) begin
     if (read_beat) begin
       beat_word <= fifo_word[159:0];
     end

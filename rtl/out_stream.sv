@@ -5,6 +5,7 @@ module out_stream #(
 ) (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        scan_enable,
 
   // Combined pair at row 11
   input  logic        push,
@@ -30,10 +31,20 @@ module out_stream #(
   assign head_load = stored != 5'd0 && (!dm_valid || pop);
   assign credit_return = pop;
 
-  // Queue behind the output register
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry[write_index] <= {push_last, push_data};
+  // Queue behind the output register. Each entry has its own clock gate (release 2.0), opened by the
+  // push that writes it, so that an entry's flops see an edge only when they load.
+  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+    logic entry_clock;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push && write_index == 4'(index)),
+      .test_enable (scan_enable),
+      .gated_clock (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entry[index] <= {push_last, push_data};
     end
   end
 
@@ -66,7 +77,19 @@ module out_stream #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The output data register loads only on head_load, which needs a stored entry: its gate opens while
+  // the queue holds one (release 2.0). The load condition itself stays in the data path, since it
+  // depends on dm_ready, which arrives late.
+  logic data_clock;
+
+  clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (stored != 5'd0),
+    .test_enable (scan_enable),
+    .gated_clock (data_clock)
+  );
+
+  always_ff @(posedge data_clock) begin
     if (head_load) begin
       dm_data <= entry[read_index][63:0];
     end

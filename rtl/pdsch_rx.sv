@@ -165,6 +165,7 @@ module pdsch_rx (
   elem_seq u_seq (
     .clk                 (clk_core),
     .reset_n             (core_reset_n),
+    .scan_enable         (scan_en),
     .flush               (flush),
     .fifo_valid          (fifo_valid),
     .fifo_word           (fifo_word),
@@ -262,6 +263,7 @@ module pdsch_rx (
   phase_acc #(.LANES(LANES)) u_phase (
     .clk                   (clk_core),
     .reset_n               (core_reset_n),
+    .scan_enable           (scan_en),
     .block_start           (block_start),
     .clear_drift           (next_new_channel),
     .clear_offsets         (next_pattern_change),
@@ -399,6 +401,7 @@ module pdsch_rx (
   out_stream #(.DEPTH(OUT_DEPTH)) u_out (
     .clk           (clk_core),
     .reset_n       (core_reset_n),
+    .scan_enable   (scan_en),
     .push          (lane_result_valid[0] & lane_result_final[0]),
     .push_last     (lane_result_last[0]),
     .push_data     ({lane_result_word[1], lane_result_word[0]}),
