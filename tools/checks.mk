@@ -1,8 +1,8 @@
 # Project checks on the netlist of a saved stage
 
 SCAN_DIR ?= $(BUILD)/verif/scan
-SCAN_DB ?= $(PNR_DIR)/11_patch.odb
-SCAN_STITCH_LOG ?= $(PNR_DIR)/logs/11_patch.log
+SCAN_DB ?= $(PNR_DIR)/6_place_detail.odb
+SCAN_STITCH_LOG ?= $(PNR_DIR)/logs/5_scan_stitch.log
 SCAN_NETLIST := $(SCAN_DIR)/$(TOP)_scan.v
 SCAN_BROKEN := $(SCAN_DIR)/$(TOP)_broken.v
 SCAN_BREAK := --swap 0:500 2:500 --cut 6:300
