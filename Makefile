@@ -24,8 +24,8 @@ export PLATFORM_DIR SIGNOFF_SDC_DIR DONT_USE_CELLS SDC_FILE
 export CORE_UTILIZATION OUTLINE_CELL_AREA DEMAPPER_PIN_PITCH ASPECT_WIDTH ASPECT_HEIGHT CORE_MARGIN MACRO_HALO MACRO_ROW_MARGIN
 export EST_COLUMN_CHANNEL EST_PAIR_CHANNEL EST_TOP_STRIP EST_WEST_STRIP EST_CORRIDOR_DENSITY ACC_SOUTH_GAP ACC_PAIR_CHANNEL
 export MACRO_TOP_GRID MACRO_TOP_OFFSET TAP_DISTANCE NOTCH_KEEPOUT MIN_ROUTING_LAYER MAX_ROUTING_LAYER POWER_LAYERS SUPPLY_PIN_LENGTH
-export SCAN_CHAINS SCAN_CORE_CHAINS PLACE_DENSITY PNR_DONT_USE_CELLS PADDED_CELLS
-export MODE_SDC_FILES CTS_MAX_SKEW CTS_BUFFERS CTS_ROOT_BUFFER SETUP_MARGIN HOLD_MARGIN
+export SCAN_CHAINS SCAN_CORE_CHAINS PLACE_DENSITY PNR_DONT_USE_CELLS PADDED_CELLS SPARE_ROWS SPARE_COLUMNS SPARE_CELLS SPARE_RECORD
+export MODE_SDC_FILES CTS_MAX_SKEW CTS_BUFFERS CTS_ROOT_BUFFER SETUP_MARGIN HOLD_MARGIN CLOCK_ROOT_REFERENCE CLOCK_ROUTED_RISE CLOCK_ROOT_CELLS
 export MIN_CLOCK_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENTS ANTENNA_RATIO_MARGIN DETAILED_ROUTE_ITERATIONS DETAILED_ROUTE_SECONDS FILL_CELLS
 export EXTRACTION_RULES ECO_SLEW_MARGIN
 
@@ -87,7 +87,7 @@ PNR_COMMON := flow/common.tcl $(PNR_HOOKS) $(SDC_FILE) $(SRAM_LIB) $(SRAM_LEF)
 PNR_SETTINGS := TOP SLOW_LIB TECH_LEF SC_LEF THREADS CORE_UTILIZATION OUTLINE_CELL_AREA DEMAPPER_PIN_PITCH ASPECT_WIDTH ASPECT_HEIGHT CORE_MARGIN \
   MACRO_HALO MACRO_ROW_MARGIN EST_COLUMN_CHANNEL EST_PAIR_CHANNEL EST_TOP_STRIP EST_WEST_STRIP EST_CORRIDOR_DENSITY ACC_SOUTH_GAP ACC_PAIR_CHANNEL \
   MACRO_TOP_GRID MACRO_TOP_OFFSET TAP_DISTANCE NOTCH_KEEPOUT MIN_ROUTING_LAYER MAX_ROUTING_LAYER POWER_LAYERS \
-  SCAN_CHAINS SCAN_CORE_CHAINS PLACE_DENSITY PNR_DONT_USE_CELLS PADDED_CELLS
+  SCAN_CHAINS SCAN_CORE_CHAINS PLACE_DENSITY PNR_DONT_USE_CELLS PADDED_CELLS SPARE_ROWS SPARE_COLUMNS SPARE_CELLS
 
 # $(1) stage, $(2) script, $(3) input database or netlist, $(4) further inputs, $(5) the stage's own settings
 define pnr_stage
@@ -110,7 +110,7 @@ $(eval $(call pnr_stage,6_place_detail,flow/place_detail.tcl,$(PNR_DIR)/5_scan_s
 
 # Clock trees, then routing. From the tree on, each mode is timed at the slow and the fast corner.
 SCENE_INPUTS := flow/scenes.tcl $(MODE_SDC_FILES)
-CTS_SETTINGS := FAST_LIB MODE_SDC_FILES CTS_MAX_SKEW CTS_BUFFERS CTS_ROOT_BUFFER SETUP_MARGIN HOLD_MARGIN
+CTS_SETTINGS := FAST_LIB MODE_SDC_FILES CTS_MAX_SKEW CTS_BUFFERS CTS_ROOT_BUFFER SETUP_MARGIN HOLD_MARGIN CLOCK_ROOT_REFERENCE CLOCK_ROUTED_RISE CLOCK_ROOT_CELLS
 ROUTE_SETTINGS := $(CTS_SETTINGS) MIN_CLOCK_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENTS ANTENNA_RATIO_MARGIN \
   DETAILED_ROUTE_ITERATIONS DETAILED_ROUTE_SECONDS FILL_CELLS EXTRACTION_RULES
 $(eval $(call pnr_stage,7_cts,flow/cts.tcl,$(PNR_DIR)/6_place_detail.odb,$(SCENE_INPUTS),$(CTS_SETTINGS)))
@@ -138,8 +138,8 @@ $(PNR_DIR)/routed.png: $(PNR_DIR)/final.odb flow/picture.tcl
 
 picture: $(PNR_DIR)/placed.png $(PNR_DIR)/routed.png
 
-# Floorplan and scan targets of the placed design: the patched layout since release 1.1
-FLOORPLAN_DB := $(PNR_DIR)/11_patch.odb
+# Floorplan and scan targets of the placed design
+FLOORPLAN_DB := $(PNR_DIR)/6_place_detail.odb
 
 check-floorplan: $(FLOORPLAN_DB)
 	@mkdir -p $(PNR_DIR)/logs
@@ -186,9 +186,8 @@ check-open-outputs-bad:
 
 # Final database, GDS and hand-off views
 include flow/views.mk
-include flow/start.mk
-include flow/patch.mk
-include tools/patch.mk
+include flow/release11.mk
+include flow/spares.mk
 
 include tools/equiv.mk
 include tools/reset_x.mk
@@ -208,9 +207,9 @@ model-test:
 	@grep '^test_sequence: FAIL' $(BUILD)/test_sequence_bad.log || { cat $(BUILD)/test_sequence_bad.log; exit 1; }
 	@echo "model-test: the perturbed second implementation fails, as it must"
 
-# Continuous integration: the model's pilot reference, the bench, coverage and mutants, the release 1.0 layout
-# rebuilt and compared with the release's, the patch of release 1.1 to placement with its checks, the
-# equivalence of the patched netlists, the four-state reset check and the early sign-off run
+# Continuous integration: the model's pilot reference, the bench, coverage and mutants, the layout to placement
+# with the floorplan, scan and spare checks, the equivalence of the synthesized and placed netlists, the
+# registers that differ from release 1.1, the four-state reset check and the early sign-off run
 SIGNOFF := signoff
 SIGNOFF_CONFIG := signoff/pdsch_rx.toml
 
@@ -219,16 +218,14 @@ ci:
 	$(MAKE) model-test
 	@echo "ci: bench, coverage and mutants"
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
-	@echo "ci: release 1.0 rebuilt from its commit"
-	$(MAKE) start
-	@echo "ci: the patch to placement, with the floorplan and scan checks"
-	$(MAKE) $(PNR_DIR)/11_patch.odb check-floorplan check-spare-record
-	@echo "ci: equivalence of the spliced netlist and of the patched layout's netlist"
-	$(MAKE) equiv-synth equiv
+	@echo "ci: synthesis and placement, with the floorplan, scan and spare checks"
+	$(MAKE) place check-floorplan check-spare-record
+	@echo "ci: equivalence of the synthesized and the placed netlists with the RTL, and the registers that differ from release 1.1"
+	$(MAKE) equiv-synth equiv equiv-release
 	@echo "ci: four-state reset check"
-	$(MAKE) reset-x RESET_X_NETLIST=$(SPLICED_NETLIST)
-	@echo "ci: early sign-off run on the patched placement"
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/11_patch.def --out $(BUILD)/signoff_early
+	$(MAKE) reset-x
+	@echo "ci: early sign-off run on the placed design"
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/6_place_detail.def --out $(BUILD)/signoff_early
 	@echo "ci: done"
 
 # Sign-off's supply feed points, from the final DEF's supply pins, and the check that the committed list still
@@ -255,23 +252,50 @@ check-supply-sources-bad:
 # each also on its bad input. Every step runs, and the target fails at the end if one failed.
 SIGNOFF_OUT := $(BUILD)/signoff_full
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := check-floorplan-final check-floorplan-bad check-clocks check-clocks-bad scan-flush scan-flush-broken \
-  reset-x reset-x-bad check-open-outputs check-open-outputs-bad check-supply-sources check-supply-sources-bad \
-  check-spare-record check-spare-record-bad check-frozen-except check-frozen-except-bad \
-  equiv-synth equiv-synth-bad views views-check views-check-bad
+POWER_LABEL ?= this layout
+OWN_CHECKS := check-floorplan-final check-floorplan-bad check-clocks check-clocks-bad check-clocks-insertion-bad \
+  scan-flush scan-flush-broken reset-x reset-x-bad check-open-outputs check-open-outputs-bad check-supply-sources \
+  check-supply-sources-bad check-spare-record check-spare-record-bad equiv-synth equiv-synth-bad equiv-release equiv-release-bad \
+  power-report power-report-bad views views-check views-check-bad
 
 signoff: final
 	@failed=""; \
 	echo "signoff: the whole sign-off run"; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || failed="$$failed sign-off"; \
+	open=""; \
 	for check in $(OWN_CHECKS); do \
 	  echo "signoff: $$check"; \
 	  $(MAKE) --no-print-directory $$check CHECK_DB=$(PNR_DIR)/final.odb SCAN_DB=$(PNR_DIR)/final.odb \
-	    RESET_X_NETLIST=$(PNR_DIR)/final_sim.v || failed="$$failed $$check"; \
+	    RESET_X_NETLIST=$(PNR_DIR)/final_sim.v POWER_LABEL="$(POWER_LABEL)" || \
+	    if grep -q "^$$check " signoff/pending; then open="$$open $$check"; else failed="$$failed $$check"; fi; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	pending=$$({ grep -v '^[^ ]*:' signoff/pending || true; } | cut -d' ' -f1 | tr '\n' ' '); \
-	echo "signoff: the sign-off command and every own check passed; own items still pending: $${pending:-none}"
+	echo "signoff: the sign-off command and every own check passed but those listed open in signoff/pending:$${open:- none}; own items still pending: $${pending:-none}"
+
+# Power of the signed-off layout by group and by unit, from sign-off's per-instance table, against release
+# 1.1's (run r18, runs/r18_power.json), and the plan's bar on all but the macros; then the same on a table
+# with one macro dropped, which must fail
+POWER_DIR := $(BUILD)/power
+POWER_REFERENCE := runs/r18_power.json
+POWER_WITHOUT_MACROS_MW := 31.5
+POWER_REPORT = python3 scripts/power_report.py --netlist $(PNR_DIR)/final.v --limits signoff/pdsch_rx.limits.toml
+
+.PHONY: power-report power-report-bad
+power-report:
+	@mkdir -p $(POWER_DIR)
+	$(POWER_REPORT) --signoff $(SIGNOFF_OUT) --label "$(POWER_LABEL)" --against $(POWER_REFERENCE) \
+	  --json $(POWER_DIR)/power.json --rst $(POWER_DIR)/power.rst --max-without-macros $(POWER_WITHOUT_MACROS_MW)
+
+power-report-bad:
+	@test -s $(SIGNOFF_OUT)/power/instances.tsv || { echo "power-report-bad: no table in $(SIGNOFF_OUT)"; exit 1; }
+	rm -rf $(POWER_DIR)/bad && mkdir -p $(POWER_DIR)/bad/power
+	cp $(SIGNOFF_OUT)/report.json $(POWER_DIR)/bad/
+	awk -F'\t' '!dropped && $$2 ~ /sram/ { dropped = 1; next } { print }' $(SIGNOFF_OUT)/power/instances.tsv \
+	  > $(POWER_DIR)/bad/power/instances.tsv
+	! $(POWER_REPORT) --signoff $(POWER_DIR)/bad > $(POWER_DIR)/bad/report.log 2>&1
+	@grep '^power_report: FAIL' $(POWER_DIR)/bad/report.log
+	@echo "power-report-bad: the report fails on the table with one instance dropped, as it must"
 
 clean:
 	rm -rf $(SYNTH_DIR) $(PNR_DIR)

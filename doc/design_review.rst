@@ -5,8 +5,9 @@ Design review
 The pdsch_rx design was reviewed by working concrete cases through the plan.
 Each row below is a fault found that way, with the change made for it and the
 run that covers it. Rows DR-9 to DR-13 come from a second review of the plan,
-rows DR-14 and DR-15 from the first routed design and its own checks, and
-rows DR-16 to DR-21 from the review of the plan for release 1.1.
+rows DR-14 and DR-15 from the first routed design and its own checks,
+rows DR-16 to DR-21 from the review of the plan for release 1.1, and rows
+DR-22 to DR-24 from the review of the plan for release 2.0.
 
 =====  ========  ==============================================================  ====================================================  ===========================
 ID     Severity  Failing case                                                    Fix or status                                         Covered by
@@ -118,6 +119,21 @@ DR-21  medium    Resynthesis of the whole block built register copies and       
                                                                                  spliced in, proved equal to the new RTL register by
                                                                                  register by the own check.
 
+DR-22  high      The macro's Liberty charges 9.589 pJ on every edge of clk0 and  The macros' share is reported apart and marked as an  The power report of each
+                 clk1 in every csb and web state, so a macro costs 3.069 mW      estimate. The power of all but the macros is held to  release 2.0 layout from
+                 whatever it does. Gating the macro clocks removes about 15.3    31.5 mW by the register gating and the layout alone   sign-off's per-instance
+                 mW in the analysis, enough for the power target with almost     (make power-report fails above it), besides the       table, before and after,
+                 no other work, while what silicon would save is unknown.        goal of power_mw at most 70 mW.                       in the run records
+DR-23  medium    The port budgets count from each clock's mean register          The clock check judges each clock's mean register     make check-clocks on the
+                 arrival, which the chip balances its tree to. A new tree with   insertion at ss and ff against release 1.1's (r18)    final layout, and
+                 gates that moved the mean at ff 0.15 ns later would drive       within 0.10 ns, and fails outside it (seen to fail    check-clocks-insertion-bad
+                 fft_data and dm_ready into their 0.0 ns minimum input budget    on a root buffer swapped for a delay cell). The tree  with the delayed root
+                 at a chip built for 1.1, a hold failure at the chip while the   stage adds root cells where the tree falls short of
+                 block signs off.                                                the reference.
+DR-24  medium    "No overflow at the last global route" can be met by router     Overflow is judged with release 1.0's layer           The run records of the
+                 settings that shorten no net (in r05 the pin-access reserve     adjustments unchanged, and the wire length and the    release 2.0 layouts, with
+                 alone took overflow from 78 to 5 tracks), while the power       repair buffers' count and power are reported against  overflow, wire length and
+                 yield counts on shorter nets and fewer repair buffers.          release 1.1's.                                        repair buffers against r18
 =====  ========  ==============================================================  ====================================================  ===========================
 
 The covering runs are part of the testbench, and you find their vectors,

@@ -464,8 +464,8 @@ multiple of 6.9 um.
 Estimate block
   The four estimate macros form a 2x2 block in the west arm. Each lane's pair
   is one column, the lower macro in N and the upper one in FS, so that their
-  dout1 edges face each other across a 60 um channel. The channel holds the
-  read registers and the bank select. A 40 um strip above the block carries
+  dout1 edges face each other across a channel (60 um in releases 1.0 and
+  1.1, 40 um in 2.0). The channel holds the read registers. A 40 um strip above the block carries
   est_track's port-0 registers for the upper macros. The block needs about
   1,070 by 920 um and may reach below the west arm into the south arm.
 
@@ -481,6 +481,45 @@ Logic strip
   lane's datapath above its accumulator pair.
 
 The floorplan script fails if a macro group or a channel does not fit.
+
+Release 2.0 keeps the outline, the pins, their order and the macro groups,
+and revises the channels at the cause of the congestion that releases 1.0
+and 1.1 carried (287 and 919 tracks of overflow at their last global route).
+On the release 1.0 floorplan with the new RTL, 443 nets crossed the lower
+estimate macros' mid-height (y = 1,050 um) through the three ways north,
+where the macros' own pins need about 280: logic that the placer had put in
+the corridor, the top strip and the read channels drew its operands and
+results across the block. The channels are now sized from the pins that
+must pass them and kept free of logic, so that only the macros' own wires
+and their buffers use them. A vertical way offers about 2.4 tracks a micron
+(met2 at 0.46 um and met4 at 0.92 um, less the pin-access reserve of
+release 1.0 and the met4 straps), a horizontal one about 3.1 (met1 at
+0.34 um and met3 at 0.68 um).
+
+==========================  ======  ============================================  =========  ==========
+Channel                     Width   Pins that pass it                             Needs      Offers
+==========================  ======  ============================================  =========  ==========
+West strip, column          39, 60  Upper macros' port 0: lane 0 76 (din0,        about 280  468 tracks
+channel and corridor (ways  and 96  dout0, addr0, csb0, web0, clock gate),                   at y =
+north past the lower        um      lane 1 44 (no track reads); port 1 of both               1,050 um
+macros)                             macros 15 a lane; 64 read registers'
+                                    outputs a lane
+Read channel (between a     40 um   64 read registers' outputs and 11 port-1      about 75   124 tracks
+lane's macros; 60 um in             wires of each lane, to the channel's ends     a lane
+1.0 and 1.1)
+South strip (under each     40 um   Port 0 of both macros of a pair (din0 and     about 48   124 tracks
+accumulator pair)                   addr0 shared, csb0, clock gates) and          a pair
+                                    addr1[7:4]
+==========================  ======  ============================================  =========  ==========
+
+The read channel is 40 um, not 60: it holds the 128 read registers, which
+the placement puts across from their read pins, and nothing else. The
+corridor by the notch, the top strip, the read channels, the strips south
+of the accumulator pairs and the rows between the outer accumulator macros
+and the core's edges are soft blockages, which only buffers enter. The
+placement puts each macro port's clock gate by the port's clock pin. The
+240 spare cells (24 clusters on release 1.1's grid) are placed with the
+design, held in place after legalisation and recorded.
 
 ==================  ====  =========================================================
 Edge                Pins  Signals

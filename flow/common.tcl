@@ -345,46 +345,4 @@ proc scan_chains {} {
   return $chains
 }
 
-# The patch's isolation buffers, through which the new gates read start outputs, stay as they are in repair, like
-# the start cells, so that a start output's net keeps its loads and its paths their delay. Returns their names.
-proc hold_isolation_buffers {} {
-  set names [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match eco_iso_* [$inst getName]]} {
-      $inst setDoNotTouch 1
-      dict set names [$inst getName] 1
-    }
-  }
-  puts "[dict size $names] isolation buffers kept from repair"
-  return $names
-}
-
-proc release_isolation_buffers {names} {
-  foreach name [dict keys $names] {
-    [[ord::get_db_block] findInst $name] setDoNotTouch 0
-  }
-}
-
-# Keep the signal nets that join start cells alone from repair, so that the paths of the start keep their loads;
-# the start cells are those that the dictionary names. Returns the nets so kept.
-proc protect_start_nets {start_cells} {
-  set kept {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
-    set start 1
-    foreach iterm [$net getITerms] {
-      if {![dict exists $start_cells [[$iterm getInst] getName]]} {
-        set start 0
-        break
-      }
-    }
-    if {$start} {
-      $net setDoNotTouch 1
-      lappend kept $net
-    }
-  }
-  puts "[llength $kept] nets between start cells alone kept from repair"
-  return $kept
-}
-
 set_thread_count $::env(THREADS)

@@ -32,7 +32,9 @@ CORE_MARGIN := 5
 MACRO_HALO := 10
 MACRO_ROW_MARGIN := 14
 EST_COLUMN_CHANNEL := 60
-EST_PAIR_CHANNEL := 60
+# The read channel between a lane's macros holds only its 64 read registers (release 2.0; 60 um before): 40 um
+# carry the 75 wires that leave it, and the 20 um gained go to the logic strip (specification, Floorplan)
+EST_PAIR_CHANNEL := 40
 EST_TOP_STRIP := 40
 EST_WEST_STRIP := 24
 EST_CORRIDOR_DENSITY := 10
@@ -57,7 +59,9 @@ SCAN_CHAINS := 8
 SCAN_CORE_CHAINS := 6
 
 # Placement
-PLACE_DENSITY := 0.60
+# 0.60 until release 1.1; with the channels kept free of logic in release 2.0 the strip between the macro rows
+# is fuller, and 0.55 spreads it: 58 tracks of overflow at the last global route against 151 at 0.60 (r20)
+PLACE_DENSITY := 0.55
 # The first sign-off run found four npc.2 markers, each where and2_0 abutted buf_1 or o21ai_0
 PADDED_CELLS := sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0
 PNR_DONT_USE_CELLS := sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
@@ -69,11 +73,20 @@ MODE_SDC_FILES := constraints/func.sdc constraints/shift.sdc
 CTS_MAX_SKEW := 0.43
 CTS_BUFFERS := sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 CTS_ROOT_BUFFER := sky130_fd_sc_hd__clkbuf_16
+# The root of clk_core gets cells until the tree stage's mean register insertion at ss reaches the reference
+# less the rise that routing adds (release 1.0: 4.026 ns at the tree stage, 4.174 ns routed in r18)
+CLOCK_ROOT_REFERENCE = $(word 2,$(CLOCK_INSERTION_REFERENCE))
+CLOCK_ROUTED_RISE := 0.148
+CLOCK_ROOT_CELLS := sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 SETUP_MARGIN := 0.05
 HOLD_MARGIN := 0.1
 
 # Clock check: spread of the register clock arrivals in each clock at each corner
 CLOCK_SKEW_LIMIT := 0.3
+# and the mean register insertion of each clock at each corner, against release 1.1's as the clock check gave
+# it on the layout of run r18, since the chip balances its tree to that insertion
+CLOCK_INSERTION_REFERENCE := clk_core,func_slow 4.174 clk_core,func_fast 1.653 clk_fft,func_slow 2.190 clk_fft,func_fast 0.857
+CLOCK_INSERTION_LIMIT := 0.10
 
 # Routing
 MIN_CLOCK_ROUTING_LAYER := met3
@@ -87,32 +100,15 @@ FILL_CELLS := sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__f
 EXTRACTION_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 ECO_SLEW_MARGIN := 10
 
-# Release 1.1: the functional ECO on the release 1.0 layout. New cells are first placed at the mean of what
-# they connect to, leaving out nets with more pins than the limit (resets, enables). The chains of a clock
-# stay within the balance rule. Spare clusters stand on a grid over the logic area.
-PATCH_FANOUT_LIMIT := 32
-PATCH_DENSITY := 0.60
-PATCH_LEAF_SINKS := 2
-PATCH_LEAF_REACH := 60
-PATCH_LEAF_SLACK := 0.6
-PATCH_CLOSE_SLEW_MARGIN := 25
-# Start drivers whose net the patch splits with a buffer of its own. load_slew31009 to load_slew31011 end a chain
-# of release 1.0 buffers from a tie cell to u_track.u_interp.high_weight_held[8], about 260 um of wire each,
-# which the flow's timer takes as a constant and does not time. After the patch, sign-off read 0.524 ns at ss on
-# the net of load_slew31011 and, with that net split, 0.511 ns on the net of load_slew31010, against 0.5 ns; none
-# of the three has room in its row to be sized in place.
-PATCH_SPLIT_DRIVERS := load_slew31009 load_slew31010 load_slew31011
-PATCH_SETUP_MARGIN := 0.8
-PATCH_ISOLATION_BUFFER := sky130_fd_sc_hd__buf_2
-PATCH_PLACEMENT := -timing_driven
-SCAN_BALANCE := 0.10
+# Spare cells for a later fix in metal, placed with the design: a cluster at each point of a grid over the
+# logic area (release 1.1's clusters), recorded in SPARE_RECORD
 SPARE_ROWS := 8
 SPARE_COLUMNS := 9
 SPARE_CELLS := nand2_1 2 nor2_1 2 inv_2 2 mux2_1 1 dfxtp_1 2
 SPARE_RECORD := signoff/spare_cells.txt
 
-# Final stage: the last stage of the layout, the repaired patch since release 1.1 (release 1.0 ended at 10_eco)
-FINAL_INPUT := 14_patch_close
+# Final stage: the last stage of the layout, the routed ECO (release 1.1 ended at its patch's last repair)
+FINAL_INPUT := 10_eco
 
 # Hand-off views: a timing model and parasitics for each corner of sign-off, with its extraction rules, and the
 # cut resistances of the kit's nominal technology LEF, which sign-off takes at every corner

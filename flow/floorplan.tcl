@@ -79,17 +79,19 @@ initialize_floorplan -site unithd \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 source $::env(PLATFORM_DIR)/make_tracks.tcl
 
-# Cut the rows over the notch, and keep cells, wires and straps out of it
+# Cut the rows over the notch, and keep cells, wires and straps out of it. The rows end short of the notch's
+# west face, so that no cell (and no tap) stands where its pins would meet the notch's routing obstruction.
 lassign [notch_box] notch_x notch_y die_x die_y
+set row_end [expr {$notch_x - [dbu $::env(NOTCH_KEEPOUT)]}]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMin] < $notch_y || [$box xMax] <= $notch_x} continue
+  if {[$box yMin] < $notch_y || [$box xMax] <= $row_end} continue
   set name [$row getName]
   set origin [$row getOrigin]
   set row_site [$row getSite]
   set orient [$row getOrient]
   set spacing [$row getSpacing]
-  set sites [expr {($notch_x - [lindex $origin 0]) / $spacing}]
+  set sites [expr {($row_end - [lindex $origin 0]) / $spacing}]
   odb::dbRow_destroy $row
   if {$sites > 0} {
     odb::dbRow_create $block $name $row_site {*}$origin $orient HORIZONTAL $sites $spacing
@@ -97,8 +99,6 @@ foreach row [$block getRows] {
 }
 odb::dbBlockage_create $block $notch_x $notch_y $die_x $die_y
 
-# Keep cells off the rows next to the notch's west face, where the router met the notch's obstruction
-odb::dbBlockage_create $block [expr {$notch_x - [dbu $::env(NOTCH_KEEPOUT)]}] $notch_y $notch_x $die_y
 foreach layer [[[ord::get_db] getTech] getLayers] {
   if {[$layer getRoutingLevel] > 0} {
     odb::dbObstruction_create $block $layer {*}[notch_wire_box]
@@ -214,11 +214,34 @@ foreach lane {0 1} {
     [expr {$acc_x($lane,hi) - $halo}] [expr {$acc_y + $macro_height + $halo}]]
 }
 
+# Keep cells out of each lane's read channel but for its read registers, which the placement puts there by
+# the macros' read pins (release 2.0): logic that the placer drew into the channel, such as adders of the
+# lane's products, sent its operands and results across the block's latitude
+foreach lane {0 1} {
+  create_blockage -soft -region [list [expr {$est_x($lane) - $halo}] [expr {$est_lower_y + $macro_height}] \
+    [expr {$est_x($lane) + $macro_width + $halo}] $est_upper_y]
+}
+
+# Keep cells out of the strip south of each accumulator pair (release 2.0): it carries the write and read
+# buses to the macros' south pins, and out_stream, which spread into it from the demapper port, overflowed it
+create_blockage -soft -region [list $core_x0 $core_y0 [expr {$acc_x(0,hi) + $macro_width + $halo}] [expr {$acc_y - $halo}]]
+create_blockage -soft -region [list [expr {$acc_x(1,lo) - $halo}] $core_y0 $core_x1 [expr {$acc_y - $halo}]]
+# and out of the rows between the outer accumulator macros and the core's edges, which only vertical wires reach
+create_blockage -soft -region [list $core_x0 [expr {$acc_y - $halo}] [expr {$acc_x(0,lo) - $halo}] [expr {$acc_y + $macro_height + $halo}]]
+create_blockage -soft -region [list [expr {$acc_x(1,hi) + $macro_width + $halo}] [expr {$acc_y - $halo}] $core_x1 [expr {$acc_y + $macro_height + $halo}]]
+
 # Keep cells out of the strip west of the estimate block, which with the column channel and the corridor
 # by the notch is one of the three ways north past the block
 set est_block_y0 [expr {$est_lower_y - $halo}]
 set est_block_y1 [expr {$est_upper_y + $macro_height + $halo}]
 create_blockage -soft -region [list $core_x0 $est_block_y0 [expr {$est_x(0) - $halo}] $est_block_y1]
+
+# Keep cells out of the corridor by the notch and the strip north of the block as well (release 2.0): the
+# wires that pass the block are the macros' own, and logic placed beyond the block, in the corridor or the
+# top strip, drew its fan-in across the block's latitude (199 nets crossed the corridor at y = 1,050 um, 145
+# of them between gates).
+create_blockage -soft -region [list [expr {$est_x(1) + $macro_width + $halo}] $est_block_y0 [expr {$notch_x - $::env(NOTCH_KEEPOUT)}] $core_y1]
+create_blockage -soft -region [list $core_x0 $est_block_y1 [expr {$notch_x - $::env(NOTCH_KEEPOUT)}] $core_y1]
 
 # Cut the rows under the macros and their halos, and place the taps
 tapcell -distance $::env(TAP_DISTANCE) -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 \

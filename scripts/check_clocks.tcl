@@ -72,13 +72,23 @@ foreach clock $clocks {
 }
 judge propagated [expr {![llength $problems]}] [expr {[llength $problems] ? [join $problems "; "] : "[join $clocks { and }] are propagated"}]
 
-# Sort the clock pins into registers and macros, leaving out clock gates
+# Sort the clock pins into registers and macros, leaving out clock gates and the recorded spare flops, which
+# start and end no path (the tree clocks them like any flop, but a metal fix that uses one times it anew)
+set spares [dict create]
+if {[info exists ::env(SPARE_RECORD)] && $::env(SPARE_RECORD) ne ""} {
+  set spares [read_spare_record $::env(SPARE_RECORD)]
+}
+set spare_sinks 0
 foreach clock $clocks {
   set registers($clock) {}
   set macros($clock) {}
   foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
     set inst [get_property $pin instance]
     if {[is_block $inst] || [get_property $inst is_clock_gate]} continue
+    if {[dict exists $spares [get_full_name $inst]]} {
+      incr spare_sinks
+      continue
+    }
     lappend registers($clock) $pin
   }
   foreach pin [all_registers -clock $clock -clock_pins] {
@@ -88,7 +98,8 @@ foreach clock $clocks {
   }
 }
 
-# Check that every sink hangs on a net that a tree buffer drives
+# Check that every sink hangs on a net that a tree buffer drives, or a clock gate that the tree drives (a macro
+# port's gate stands by the port's clock pin and drives it alone)
 set problems {}
 set summary {}
 foreach clock $clocks {
@@ -98,7 +109,8 @@ foreach clock $clocks {
   foreach pin [concat $registers($clock) $macros($clock)] {
     set net [[sta::sta_to_db_pin $pin] getNet]
     set driver [expr {$net eq "NULL" ? "" : [output_iterm $net]}]
-    if {$driver eq "" || [repeater_kind [$driver getInst]] eq ""} {
+    set gate [expr {$driver ne "" && [regexp {__s?dlclkp_} [[[$driver getInst] getMaster] getName]]}]
+    if {$driver eq "" || ([repeater_kind [$driver getInst]] eq "" && !$gate)} {
       incr off_tree
       if {$example eq ""} {
         set example [get_full_name $pin]
@@ -112,9 +124,9 @@ foreach clock $clocks {
   } elseif {$off_tree} {
     lappend problems "$off_tree of [expr {[llength $registers($clock)] + [llength $macros($clock)]}] $clock sinks hang on no tree buffer (first $example)"
   }
-  lappend summary "$clock [llength $registers($clock)] registers and [llength $macros($clock)] macro pins on [dict size $leaves] leaf buffers"
+  lappend summary "$clock [llength $registers($clock)] registers and [llength $macros($clock)] macro pins on [dict size $leaves] leaf buffers and gates"
 }
-judge tree [expr {![llength $problems]}] [expr {[llength $problems] ? [join $problems "; "] : [join $summary "; "]}]
+judge tree [expr {![llength $problems]}] [expr {[llength $problems] ? [join $problems "; "] : "[join $summary {; }]; $spare_sinks recorded spare flops left out"}]
 
 # Measure the latency of each sink's rising edge, midway between early and late
 proc latency {pin clock scene} {
@@ -188,6 +200,43 @@ foreach clock $clocks {
 }
 judge skew [expr {$skew_limit ne "" && !$over}] [format "register spread %s; %s" [join $spreads ", "] \
   [expr {$skew_limit eq "" ? "CLOCK_SKEW_LIMIT is not set to a number" : "limit $skew_limit ns, $over over it"}]]
+
+# Judge each clock's mean register insertion at each corner against the reference (release 1.1's, run r18),
+# which the chip balances its own tree to: the port budgets count from it
+set reference {}
+if {[info exists ::env(CLOCK_INSERTION_REFERENCE)]} {
+  set reference $::env(CLOCK_INSERTION_REFERENCE)
+}
+set insertion_limit ""
+if {[info exists ::env(CLOCK_INSERTION_LIMIT)] && [string is double -strict $::env(CLOCK_INSERTION_LIMIT)]} {
+  set insertion_limit $::env(CLOCK_INSERTION_LIMIT)
+}
+set problems {}
+set summary {}
+foreach clock $clocks {
+  foreach scene $scenes {
+    set index [lsearch -exact $reference "$clock,$scene"]
+    if {$index < 0 || ![string is double -strict [lindex $reference [expr {$index + 1}]]]} {
+      lappend problems "no reference for $clock in $scene"
+      continue
+    }
+    set wanted [lindex $reference [expr {$index + 1}]]
+    if {![info exists mean($clock,$scene)]} {
+      lappend problems "no mean for $clock in $scene"
+      continue
+    }
+    set offset [expr {$mean($clock,$scene) - $wanted}]
+    lappend summary [format "%s %s %.3f ns (reference %.3f, %+.3f)" $clock $scene $mean($clock,$scene) $wanted $offset]
+    if {$insertion_limit eq "" || abs($offset) > $insertion_limit} {
+      lappend problems [format "%s %s mean %.3f ns is %+.3f ns from the reference %.3f" $clock $scene $mean($clock,$scene) $offset $wanted]
+    }
+  }
+}
+if {$insertion_limit eq ""} {
+  lappend problems "CLOCK_INSERTION_LIMIT is not set to a number"
+}
+judge insertion [expr {![llength $problems]}] [format "%s; limit %s ns" \
+  [join [expr {[llength $problems] ? $problems : $summary}] "; "] $insertion_limit]
 
 # Report the macros against the registers' mean
 foreach clock $clocks {
