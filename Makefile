@@ -258,7 +258,8 @@ OWN_CHECKS := check-floorplan-final check-floorplan-bad check-clocks check-clock
   check-supply-sources-bad check-spare-record check-spare-record-bad equiv-synth equiv-synth-bad equiv-release equiv-release-bad \
   power-report power-report-bad views views-check views-check-bad
 
-signoff: final
+# The frozen comparison's start is release 1.1's final DEF, rebuilt from its commit (flow/release11.mk)
+signoff: final $(PREV_DIR)/final.def
 	@failed=""; \
 	echo "signoff: the whole sign-off run"; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || failed="$$failed sign-off"; \
