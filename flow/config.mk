@@ -35,6 +35,8 @@ EST_COLUMN_CHANNEL := 60
 # The read channel between a lane's macros holds only its 64 read registers (release 2.0; 60 um before): 40 um
 # carry the 75 wires that leave it, and the 20 um gained go to the logic strip (specification, Floorplan)
 EST_PAIR_CHANNEL := 40
+# The west pins are centred as with the 60 um read channel of releases 1.0 and 1.1, so that they stay in place
+WEST_PIN_READ_CHANNEL := 60
 EST_TOP_STRIP := 40
 EST_WEST_STRIP := 24
 EST_CORRIDOR_DENSITY := 10

@@ -271,9 +271,11 @@ foreach pin $demapper_pin_order {
   incr index
 }
 
-# Place the core clock, resets, test and scan pins on the west edge, beside the logic between the macros
+# Place the core clock, resets, test and scan pins on the west edge, beside the logic between the macros. They
+# stay where releases 1.0 and 1.1 put them, centred on that logic with the read channel of those releases, since
+# the chip keeps the block's pins.
 set west_low [expr {$acc_y + $macro_height + $clearance}]
-set west_high [expr {$est_lower_y - $clearance}]
+set west_high [expr {[bottom_below [expr {$est_upper_y - $::env(WEST_PIN_READ_CHANNEL)}]] - $clearance}]
 set west_pitch [expr {min(10.0, ($west_high - $west_low) / [llength $west_pin_order])}]
 set west_start [expr {($west_low + $west_high) / 2 - $west_pitch * ([llength $west_pin_order] - 1) / 2}]
 set index 0
