@@ -28,9 +28,11 @@ equiv: $(EQUIV_DB) $(SYNTH_NETLIST)
 	  || { tail -5 equiv.log; echo "equiv: the placed netlist is not proved equal to the RTL"; exit 1; }
 	@grep -h "Verdict" $(EQUIV_DIR)/equiv.log
 
-# The synthesized netlist, which sign-off compares the final netlist with, register by register. Sign-off's own
-# RTL comparison leaves the product registers to random cycles, so this proof with the synthesis stages as hints
-# closes that gap.
+# The synthesized netlist, which sign-off compares the final netlist with. Sign-off's own RTL comparison leaves
+# the product registers to random cycles, so this proof with the synthesis stages as hints closes that gap. It
+# takes the registers free (mode replace): register by register it ends without an answer, since synthesis joined
+# bit 23 of phase_acc's two held frequency steps with bit 22, to which the drift estimate's sign extension holds
+# it equal from reset on.
 EQUIV_SYNTH_DIR := $(BUILD)/equiv_synth
 EQUIV_BREAK_REGISTER := g_lane[0].u_lane.imag_5[0][12]$$_DFF_P_
 
@@ -40,15 +42,15 @@ equiv-synth: $(SYNTH_NETLIST)
 	  || { tail -5 equiv.log; echo "equiv-synth: the synthesized netlist is not proved equal to the RTL"; exit 1; }
 	@grep -h "Verdict" $(EQUIV_SYNTH_DIR)/equiv.log
 
-# Swap one gate a few levels before a lane's MRC register; the check must fail there, with a failed run whose
-# log names the data difference.
+# Swap one gate a few levels before a lane's MRC register; the check must fail with a difference that lane 0's
+# data path carries to a port of its macros.
 equiv-synth-bad: $(SYNTH_NETLIST)
 	python3 tests/equiv_break.py $(SYNTH_NETLIST) $(BUILD)/equiv_synth_broken.v --register '$(EQUIV_BREAK_REGISTER)'
 	$(call equiv_inputs,$(EQUIV_SYNTH_DIR)_bad,$(BUILD)/equiv_synth_broken.v,tools/equiv_synth.yaml,$(RTL_FILES))
 	cd $$(realpath $(EQUIV_SYNTH_DIR)_bad) && { code=0; $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1 || code=$$?; echo $$code > exit_code; }
 	@grep -h "Verdict" $(EQUIV_SYNTH_DIR)_bad/equiv.log || true
-	@test "$$(cat $(EQUIV_SYNTH_DIR)_bad/exit_code)" != 0 && grep -q "data differs" $(EQUIV_SYNTH_DIR)_bad/equiv.log \
-	  || { echo "equiv-synth-bad: the check did not fail on a data difference of the broken netlist"; exit 1; }
+	@test "$$(cat $(EQUIV_SYNTH_DIR)_bad/exit_code)" = 1 && grep -q "Found difference for PO: g_lane\[0\]\.u_lane\." $(EQUIV_SYNTH_DIR)_bad/equiv.log \
+	  || { echo "equiv-synth-bad: the check did not fail on a difference of lane 0 in the broken netlist"; exit 1; }
 	@echo "equiv-synth-bad: the check fails on the broken netlist, as it must"
 
 # Registers that differ between release 1.1's RTL and this one, with their reasons: both RTLs side by side in
