@@ -11,13 +11,22 @@ PREV_ENV := PATH="$$PATH" HOME="$$HOME" PDK_ROOT="$$PDK_ROOT" PDK="$$PDK" FLOW_H
 .PHONY: release11 release11-check
 
 # Clone this repository at the release's commit, so that its make finds release 1.0's commit in the history,
-# and run its flow to the final layout in a clean environment, so that nothing of this tree's settings reaches it
+# and run its flow to the final layout in a clean environment, so that nothing of this tree's settings reaches it.
+# The flow's equivalence run between the two syntheses does not always end the same way: on a loaded machine it
+# once ended in 3 minutes without its list of differing points, which the patch needs. So a failed attempt is
+# made again from that run, up to three times; the final DEF is checked against the release run's either way.
 $(PREV_DIR)/final.def: | $(PREV_DIR)
 	@git cat-file -e $(PREV_COMMIT)^{commit} 2>/dev/null || { echo "release11: commit $(PREV_COMMIT) is not in this clone's history"; exit 1; }
 	rm -rf $(PREV_SOURCE)
 	git clone -q --no-checkout "$(CURDIR)" $(PREV_SOURCE)
 	git -C $(PREV_SOURCE) checkout -q $(PREV_COMMIT)
-	cd $(PREV_SOURCE) && env -i $(PREV_ENV) make final > ../build.log 2>&1 || { tail -20 ../build.log; echo "release11: the release 1.1 flow failed"; exit 1; }
+	cd $(PREV_SOURCE) && for attempt in 1 2 3; do \
+	  if env -i $(PREV_ENV) make final > ../build_$$attempt.log 2>&1; then break; fi; \
+	  tail -5 ../build_$$attempt.log; \
+	  if [ $$attempt = 3 ]; then echo "release11: the release 1.1 flow failed three times"; exit 1; fi; \
+	  echo "release11: attempt $$attempt of the release 1.1 flow failed; its equivalence run between the two syntheses is redone"; \
+	  rm -rf build/patch/diff; \
+	done
 	cp $(PREV_SOURCE)/build/pnr/final.odb $(PREV_DIR)/final.odb
 	cp $(PREV_SOURCE)/build/pnr/final.def $@.new
 	$(MAKE) --no-print-directory release11-check PREV_CHECK_DEF=$@.new
