@@ -20,7 +20,9 @@ module out_stream #(
   output logic        credit_return
 );
 
-  logic [64:0] entry [DEPTH];
+  // A packed array: each entry is written by a process of its own, on its own gated clock, which the
+  // readers of an unpacked array would take for a memory with one write port an entry
+  logic [DEPTH-1:0][64:0] entry;
   logic [3:0]  write_index;
   logic [3:0]  read_index;
   logic [4:0]  stored;
