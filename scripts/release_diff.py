@@ -42,6 +42,10 @@ UNKNOWN_REASON = ("release 1.1 held an unknown value there, read from a macro po
                   "data went unknown at every edge), where this release's gated port holds its last read; the bench "
                   "sees no unknown at a port in either")
 
+# Register words that this release declares packed where release 1.1 declared them unpacked: compared element
+# by element, each element of the given width
+PACKED_NOW = {"u_out.entry": 65}
+
 REGISTER_CELLS = re.compile(r"\\\$(a?dffe?)\s*#\((.*?)\)\s*(\S+)\s*\((.*?)\);", re.S)
 
 
@@ -124,8 +128,21 @@ def build(args):
     lines.append("  task automatic compare();")
     index = 0
     names_of = []
+    words = []
     for name, width in registers:
-        path = ".".join(part if not part.startswith("$") else part for part in name.split("."))
+        sliced = re.match(r"^(\S+) \[(\d+):(\d+)\]$", name)
+        base = sliced.group(1) if sliced else name
+        if base in PACKED_NOW:
+            element = PACKED_NOW[base]
+            low = int(sliced.group(3)) if sliced else 0
+            if low % element or width % element:
+                fail(f"{name} is not cut at the {element}-bit elements of {base}")
+            words += [(f"{base}[{low // element + index}]", element) for index in range(width // element)]
+        else:
+            words.append((name, width))
+    registers = words
+    for name, width in registers:
+        path = name
         lines.append(f"    if (u_new.{path} !== u_old.{path}) begin if (!differs[{index}]) first[{index}] = $realtime; "
                      f"differs[{index}] = 1; if (!$isunknown(u_old.{path}) && !$isunknown(u_new.{path})) known[{index}] = 1; end")
         names_of.append(name)
