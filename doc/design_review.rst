@@ -143,4 +143,6 @@ mutants (r04, r06), the floorplan checks (r04, r06), and the whole sign-off
 run with its crossing, timing and layout checks (r06, and for DR-9, DR-14 and
 DR-15 the closure run r13 and the release run r14). DR-16 to DR-21 are covered
 by the bench against the release 1.1 model, the phase error simulation, the
-patch run r15 and the release runs r16, r17 and r18.
+patch run r15 and the release runs r16, r17 and r18. DR-22 to DR-24 are
+covered by the power baseline r19, the new base's runs r20 and the release
+runs of 2.0, r22 and r23.

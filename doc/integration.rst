@@ -28,14 +28,14 @@ pdsch_rx_shift.sdc          Constraints of the scan shift mode, every number res
 pdsch_rx_scan_chains.txt    Order of the scan chains: chain, position from scan_in, flip-flop
 ==========================  ===============================================================
 
-Release 1.1 changes the phase alignment inside phase_acc and est_track. For
-the chip, the pins, the outline, the supply pins, and the place and size of
-every release 1.0 cell that the patch kept (all but 881 that it removed, run
-r18) stay as they were, while the GDS, the netlists, the timing models and
-the parasitics are new. The scan chains hold the 108 new flip-flops and have
-new lengths and a new order, and 240 spare cells stand over the logic area
-(see Scan and Spare cells). The ports' functions and the latency are
-unchanged.
+Release 2.0 recovers power and keeps the function of release 1.1 at every
+port in every cycle. For the chip, the outline, the signal pins, their order
+and the supply pins are those of release 1.1 (sign-off's frozen check against
+release 1.1's final DEF, run r23), and each clock's mean register insertion
+stays within 0.10 ns of release 1.1's (see Clocks). The layout inside is new:
+the GDS, the netlists, the timing models, the parasitics, the clock trees, the
+scan chains and the places of the spare cells. The ports' functions and the
+latency are unchanged.
 
 Outline and placement
 =====================
@@ -73,7 +73,7 @@ West                met3    clk_core, rst_core_n, test_mode, scan_en, scan_in[7:
 
 Each signal pin is 0.28 by 2.0 um (met2) or 2.0 by 0.30 um (met3) at the
 edge. ``make views-check`` compares every pin of the LEF with the final DEF
-(run r18).
+(run r23).
 
 Power
 =====
@@ -95,8 +95,8 @@ Notch, west face            x = 1,153.02 um, y = 889.44 to     32        33
                             1,759.84
 ==========================  =================================  ========  ========
 
-The static IR drop inside the block, fed at these pins only, is 4.3 mV
-(0.24%) on VDD and 4.2 mV (0.24%) on VSS at 88.1 mW, against 3% (run r18). The
+The static IR drop inside the block, fed at these pins only, is at most 2.98 mV (0.17%) on either rail
+at 66.4 mW, against 3% (run r23). The
 feed points of that analysis are listed in the sign-off configuration
 (``signoff/pdsch_rx.toml``, section power). The drop of your own grid up to
 these pins adds to the block's, so the two together must stay within your
@@ -114,23 +114,28 @@ clk_fft    clk_fft    61.44 MHz (16.276 ns)   0.5 ns
 =========  =========  ======================  ==========================
 
 The two clocks are asynchronous to each other. Each port drives one balanced
-tree, and the SRAM clock pins hang on the register trees. In shift mode both
-clocks run at 20 MHz. The table below gives the insertion delay from each
-clock port to the registers, with the chip's clock driven by a
-sky130_fd_sc_hd__buf_4.
+tree. Inside the block, clock gates (74, sky130_fd_sc_hd__sdlclkp) open the
+clock of each group of registers only when it loads, and each port of each
+SRAM macro has its own gate beside its clock pin, opened when the port is
+selected. In shift mode scan_en opens every gate, and both clocks run at
+20 MHz. The table below gives the insertion delay from each clock port to the
+registers, with the chip's clock driven by a sky130_fd_sc_hd__buf_4.
 
-========  ============  ===============================  ======================
-Clock     Corner        Registers, min / mean / max      SRAM clock pins
-========  ============  ===============================  ======================
-clk_core  ss_100C_1v60  4.070 / 4.174 / 4.279 ns         4.066 to 4.412 ns
-clk_core  ff_n40C_1v95  1.597 / 1.653 / 1.729 ns         1.589 to 1.766 ns
-clk_fft   ss_100C_1v60  2.157 / 2.190 / 2.214 ns         none
-clk_fft   ff_n40C_1v95  0.837 / 0.857 / 0.873 ns         none
-========  ============  ===============================  ======================
+========  ============  ===============================  ======================  ======================
+Clock     Corner        Registers, min / mean / max      Mean in release 1.1     SRAM clock pins
+========  ============  ===============================  ======================  ======================
+clk_core  ss_100C_1v60  3.954 / 4.111 / 4.202 ns         4.174 ns                3.932 to 4.101 ns
+clk_core  ff_n40C_1v95  1.523 / 1.609 / 1.652 ns         1.653 ns                1.550 to 1.608 ns
+clk_fft   ss_100C_1v60  2.180 / 2.213 / 2.247 ns         2.190 ns                none
+clk_fft   ff_n40C_1v95  0.845 / 0.864 / 0.892 ns         0.857 ns                none
+========  ============  ===============================  ======================  ======================
 
-These are the block's own clock check on the routed layout (run r18). The
-registers of clk_core lie within 0.210 ns of each other at ss and 0.132 ns
-at ff, and those of clk_fft within 0.057 ns and 0.036 ns.
+These are the block's own clock check on the routed layout (run r23); it
+leaves the 48 spare flip-flops out, which start and end no path. The
+registers of clk_core lie within 0.248 ns of each other at ss and 0.130 ns at
+ff, and those of clk_fft within 0.067 ns and 0.047 ns. Each mean lies within
+0.10 ns of release 1.1's, so a chip whose tree was balanced to release 1.1's
+insertion keeps its port budgets.
 
 The port budgets below count from the mean arrival of the clock at the
 block's registers, not from the clock port. The register outside the block
@@ -173,7 +178,7 @@ own variation adds up to 0.41 ns (dm_ready) to the setup at ss and up to
 0.20 ns on fft_data (run r12), so leave that margin at the ports or time
 the block flat with its netlist and SPEF. ``make views-check`` times each port path of each
 model against the flat netlist at the same corner, both without on-chip
-variation, and every arc agrees within 10 ps (7.7 ps at most, run r18). The reset and scan
+variation, and every arc agrees within 10 ps (7.4 ps at most, run r23). The reset and scan
 ports are bound by path delays, which a model arc cannot carry, and are not
 in the models' comparison. The hand-off SDCs carry those bounds.
 
@@ -204,19 +209,18 @@ Scan
 ====
 
 Full scan uses mux-D flops in eight chains, stitched by location. No chain
-crosses a clock domain, so no lockup latch is needed. Release 1.1 inserted its
-108 new flops into the clk_core chains beside the nearest flop, and removed
-the 10 flops that it dropped, so the lengths and the order of chains 0 to 5
-differ from release 1.0's. ``make views`` writes the order of every chain
+crosses a clock domain, so no lockup latch is needed. Release 2.0 is placed
+anew, so the lengths and the order of every chain differ from release 1.1's.
+``make views`` writes the order of every chain
 (``pdsch_rx_scan_chains.txt``: chain, position from scan_in, flip-flop).
 Regenerate your patterns from it.
 
 =======  ===============  =================  ========
 Chain    Ports            Clock              Flops
 =======  ===============  =================  ========
-0 to 5   scan_in[0..5],   clk_core           1,252 to 1,274
+0 to 5   scan_in[0..5],   clk_core           1,257 to 1,264
          scan_out[0..5]
-6 and 7  scan_in[6..7],   clk_fft            653 and 654
+6 and 7  scan_in[6..7],   clk_fft            654 and 653
          scan_out[6..7]
 =======  ===============  =================  ========
 
@@ -224,7 +228,7 @@ For shift, drive test_mode and scan_en high and hold both resets inactive.
 With test_mode high every reset comes straight from its port, and scan_en
 opens every clock gate. Both clocks shift at 20 MHz. In the functional mode
 keep test_mode and scan_en low. The longest chain sets the shift time, and a
-flush of every chain through the routed netlist passes (run r18).
+flush of every chain through the routed netlist passes (run r23).
 
 Spare cells
 ===========
@@ -232,10 +236,12 @@ Spare cells
 Clusters of spare cells stand on a grid over the logic area, for a later fix
 in metal alone. Each cluster holds two nand2_1, two nor2_1, two inv_2, one
 mux2_1 and two non-scan dfxtp_1, with every input tied low by the cluster's
-own conb_1 (LO pin). Each spare flip-flop is clocked from a leaf of the
-ungated clk_core tree near its cluster, and stands inside that leaf's box, so
-a fix can use it without touching the tree.
-The spares are kept from optimisation. ``signoff/spare_cells.txt`` lists
+own conb_1 (LO pin). The spares are placed with the design on release 1.1's
+grid of 24 clusters and held where they were legalised. Each spare flip-flop
+hangs on the free clk_core tree, which gives it a leaf as it does any flop, so
+a fix can use it without touching the tree; its clock arrives up to about
+0.06 ns after the last working register's (run r20). The other spares are
+kept from optimisation. ``signoff/spare_cells.txt`` lists
 every spare by name, cell and place, and the block's check of cells that
 drive nothing exempts exactly those.
 
@@ -275,8 +281,8 @@ Latency and throughput
 =====================================================  =====  =====  ===
 Figure                                                 Limit  Value  Run
 =====================================================  =====  =====  ===
-Latency from FIFO read to accumulator write (cycles)   12     12     r13
-Cycles per subframe at two lanes                       560    518    r13
+Latency from FIFO read to accumulator write (cycles)   12     12     r23
+Cycles per subframe at two lanes                       560    518    r23
 =====================================================  =====  =====  ===
 
 Both come from the testbench's sustained workload run, measured at the ports

@@ -806,6 +806,23 @@ cones of the registers that differ in phase_acc and est_track are copied
 into the routed database, beside spare cells for a later fix in metal. The
 integration notes and the run records give the patch and its figures.
 
+Release 2.0 recovers power and changes no function: every port in every
+cycle is as in release 1.1, and the locked bench passes unchanged. Each port
+of each macro gets its own clock gate in the SRAM wrapper, opened by the
+select that drives the port's chip select and by scan_en in shift, so that a
+deselected port sees no edge (the macro's view charges every edge). Clock
+gates by register group follow in out_stream (one a queue entry, opened by
+the push that writes it, and one on the output data while an entry is
+stored), phase_acc (six groups, each opened by the strobes that already
+qualify its loads), elem_seq (the beat register, in BEAT_FIRST) and each
+lane row (opened by the row's valid register). No register is added. The
+registers that hold other values than release 1.1's are the lane rows' data
+registers, which hold their last pair through a bubble, and registers that
+read a macro port after a deselected edge, whose read data now hold where
+they went unknown (``make equiv-release``). The block is laid out anew on the
+same outline, pins and pin order (see Floorplan), with the spares of release
+1.1 placed with the design.
+
 Status and known weaknesses
 ===========================
 
@@ -816,20 +833,23 @@ weaknesses are known and open:
 * The data phase takes the symbols as evenly spaced, and each estimate is
   derotated after interpolation. Both leave under 0.15 degrees at 250 Hz
   (see Phase error), well below the datapath's rounding floor.
-* Sign-off's comparison of the final netlist with the RTL leaves 669 of its
-  27,133 compare points to 20,000 random cycles (run r18; 676 of 26,857 in
-  release 1.0, run r13). They are the
+* Sign-off's comparison of the final netlist with the RTL leaves some of its
+  compare points to 20,000 random cycles (669 of 27,133 in run r18; 676 of
+  26,857 in release 1.0, run r13; release 2.0's in its release run). They are the
   registers behind products and sums of products: the MRC and rotation
   products of both lanes, the tracker's correlation, rotation and
   interpolation products, the phase sums, the derotation sums and grid index
   of the pilot path, and the c_init product of the reference generator.
   Synthesis builds these as trees of its own form, which that comparison,
   given no hints, does not match. The
-  project's own check proves the netlist that sign-off compares with (the
-  release 1.0 synthesis with release 1.1's cones spliced in) equal to the RTL
-  register by register, and sign-off proves the final netlist equal to that
-  one, so the two proofs together cover these registers (runs r11, r13, r16
-  to r18).
+  project's own check proves the netlist that sign-off compares with (since
+  release 2.0 the synthesized netlist; in release 1.1 the release 1.0
+  synthesis with release 1.1's cones spliced in) equal to the RTL, and
+  sign-off proves the final netlist equal to that one, so the two proofs
+  together cover these registers (runs r11, r13, r16 to r18 and release
+  2.0's). Since release 2.0 the own proof takes the registers free, not one
+  to one, because synthesis joined two register bits that are equal from
+  reset on.
 * The drift loop locks on an alias, F off by 1000/N Hz, when the residual
   offset lies beyond its pull-in range (see Sizes and margins). Nothing in the
   block detects it.

@@ -205,3 +205,42 @@ without the macros. A record of each run stands beside this table.
      - 919 tracks at the ECO's global route
      - 0
      - 680,947 um2, 66,637 cells
+   * - `r19 <r19_power_baseline.rst>`_
+     - 68f03cd
+     - power report by group of r18's sign-off folder (release 1.1)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 39.33 mW outside the macros, 88.11 mW in all
+   * - `r20 <r20_new_base.rst>`_
+     - b35271e to ce56f21
+     - release 2.0's new base: floorplan experiments judged at global route, routed ECO of the base
+     - +0.116 / 0 (flow's extraction, base)
+     - met
+     - +0.151 (flow's extraction, base)
+     - 54 tracks at the last global route (base); 226 on release 1.0's floorplan
+     - 0 router markers
+     - 41,621 synthesized cells
+   * - `r22 <r22_release_fail.rst>`_
+     - 755e78f
+     - make signoff with --record from a clean clone: SIGNOFF FAIL, rtl (the RTL reader took
+       out_stream's queue for a memory); every other check passed
+     - +0.170 / 0
+     - met
+     - +0.141
+     - 54 tracks at the last global route
+     - 0
+     - 658,946 um2, 61,776 cells
+   * - `r23 <r23_release.rst>`_
+     - 9975654
+     - make signoff with --record from a clean clone, SIGNOFF PASS (29 passed); power report open
+       against the plan's 31.5 mW; continuous integration from a clean clone, passed
+     - +0.111 / 0
+     - met
+     - +0.141
+     - 91 tracks at the last global route
+     - 0
+     - 650,081 um2, 62,146 cells
+

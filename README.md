@@ -8,85 +8,123 @@ soft demapper. It is hardened flat on sky130hd at 80 MHz, with eight
 `sky130_sram_1kbyte_1rw1r_32x256_8` macros in place of the withdrawn 512x32 macro, on an L-shaped
 outline whose north-east quarter holds the modem's FFT.
 
-This is release 1.1. It aligns the phase of the data and of the channel estimates with the
-oscillator in time: every element is rotated at the middle of its symbol, and every estimate is
-derotated at its own pilots' time (the specification's Phase accumulator and Derotation and track
-averaging). It was made as a functional ECO on the release 1.0 layout, which the build first
-rebuilds from its commit and compares with the release run, and it leaves 240 spare cells for a
-later fix in metal alone. No cell of release 1.0 was sized or moved. Run r18 ran `make signoff
-SIGNOFF_FLAGS=--record` on commit ce0c0db from a clean clone, with an empty build folder: `SIGNOFF
-PASS pdsch_rx: 29 passed` (the lock check does not apply in a clean clone, and passed on its own in
-the working tree), and every own check passed on the final layout and failed on its bad input. The
-continuous integration passed on a clean clone of the same commit.
+This is release 2.0. It recovers power at its causes while the function stays bit-exact with
+release 1.1 at every port in every cycle: a clock gate on each port of each macro, opened by the
+port's select, and clock gates by register group in out_stream, phase_acc, elem_seq and the lanes'
+rows. It is a new layout of the same block: the outline, the ports, the pins and their order are
+those of release 1.1, which the build rebuilds from its commit and compares with sign-off's frozen
+check, and the floorplan keeps the block's channels free of logic, sized from the pins that must
+pass them. Run r23 ran `make signoff SIGNOFF_FLAGS=--record` on commit 9975654 from a clean
+clone, with an empty build folder: `SIGNOFF PASS pdsch_rx: 29 passed` (the lock check does not apply
+in a clean clone), and every own check passed on the final layout and failed on its bad input, but
+the power report, which stays open against the plan's bar. The continuous integration passed on a
+clean clone of the same commit.
 
 ![Routed pdsch_rx](doc/routed.png)
 
-The picture is the layout of release 1.1 (run r18): the four estimate macros in the west arm, the
+The picture is the layout of release 2.0 (run r23): the four estimate macros in the west arm, the
 four accumulator macros along the south edge, the logic between them, and the notch.
 
 ## Targets and results
 
-The figures of release 1.1 are sign-off's on the layout of run r18 unless the row names an own
-check. Release 1.0's figures stand beside them, from runs r13 and r14 (commit 3919297).
+The figures of release 2.0 are sign-off's on the layout of run r23 unless the row names an own
+check or another run. Release 1.1's figures are run r18's (commit ce0c0db), release 1.0's runs r13
+and r14 (commit 3919297).
 
-| Target | Limit | Release 1.1 (r18, ce0c0db) | Release 1.0 (r13, r14) |
-|---|---|---|---|
-| clk_core setup, func, ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | slack >= 0 at 12.5 ns | +0.127 ns | +0.152 ns |
-| Hold, every corner and mode, 50 ps uncertainty | slack >= 0 | +0.141 ns (ff_n40C_1v95) | +0.129 ns |
-| Shift mode at 20 MHz | slack >= 0 | setup +3.162 ns, hold +0.141 ns | setup +3.298 ns, hold +0.129 ns |
-| Latency, FIFO read to accumulator write | at most 12 cycles | 12 (`FIGURE latency_cycles`) | 12 |
-| Cycles per subframe at two lanes | at most 560 | 518 (`FIGURE subframe_cycles`) | 518 |
-| Phase error of the combined elements against the oscillator, mean, 40 Hz / 250 Hz | none (DR-16, DR-17) | 0.29 / 0.33 degrees, the datapath's rounding floor (`model/phase_error.py`) | 1.47 / 8.66 degrees |
-| Withdrawn 512x32 macro | no instance | none | none |
-| Outline (locked at RTL freeze), pins, pin order, start cells' places, clock trees | unchanged from release 1.0 | frozen check passes: no change outside the 1,037 named exceptions; 5,137 cells added, 881 removed, 0 resized, 0 moved, 9,817 nets rerouted | (the start) |
-| Static IR drop, fed at the met5 strap ends, 3 mW a macro | at most 3% per rail | 0.24% on VDD and on VSS (estimate) | 0.23% on VDD and on VSS |
-| Slew, capacitance, fanout | Liberty's and 0.5 ns | met | met |
-| DRC, LVS, antennas, router checks | clean | clean (0 DRC markers, LVS clean, 0 router violations, no antenna violation) | clean |
-| Clock spread and insertion (own check) | spread within 0.3 ns | clk_core 0.210 ns, insertion 4.07 to 4.28 ns at ss; clk_fft 0.057 ns, 2.16 to 2.21 ns | clk_core 0.199 ns, 4.03 to 4.23 ns at ss |
-| Scan flush through every chain (own check) | every chain shifts | 8 of 8 on the routed netlist (1,252 to 1,274 and 654, 653 flops) | 8 of 8 |
-| Scan chain balance (own check) | 6 and 2 chains, 10% within a clock | clk_core 1,252 to 1,274 flops (1.8%), clk_fft 654 and 653 | 1,244 to 1,246, 653 and 654 |
-| Spare cells (own checks) | a few tenths of a percent, recorded | 240 cells in 24 clusters (0.36% of the 66,637 placed cells), record matches | none |
-| Hand-off views read back (own check) | LEF equal to the final DEF, model arcs within 10 ps of flat timing | 254 pins, 0 mismatches; worst arc 7.7 ps (r18) | 254 pins, 0 mismatches; 7.4 ps |
-| Four-state reset, cells whose output drives nothing (own checks) | none unknown, none but the spares | none unknown; none but the 240 recorded spares | none, none |
-| Equivalence (own check and sign-off) | spliced netlist equal to the RTL, final equal to it | spliced netlist proved equal to the RTL register by register; sign-off's equivalence of the final netlist with it passes | 8,793 pairs |
-| Lines and branches covered | at least 90% | 98.3% and 97.8% | 98.3% and 97.8% |
-| Mutants caught | sign-off's bars | 100% data, 95% control | 100%, 95% |
-| Power, workload at 80 MHz | none | 88.1 mW, 48.8 mW of it in the macros (estimate) | 87.2 mW (estimate) |
+| Target | Limit | Release 2.0 (r23, 9975654) | Release 1.1 (r18, ce0c0db) | Release 1.0 (r13, r14) |
+|---|---|---|---|---|
+| clk_core setup, func, ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | slack >= 0 at 12.5 ns | +0.111 ns | +0.127 ns | +0.152 ns |
+| Hold, every corner and mode, 50 ps uncertainty | slack >= 0 | +0.141 ns (ff_n40C_1v95) | +0.141 ns | +0.129 ns |
+| Shift mode at 20 MHz | slack >= 0 | setup +3.315 ns, hold +0.141 ns | setup +3.162 ns, hold +0.141 ns | setup +3.298 ns, hold +0.129 ns |
+| Latency, FIFO read to accumulator write | at most 12 cycles | 12 (`FIGURE latency_cycles`) | 12 | 12 |
+| Cycles per subframe at two lanes | at most 560 | 518 (`FIGURE subframe_cycles`) | 518 | 518 |
+| Function against release 1.1 | bit-exact at every port in every cycle | the locked bench's twelve runs pass unchanged on the RTL and the netlists; 179 register words differ inside, each with its reason, no port (`make equiv-release`, observed in simulation) | (the reference) | n/a |
+| Power on the workload at 80 MHz (sign-off's power_mw, goal) | at most 70.0 mW | 66.4 mW, 33.5 mW of it in the macros (estimate) | 88.1 mW | 87.2 mW |
+| Power of all but the macros (own check, plan's bar) | at most 31.5 mW | 32.9 mW, open (`signoff/pending`) | 39.3 mW (r19) | n/a |
+| Withdrawn 512x32 macro | no instance | none | none | none |
+| Outline, ports, pins, pin order | those of release 1.1 | frozen check against release 1.1's final DEF rebuilt from its commit: 4 of 4 (ports, pins, pin order, outline), no exception | (the reference) | (1.1's start) |
+| Mean register insertion, each clock, ss and ff (own check) | within 0.10 ns of release 1.1's | clk_core 4.111 ns at ss (-0.063) and 1.609 ns at ff (-0.044); clk_fft 2.213 ns (+0.023) and 0.864 ns (+0.007) | clk_core 4.174 and 1.653 ns, clk_fft 2.190 and 0.857 ns | n/a |
+| Static IR drop, fed at the met5 strap ends, 3 mW a macro | at most 3% per rail | 0.17% (estimate) | 0.24% | 0.23% |
+| Slew, capacitance, fanout | Liberty's and 0.5 ns | met | met | met |
+| DRC, LVS, antennas, router checks | clean | clean (0 DRC markers, LVS clean, 0 router violations, no antenna violation) | clean | clean |
+| Last global route before detailed routing, release 1.0's layer adjustments | no overflow | 91 tracks, open (`signoff/pending`) | 919 tracks (ECO) | 287 tracks |
+| Wire length; the flow's repair buffers | below release 1.1's | 2.73 m; 16,279 repair buffers, 7.41 mW | 2.98 m; 18,182 buffers, 7.69 mW | n/a |
+| Clock spread (own check) | within 0.3 ns | clk_core 0.248 ns at ss, clk_fft 0.067 ns | clk_core 0.210 ns | clk_core 0.199 ns |
+| Scan chains (own checks) | 6 and 2 chains, 10% within a clock, every chain shifts | clk_core 1,257 to 1,264 flops (0.6%), clk_fft 654 and 653; flush passes on all 8 | 1,252 to 1,274 and 654, 653 | 1,244 to 1,246, 653 and 654 |
+| Spare cells (own checks) | a few tenths of a percent, recorded | 240 cells in 24 clusters, placed with the design, record matches | 240 cells | none |
+| Hand-off views read back (own check) | LEF equal to the final DEF, model arcs within 10 ps of flat timing | 254 pins, 0 mismatches; worst arc 7.4 ps | 254 pins, 0 mismatches; 7.7 ps | 254 pins; 7.4 ps |
+| Four-state reset, cells whose output drives nothing (own checks) | none unknown, none but the spares | none unknown; none but the 240 recorded spares | the same | none, none |
+| Equivalence (own check and sign-off) | synthesized netlist equal to the RTL, final equal to it | synthesized netlist proved equal to the RTL (registers free); sign-off's equivalence of the final netlist with it passes | passes | 8,793 pairs |
+| Lines and branches covered | at least 90% | 98.4% and 97.0% | 98.3% and 97.8% | 98.3% and 97.8% |
+| Mutants caught | sign-off's bars | 100% data, 85% control | 100%, 95% | 100%, 95% |
+| Placed cells, cell area | none | 62,146, 650,081 um2 | 66,637, 680,947 um2 | 652,568 um2 |
 
-The [run records](runs/runs.rst) give the patch (r15) and the release runs (r16, and r17 and r18
-from a clean clone), with the worst paths and the frozen check's figures. The figures for power and
+Power by group on the workload, from sign-off's per-instance table (`make power-report`,
+`scripts/power_report.py`); the macro rows are estimates, since the macro's view charges its clock
+pins only and sign-off adds a fixed 3 mW a macro:
+
+| Group | Release 1.1 (r18) | Release 2.0 (r23) |
+|---|---|---|
+| SRAM macros, Liberty (estimate) | 8 cells, 24.79 mW | 8 cells, 9.48 mW |
+| SRAM macros, 3 mW each added by sign-off (estimate) | 8 cells, 24.00 mW | 8 cells, 24.00 mW |
+| Flip-flops behind a clock gate | 7,028 cells, 9.42 mW | 8,734 cells, 10.11 mW |
+| Flip-flops on the free clock | 1,895 cells, 6.53 mW | 185 cells, 0.70 mW |
+| Clock gates | 16 cells, 0.06 mW | 74 cells, 0.33 mW |
+| Clock tree buffers and inverters | 797 cells, 9.88 mW | 795 cells, 8.69 mW |
+| Repair buffers of the flow | 18,182 cells, 7.69 mW | 16,279 cells, 7.41 mW |
+| Other cells of the flow (slew, hold, port, spare) | 3,578 cells, 1.03 mW | 3,983 cells, 1.17 mW |
+| Synthesized logic | 34,559 cells, 4.71 mW | 31,609 cells, 4.54 mW |
+| All but the macros | 39.33 mW | 32.94 mW |
+| Total (sign-off's power_mw) | 88.11 mW | 66.42 mW |
+
+The [run records](runs/runs.rst) give the new base's experiments at global route (r20) and the
+release run (r23), with the worst paths and the before-and-after tables. The figures for power and
 IR drop, and every slack on a path to or from a macro, are estimates, because the SRAM has a typical
 timing view only (derated by 10%) and each macro is taken at 3 mW.
 
 ## What is closed and what is open
 
-Closed: the specification, interface document and integration notes in [doc/](doc/), the bit-exact
-reference model of both releases with its vectors, the phase error and pull-in simulations, and a
-second implementation of the pilot sequence, the RTL at full size, the self-checking testbench
-(twelve runs, on the RTL and the netlists), coverage and mutants, the constraints of both modes,
-release 1.0's layout rebuilt from its commit and equal to its release run, the functional ECO of
-release 1.1 on it (equivalence between the two syntheses, copied cones, spliced netlist proved equal
-to the RTL, placement, scan insertion, spare cells, routing, repair), the merged GDS, the whole
-sign-off with the frozen check against release 1.0, in which no start cell was sized or moved (r18;
-7 sized and 4 moved in r17), the hand-off views and their read-back, and the project's own checks,
-each also seen to fail on a bad input.
+Closed: the clock gates of release 2.0 in the RTL, with the bench passing unchanged on the RTL and
+the netlists; the power report by group and unit, with release 1.1's as the baseline (r19); the new
+base with its channels sized from their pins (specification, Floorplan); the spares placed with the
+design and recorded; the clock check's mean insertion against release 1.1's; the frozen comparison
+with release 1.1's abstract, rebuilt from its commit; the registers that differ from release 1.1,
+each with its reason; the whole sign-off and every own check with its bad input; the hand-off views
+and their read-back.
 
-Open: the weaknesses that the specification lists (Status and known weaknesses), and these.
+Open, in `signoff/pending` and here:
 
-- Global routing of release 1.0 overflowed 287 tracks, and the ECO's incremental global route 919
-  tracks on 799 gcell edges in the released layout (r18; 898 on 777 in r17). Detailed routing ends
-  with 0 markers. Only a new base removes them.
-- The equivalence run between the two syntheses names 328 to 331 registers from run to run; the patch
-  takes whole vectors, so it came out the same each time it was seen.
-- Sign-off's comparison of the final netlist with the RTL leaves 669 of 27,133 points to random
-  cycles (r18), which the project's own register-by-register proof of the spliced netlist covers.
-- The drift loop locks on an alias beyond its pull-in range, and nothing detects it; on such an alias
-  release 1.1 gives more sign errors than release 1.0 (specification, pull-in table).
+- The power of all but the macros is 32.9 mW on the workload (r23), over the plan's
+  31.5 mW, though sign-off's power_mw of 66.4 mW meets the 70 mW goal. The lanes' 1,522 flops and
+  their gated trees clock in about 94% of the workload's cycles, so their row gates save little.
+  Three attempts left it above the bar: the register gating by unit and by lane row, a clock tree
+  without 16x buffers (0.86 ns over the insertion aim, so dropped before routing), and power recovery
+  in the routed ECO, which sized no cell down (r20).
+- The last global route before detailed routing leaves 91 tracks of overflow on 88 gcell edges (r23;
+  54 on r22's layout, which differed only in out_stream's register names), horizontal and scattered
+  over the logic strip between the macro rows, against 919 (1.1) and 287 (1.0). Detailed
+  routing ends with 0 markers. Of the attempts in r20, the channels kept free of logic took it from
+  226 to 71, the rows beside the outer accumulator macros kept free and a placement density of 0.55
+  to 58, and 0.50 to 39 with a setup miss at global route.
+- The equivalence checker named no register that differs between release 1.1's RTL and release
+  2.0's netlist: it ended without an answer (unmatched registers, since the new gates have no
+  partner). The registers that differ are named by a side-by-side simulation of both RTLs on the
+  bench's runs (`make equiv-release`), which observes, not proves: 179 register words, each with its
+  reason, and no output port.
+- Sign-off's comparison of the final netlist with the RTL leaves points to random cycles, which the
+  project's own register-by-register proof of the synthesized netlist covers (`make equiv-synth`).
+- Mutants (r23): sign-off set aside the two that hold an accumulator port's clock gate open (100 and
+  111; by its rule, without proof, since they change only a macro's idle pins), proved three others
+  equivalent, and three control mutants survive the locked bench, which can be given no test for
+  them: 104 and 112 (`configured` in `rtl/cfg_decode.sv` stuck at 1, or never reset) and 110
+  (`final_repetition` in `rtl/elem_seq.sv` never reset). That none changes a port is argued, not
+  proved: `configured` matters only to the first configuration after a core reset, whose tracks and
+  offsets the reset has already cleared (r04, r06), and `final_repetition` is written in APPLY
+  before any subframe reads it, while before the first configuration it reaches only pair registers
+  whose valid is low.
+- The drift loop locks on an alias beyond its pull-in range, and nothing detects it (specification,
+  pull-in table).
 - The models were read back but not yet used in a chip-level design.
-- One control mutant survives sign-off's draw (r18): `configured` in `rtl/cfg_decode.sv` stuck at 1,
-  which only the first configuration after a core reset could see, through the flag that clears the
-  tracks and offsets. That the reset has already cleared them, so no port changes, was argued (r04,
-  r06), not proved, and no test kills the mutant.
 
 ## Building and testing
 
@@ -96,23 +134,23 @@ A stage reruns only when the content of its inputs or settings changes.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the model against the second implementation, the bench with coverage and mutants, release 1.0 rebuilt and compared with its release run, the patch to placement with the floorplan, scan and spare checks, the equivalence of the spliced and the patched netlists, the four-state reset check and the early sign-off run |
-| `make signoff` | Builds everything to the merged GDS, runs the whole sign-off, then every own check on the final layout, each also on its bad input, and the hand-off views with their read-back (85 minutes from an empty build folder, r18) |
+| `make ci` | The test command: the model against the second implementation, the bench with coverage and mutants, synthesis and placement with the floorplan, scan and spare checks, the equivalence of the synthesized and placed netlists, the registers that differ from release 1.1, the four-state reset check and the early sign-off run |
+| `make signoff` | Builds everything to the merged GDS, rebuilds release 1.1's final DEF from its commit, runs the whole sign-off, then every own check on the final layout, each also on its bad input, the power report and the hand-off views with their read-back (78 minutes from an empty build folder, r23); an own check that fails but stands in `signoff/pending` is reported as open |
 | `make model`, `make model-test` | Regenerates the testbench vectors from the reference model, and checks the model's pilot sequence |
-| `make start` | Rebuilds release 1.0 from its commit in `build/start` with that commit's own flow, and checks that its final DEF equals the release run's (sha256 373fc4b9...) |
-| `make patch-netlist` | Synthesizes the RTL with release 1.0's settings, runs the equivalence between the two syntheses, and writes the patch and the spliced netlist |
-| `make patch` | The patch on the release 1.0 layout (`11_patch`), its detailed routing (`12_patch_route`) and timing repair (`13_patch_repair`) |
+| `make place`, `make cts`, `make global-route`, `make route`, `make eco` | The flow from synthesis to the routed ECO |
 | `make final` | The final database, DEF, netlists, SDC and the GDS |
-| `make spare-record`, `make frozen-except` | Writes the record of the spare cells and the frozen check's exceptions from the patch; `check-spare-record` and `check-frozen-except` compare the committed ones |
-| `make place`, `make cts`, `make route`, `make eco` | The release 1.0 flow from synthesis to the routed ECO, on the present RTL; the patch does not use it |
-| `make views` | The hand-off views in `build/views`: GDS, abstract LEF, netlists with and without supply pins, SPEF and a Liberty model for each corner, an SDC for each mode |
-| `make views-check` | Reads the views back as the chip would and compares them with the final layout and flat timing |
-| `make equiv`, `make equiv-synth` | Proves the patched placement's netlist equal to the RTL, and the spliced netlist register by register |
+| `make release11` | Rebuilds release 1.1 from commit e223171 with that commit's own flow (which rebuilds release 1.0 from commit 3919297 first), and checks that its final DEF equals run r18's (sha256 20d7e623...) |
+| `make spare-record`, `make check-spare-record` | Writes the record of the placed spares, and compares the committed one with the layout |
+| `make power-report` | Splits sign-off's per-instance power table by group and unit against release 1.1's, and fails above the plan's 31.5 mW outside the macros |
+| `make equiv-release` | Runs release 1.1's RTL and this one side by side on the bench's runs and lists every register that differs, with its reason |
+| `make views`, `make views-check` | The hand-off views in `build/views`, and their read-back as the chip would read them |
+| `make equiv`, `make equiv-synth` | Proves the placed netlist equal to the RTL, and the synthesized netlist register by register |
 | `make reset-x` | Four-state simulation: no control output is unknown after reset |
 | `make check-floorplan`, `make check-clocks`, `make scan-flush`, `make check-open-outputs`, `make check-supply-sources` | The floorplan and scan targets, clock spread and insertion, the scan shift through every chain, cells that drive nothing, and sign-off's feed points against the layout |
 
-Release 1.0 stays buildable: `make start` builds it from commit 3919297 with that commit's files
-alone, or check out that commit and run `make final` or `make signoff` there.
+Releases 1.0 and 1.1 stay buildable: check out commit 3919297 (1.0) or e223171 (1.1) and run
+`make final` or `make signoff` there; `make release11` here does the latter's `make final` in
+`build/release11`.
 
 The [pdsch_rx integration notes](doc/integration.rst) tell you how to place, feed, clock, time and
 test the block in a chip.
