@@ -82,11 +82,13 @@ set spare_sinks 0
 foreach clock $clocks {
   set registers($clock) {}
   set macros($clock) {}
+  set spare_pins($clock) {}
   foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
     set inst [get_property $pin instance]
     if {[is_block $inst] || [get_property $inst is_clock_gate]} continue
     if {[dict exists $spares [get_full_name $inst]]} {
       incr spare_sinks
+      lappend spare_pins($clock) $pin
       continue
     }
     lappend registers($clock) $pin
@@ -98,18 +100,24 @@ foreach clock $clocks {
   }
 }
 
-# Check that every sink hangs on a net that a tree buffer drives, or a clock gate that the tree drives (a macro
-# port's gate stands by the port's clock pin and drives it alone)
+# Check that every sink, the spare flops too, hangs on a net that a tree buffer drives, or on a clock gate whose
+# own clock a tree buffer drives (a macro port's gate drives its pin alone, and a gate of a few flops drives
+# them without a buffer)
 set problems {}
 set summary {}
 foreach clock $clocks {
   set leaves [dict create]
   set off_tree 0
   set example ""
-  foreach pin [concat $registers($clock) $macros($clock)] {
+  foreach pin [concat $registers($clock) $spare_pins($clock) $macros($clock)] {
     set net [[sta::sta_to_db_pin $pin] getNet]
     set driver [expr {$net eq "NULL" ? "" : [output_iterm $net]}]
-    set gate [expr {$driver ne "" && [regexp {__s?dlclkp_} [[[$driver getInst] getMaster] getName]]}]
+    set gate 0
+    if {$driver ne "" && [regexp {__s?dlclkp_} [[[$driver getInst] getMaster] getName]]} {
+      set gate_clock [[[$driver getInst] findITerm CLK] getNet]
+      set gate_driver [expr {$gate_clock eq "NULL" ? "" : [output_iterm $gate_clock]}]
+      set gate [expr {$gate_driver ne "" && [repeater_kind [$gate_driver getInst]] ne ""}]
+    }
     if {$driver eq "" || ([repeater_kind [$driver getInst]] eq "" && !$gate)} {
       incr off_tree
       if {$example eq ""} {
@@ -122,11 +130,11 @@ foreach clock $clocks {
   if {![llength $registers($clock)]} {
     lappend problems "$clock reaches no register"
   } elseif {$off_tree} {
-    lappend problems "$off_tree of [expr {[llength $registers($clock)] + [llength $macros($clock)]}] $clock sinks hang on no tree buffer (first $example)"
+    lappend problems "$off_tree of [expr {[llength $registers($clock)] + [llength $spare_pins($clock)] + [llength $macros($clock)]}] $clock sinks hang on no tree buffer (first $example)"
   }
   lappend summary "$clock [llength $registers($clock)] registers and [llength $macros($clock)] macro pins on [dict size $leaves] leaf buffers and gates"
 }
-judge tree [expr {![llength $problems]}] [expr {[llength $problems] ? [join $problems "; "] : "[join $summary {; }]; $spare_sinks recorded spare flops left out"}]
+judge tree [expr {![llength $problems]}] [expr {[llength $problems] ? [join $problems "; "] : "[join $summary {; }]; $spare_sinks recorded spare flops on the tree, left out of the figures below"}]
 
 # Measure the latency of each sink's rising edge, midway between early and late
 proc latency {pin clock scene} {
