@@ -39,6 +39,10 @@ module comb_lane #(
 
   logic gated_clock;
   logic row_clock [3:11];
+  logic estimate_low_clock;
+  logic estimate_high_clock;
+  logic accumulator_low_clock;
+  logic accumulator_high_clock;
   logic busy;
 
   // Row 2: estimate read address, lane input
@@ -153,10 +157,17 @@ module comb_lane #(
     final_4 <= final_3;
     last_4 <= last_3;
     sample_4 <= sample_3;
-    estimate_low_4 <= estimate_low;
-    estimate_high_4 <= estimate_high;
     cosine_4 <= cosine_3;
     sine_4 <= sine_3;
+  end
+
+  // Each estimate register loads only from the macro of its hop pair, which the pair read (release 2.0)
+  always_ff @(posedge estimate_low_clock) begin
+    estimate_low_4 <= estimate_low;
+  end
+
+  always_ff @(posedge estimate_high_clock) begin
+    estimate_high_4 <= estimate_high;
   end
 
   // Row 4: bank select by hop pair, products per antenna
@@ -388,7 +399,14 @@ module comb_lane #(
     term_i_9 <= term_i_8;
     term_q_9 <= term_q_8;
     term_weight_9 <= term_weight_8;
+  end
+
+  // Each accumulator register loads only from the macro of its symbol half, which the pair read (release 2.0)
+  always_ff @(posedge accumulator_low_clock) begin
     accumulator_low_9 <= accumulator_low;
+  end
+
+  always_ff @(posedge accumulator_high_clock) begin
     accumulator_high_9 <= accumulator_high;
   end
 
@@ -523,6 +541,36 @@ module comb_lane #(
       .gated_clock (row_clock[row])
     );
   end
+
+  // Bank gates (release 2.0): of the two macros of a pair, only the one that was read loads its register, and
+  // the bank select of the next row reads that one, so the other may hold an older word
+  clock_gate u_estimate_low_gate (
+    .clk         (clk),
+    .enable      (valid_3 & ~hop_high_3),
+    .test_enable (scan_enable),
+    .gated_clock (estimate_low_clock)
+  );
+
+  clock_gate u_estimate_high_gate (
+    .clk         (clk),
+    .enable      (valid_3 & hop_high_3),
+    .test_enable (scan_enable),
+    .gated_clock (estimate_high_clock)
+  );
+
+  clock_gate u_accumulator_low_gate (
+    .clk         (clk),
+    .enable      (valid_8 & (symbol_8 < 4'd7)),
+    .test_enable (scan_enable),
+    .gated_clock (accumulator_low_clock)
+  );
+
+  clock_gate u_accumulator_high_gate (
+    .clk         (clk),
+    .enable      (valid_8 & (symbol_8 >= 4'd7)),
+    .test_enable (scan_enable),
+    .gated_clock (accumulator_high_clock)
+  );
 
   assign busy = pair_valid | valid_3 | valid_4 | valid_5 | valid_6 | valid_7 | valid_8 | valid_9 | valid_10 | valid_11;
   assign result_valid = valid_11;

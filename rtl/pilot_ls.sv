@@ -189,14 +189,37 @@ module pilot_ls (
     add_observed <= observed;
   end
 
-  for (genvar index = 0; index < 24; index++) begin : g_index
-    for (genvar half = 0; half < 2; half++) begin : g_bank
-      always_ff @(posedge gated_clock) begin
-        if (clear && clear_bank == half) begin
-          sums[half][48*index +: 48] <= '0;
-        end else if (add_valid && add_bank == half && add_index == index) begin
-          for (int part = 0; part < 4; part++) begin
-            sums[half][48*index + 12*part +: 12] <= sums[half][48*index + 12*part +: 12] + add_observed[12*part +: 12];
+  // The sums have clock gates of their own (release 2.0), one for each bank and group of six grid places: a
+  // group loads only when the subframe start clears its bank or a pilot of one of its places is added, where
+  // the unit's gate kept all 2,304 registers clocked through every pilot beat. Within a group, an entry that
+  // is not added to holds its value, so every entry takes the same values on the same edges as before.
+  localparam int GroupSize = 6;
+
+  for (genvar half = 0; half < 2; half++) begin : g_bank
+    for (genvar group = 0; group < 24 / GroupSize; group++) begin : g_group
+      logic group_clear;
+      logic group_add;
+      logic group_clock;
+
+      assign group_clear = clear && clear_bank == half;
+      assign group_add = add_valid && add_bank == half && add_index >= 5'(GroupSize * group)
+        && add_index < 5'(GroupSize * (group + 1));
+
+      clock_gate u_group_gate (
+        .clk         (clk),
+        .enable      (group_clear | group_add),
+        .test_enable (scan_enable),
+        .gated_clock (group_clock)
+      );
+
+      for (genvar index = GroupSize * group; index < GroupSize * (group + 1); index++) begin : g_index
+        always_ff @(posedge group_clock) begin
+          if (group_clear) begin
+            sums[half][48*index +: 48] <= '0;
+          end else if (add_index == index) begin
+            for (int part = 0; part < 4; part++) begin
+              sums[half][48*index + 12*part +: 12] <= sums[half][48*index + 12*part +: 12] + add_observed[12*part +: 12];
+            end
           end
         end
       end

@@ -24,6 +24,10 @@ import sys
 
 # Registers that may differ, and why; each pattern is a regular expression on the register's name
 REASONS = [
+    (r"^g_lane\[\d\]\.u_lane\.(estimate_low_4|estimate_high_4|accumulator_low_9|accumulator_high_9)(\[\d+\])*$",
+     "the register loads only when the pair read its own macro of the two (the bank gate), and holds an older "
+     "word while pairs read the other one; the bank select of the next row reads only the register of the macro "
+     "that the pair read"),
     (r"^g_lane\[\d\]\.u_lane\.(pad|subcarrier|symbol|hop_high|contributing|use_base|final|last|sample|"
      r"estimate_low|estimate_high|cosine|sine|real|imag|power|combined_i|combined_q|weight|product_ic|"
      r"product_qs|product_qc|product_is|accumulator_address|term_i|term_q|term_weight|symbol_high|"
