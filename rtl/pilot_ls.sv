@@ -27,7 +27,9 @@ module pilot_ls (
   output logic [1151:0] read_sums
 );
 
-  logic [1151:0] sums [2];
+  // A packed array: the sums are written by a process for each group of places, each on its own gated clock,
+  // which the readers of an unpacked array would take for a memory with a write port a group
+  logic [1:0][1151:0] sums;
   logic          gated_clock;
   logic          store_clock;
   logic          pilot_symbol;

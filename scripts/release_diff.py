@@ -47,8 +47,8 @@ UNKNOWN_REASON = ("release 1.1 held an unknown value there, read from a macro po
                   "sees no unknown at a port in either")
 
 # Register words that this release declares packed where release 1.1 declared them unpacked: compared element
-# by element, each element of the given width
-PACKED_NOW = {"u_out.entry": 65}
+# by element, each element of the given width, or by the part of one element that a word covers
+PACKED_NOW = {"u_out.entry": 65, "u_pilot.sums": 1152}
 
 REGISTER_CELLS = re.compile(r"\\\$(a?dffe?)\s*#\((.*?)\)\s*(\S+)\s*\((.*?)\);", re.S)
 
@@ -139,9 +139,13 @@ def build(args):
         if base in PACKED_NOW:
             element = PACKED_NOW[base]
             low = int(sliced.group(3)) if sliced else 0
-            if low % element or width % element:
-                fail(f"{name} is not cut at the {element}-bit elements of {base}")
-            words += [(f"{base}[{low // element + index}]", element) for index in range(width // element)]
+            if low % element == 0 and width % element == 0:
+                words += [(f"{base}[{low // element + index}]", element) for index in range(width // element)]
+            elif low // element == (low + width - 1) // element:
+                offset = low % element
+                words.append((f"{base}[{low // element}][{offset + width - 1}:{offset}]", width))
+            else:
+                fail(f"{name} is neither cut at the {element}-bit elements of {base} nor within one of them")
         else:
             words.append((name, width))
     registers = words
