@@ -3,9 +3,12 @@
 # The flow scripts keep to OpenROAD's commands. Where laypnr offers a command or an option that OpenROAD
 # lacks, the flow reaches it through one of these procedures, which flow/common.tcl sources.
 
-# Build each clock's tree with its skew bounded, since laypnr's builder otherwise spends skew on timing
+# Build each clock's tree with its skew bounded, since laypnr's builder otherwise spends skew on timing. The
+# tree's nets get no non-default rule (release 2.0): by default the upper half of its levels is routed at
+# double spacing, and those trunks alone overflowed the vertical capacity of the column channel at the
+# last global route (run r24)
 proc build_clock_trees {max_skew buffers root} {
-  clock_tree_synthesis -max_skew $max_skew -buf_list $buffers -root_buf $root
+  clock_tree_synthesis -max_skew $max_skew -buf_list $buffers -root_buf $root -apply_ndr none
 }
 
 # Route in detail on the signal layers, stop a run that does not converge in time, and cure antennas with
