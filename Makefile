@@ -22,11 +22,12 @@ export TOP BUILD KIT_DIR SYNTH_DIR PNR_DIR RTL_FILES SYNTH_NETLIST STAGES_DIR TH
 export TECH_LEF SC_LEF SLOW_LIB FAST_LIB SRAM_MACRO WITHDRAWN_MACRO SRAM_LEF SRAM_LIB
 export PLATFORM_DIR SIGNOFF_SDC_DIR DONT_USE_CELLS SDC_FILE
 export CORE_UTILIZATION OUTLINE_CELL_AREA DEMAPPER_PIN_PITCH ASPECT_WIDTH ASPECT_HEIGHT CORE_MARGIN MACRO_HALO MACRO_ROW_MARGIN
-export EST_COLUMN_CHANNEL EST_PAIR_CHANNEL WEST_PIN_READ_CHANNEL EST_TOP_STRIP EST_WEST_STRIP EST_CORRIDOR_DENSITY ACC_SOUTH_GAP ACC_PAIR_CHANNEL
+export EST_MOUTH_WIDTH EST_MOUTH_DEPTH MET4_STRAP_PITCH EST_COLUMN_CHANNEL EST_PAIR_CHANNEL WEST_PIN_READ_CHANNEL EST_TOP_STRIP EST_WEST_STRIP EST_CORRIDOR_DENSITY ACC_SOUTH_GAP ACC_PAIR_CHANNEL
 export MACRO_TOP_GRID MACRO_TOP_OFFSET TAP_DISTANCE NOTCH_KEEPOUT MIN_ROUTING_LAYER MAX_ROUTING_LAYER POWER_LAYERS SUPPLY_PIN_LENGTH
 export SCAN_CHAINS SCAN_CORE_CHAINS PLACE_DENSITY PNR_DONT_USE_CELLS PADDED_CELLS SPARE_ROWS SPARE_COLUMNS SPARE_CELLS SPARE_RECORD
 export MODE_SDC_FILES CTS_MAX_SKEW CTS_BUFFERS CTS_ROOT_BUFFER SETUP_MARGIN HOLD_MARGIN CLOCK_ROOT_REFERENCE CLOCK_ROUTED_RISE CLOCK_ROOT_CELLS
-export MIN_CLOCK_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENTS ANTENNA_RATIO_MARGIN DETAILED_ROUTE_ITERATIONS DETAILED_ROUTE_SECONDS FILL_CELLS
+export CLOCK_TRIM_REFERENCES
+export PLACE_ROUTABILITY_TARGET MIN_CLOCK_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENTS ANTENNA_RATIO_MARGIN DETAILED_ROUTE_ITERATIONS DETAILED_ROUTE_SECONDS FILL_CELLS
 export EXTRACTION_RULES ECO_SLEW_MARGIN
 
 .PHONY: all setup synth floorplan place cts global-route route eco final views views-check views-check-bad signoff check-floorplan check-floorplan-final check-floorplan-bad check-open-outputs check-open-outputs-bad supply-sources check-supply-sources check-supply-sources-bad picture equiv equiv-synth equiv-synth-bad reset-x reset-x-bad ci model model-test cases clean FORCE
@@ -85,7 +86,7 @@ synth: $(SYNTH_NETLIST)
 # Floorplan, power grid and scan flops, then placement and scan chains
 PNR_COMMON := flow/common.tcl $(PNR_HOOKS) $(SDC_FILE) $(SRAM_LIB) $(SRAM_LEF)
 PNR_SETTINGS := TOP SLOW_LIB TECH_LEF SC_LEF THREADS CORE_UTILIZATION OUTLINE_CELL_AREA DEMAPPER_PIN_PITCH ASPECT_WIDTH ASPECT_HEIGHT CORE_MARGIN \
-  MACRO_HALO MACRO_ROW_MARGIN EST_COLUMN_CHANNEL EST_PAIR_CHANNEL WEST_PIN_READ_CHANNEL EST_TOP_STRIP EST_WEST_STRIP EST_CORRIDOR_DENSITY ACC_SOUTH_GAP ACC_PAIR_CHANNEL \
+  MACRO_HALO MACRO_ROW_MARGIN EST_MOUTH_WIDTH EST_MOUTH_DEPTH EST_COLUMN_CHANNEL EST_PAIR_CHANNEL WEST_PIN_READ_CHANNEL EST_TOP_STRIP EST_WEST_STRIP EST_CORRIDOR_DENSITY ACC_SOUTH_GAP ACC_PAIR_CHANNEL \
   MACRO_TOP_GRID MACRO_TOP_OFFSET TAP_DISTANCE NOTCH_KEEPOUT MIN_ROUTING_LAYER MAX_ROUTING_LAYER POWER_LAYERS \
   SCAN_CHAINS SCAN_CORE_CHAINS PLACE_DENSITY PNR_DONT_USE_CELLS PADDED_CELLS SPARE_ROWS SPARE_COLUMNS SPARE_CELLS
 
@@ -102,9 +103,9 @@ $(PNR_DIR)/$(1).odb: $(PNR_DIR)/$(1).hash
 endef
 
 $(eval $(call pnr_stage,1_floorplan,flow/floorplan.tcl,$(SYNTH_NETLIST),flow/pin_order.tcl))
-$(eval $(call pnr_stage,2_pdn,flow/pdn.tcl,$(PNR_DIR)/1_floorplan.odb,,SUPPLY_PIN_LENGTH))
+$(eval $(call pnr_stage,2_pdn,flow/pdn.tcl,$(PNR_DIR)/1_floorplan.odb,,SUPPLY_PIN_LENGTH MET4_STRAP_PITCH))
 $(eval $(call pnr_stage,3_scan_swap,flow/scan_swap.tcl,$(PNR_DIR)/2_pdn.odb))
-$(eval $(call pnr_stage,4_place_global,flow/place_global.tcl,$(PNR_DIR)/3_scan_swap.odb))
+$(eval $(call pnr_stage,4_place_global,flow/place_global.tcl,$(PNR_DIR)/3_scan_swap.odb,,ROUTING_LAYER_ADJUSTMENTS PLACE_ROUTABILITY_TARGET))
 $(eval $(call pnr_stage,5_scan_stitch,flow/scan_stitch.tcl,$(PNR_DIR)/4_place_global.odb))
 $(eval $(call pnr_stage,6_place_detail,flow/place_detail.tcl,$(PNR_DIR)/5_scan_stitch.odb))
 
@@ -116,7 +117,7 @@ ROUTE_SETTINGS := $(CTS_SETTINGS) MIN_CLOCK_ROUTING_LAYER ROUTING_LAYER_ADJUSTME
 $(eval $(call pnr_stage,7_cts,flow/cts.tcl,$(PNR_DIR)/6_place_detail.odb,$(SCENE_INPUTS),$(CTS_SETTINGS)))
 $(eval $(call pnr_stage,8_global_route,flow/global_route.tcl,$(PNR_DIR)/7_cts.odb,$(SCENE_INPUTS),$(ROUTE_SETTINGS)))
 $(eval $(call pnr_stage,9_route,flow/route.tcl,$(PNR_DIR)/8_global_route.odb,$(SCENE_INPUTS),$(ROUTE_SETTINGS)))
-$(eval $(call pnr_stage,10_eco,flow/eco.tcl,$(PNR_DIR)/9_route.odb,$(SCENE_INPUTS) $(EXTRACTION_RULES),$(ROUTE_SETTINGS) ECO_SLEW_MARGIN))
+$(eval $(call pnr_stage,10_eco,flow/eco.tcl,$(PNR_DIR)/9_route.odb,$(SCENE_INPUTS) $(EXTRACTION_RULES),$(ROUTE_SETTINGS) ECO_SLEW_MARGIN CLOCK_TRIM_REFERENCES))
 
 cts: $(PNR_DIR)/7_cts.odb
 global-route: $(PNR_DIR)/8_global_route.odb
@@ -193,6 +194,7 @@ include tools/equiv.mk
 include tools/reset_x.mk
 include tools/checks.mk
 include tools/clocks.mk
+include tools/overflow.mk
 
 # Reference model and the testbench's vectors
 model cases:
@@ -256,7 +258,7 @@ POWER_LABEL ?= this layout
 OWN_CHECKS := check-floorplan-final check-floorplan-bad check-clocks check-clocks-bad check-clocks-insertion-bad \
   scan-flush scan-flush-broken reset-x reset-x-bad check-open-outputs check-open-outputs-bad check-supply-sources \
   check-supply-sources-bad check-spare-record check-spare-record-bad equiv-synth equiv-synth-bad equiv-release equiv-release-bad \
-  power-report power-report-bad views views-check views-check-bad
+  check-overflow check-overflow-bad power-report power-report-bad views views-check views-check-bad
 
 # The frozen comparison's start is release 1.1's final DEF, rebuilt from its commit (flow/release11.mk)
 signoff: final $(PREV_DIR)/final.def

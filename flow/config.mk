@@ -40,6 +40,9 @@ WEST_PIN_READ_CHANNEL := 60
 EST_TOP_STRIP := 40
 EST_WEST_STRIP := 24
 EST_CORRIDOR_DENSITY := 10
+# Rows kept free of logic before the column channel's mouth under the lower estimate macros (release 2.0)
+EST_MOUTH_WIDTH := 120
+EST_MOUTH_DEPTH := 30
 ACC_SOUTH_GAP := 40
 ACC_PAIR_CHANNEL := 60
 DEMAPPER_PIN_PITCH := 0.92
@@ -53,6 +56,8 @@ NOTCH_KEEPOUT := 1.38
 MIN_ROUTING_LAYER := met1
 MAX_ROUTING_LAYER := met4
 POWER_LAYERS := met4 met5
+# Pitch of the met4 straps (release 2.0; 27.14 um before), the met5 straps and the supply pins stay at 27.2 um
+MET4_STRAP_PITCH := 54.28
 # Supply pins: met5 strap ends on the outline, each this long
 SUPPLY_PIN_LENGTH := 5
 
@@ -64,6 +69,8 @@ SCAN_CORE_CHAINS := 6
 # 0.60 until release 1.1; with the channels kept free of logic in release 2.0 the strip between the macro rows
 # is fuller, and 0.55 spreads it: 58 tracks of overflow at the last global route against 151 at 0.60 (r20)
 PLACE_DENSITY := 0.55
+# Share of routing capacity above which the placer swells cells (release 2.0)
+PLACE_ROUTABILITY_TARGET := 0.80
 # The first sign-off run found four npc.2 markers, each where and2_0 abutted buf_1 or o21ai_0
 PADDED_CELLS := sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0
 PNR_DONT_USE_CELLS := sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
@@ -76,9 +83,12 @@ CTS_MAX_SKEW := 0.43
 CTS_BUFFERS := sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 CTS_ROOT_BUFFER := sky130_fd_sc_hd__clkbuf_16
 # The root of clk_core gets cells until the tree stage's mean register insertion at ss reaches the reference
-# less the rise that routing adds (release 1.0: 4.026 ns at the tree stage, 4.174 ns routed in r18)
+# less the largest rise that routing and extraction were seen to add (0.083 to 0.223 ns in r20 to r23), so that
+# the routed tree lands at or under the reference; the routed ECO then trims each clock's root to its
+# reference on extracted wires (CLOCK_TRIM_REFERENCES)
 CLOCK_ROOT_REFERENCE = $(word 2,$(CLOCK_INSERTION_REFERENCE))
-CLOCK_ROUTED_RISE := 0.148
+CLOCK_ROUTED_RISE := 0.223
+CLOCK_TRIM_REFERENCES = clk_core $(word 2,$(CLOCK_INSERTION_REFERENCE)) clk_fft $(word 6,$(CLOCK_INSERTION_REFERENCE))
 CLOCK_ROOT_CELLS := sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 SETUP_MARGIN := 0.05
 HOLD_MARGIN := 0.1

@@ -8,6 +8,26 @@ set_placement_padding -masters $::env(PADDED_CELLS) -left 1 -right 1
 
 remove_fillers
 
+# Trim each clock's mean register insertion at ss to its reference, release 1.1's (DR-23), on the routed tree:
+# the tree stage aimed under it, since routing and extraction add a rise that is not the same from one
+# layout to the next. The mean is read on wires extracted with sign-off's slow rules, and each trial cell at
+# the root is judged by the change that it brings on placement estimates. The router takes up the cells and
+# the nets that they change, and the port budgets follow the trimmed tree.
+extract_for_timing $::env(EXTRACTION_RULES)
+foreach {clock reference} $::env(CLOCK_TRIM_REFERENCES) {
+  set routed_mean($clock) [mean_clock_arrival $clock func_slow]
+}
+global_route -start_incremental
+estimate_parasitics -placement
+foreach {clock reference} $::env(CLOCK_TRIM_REFERENCES) {
+  set offset [expr {$routed_mean($clock) - [mean_clock_arrival $clock func_slow]}]
+  puts [format "eco: %s register mean %.3f ns at ss on extracted wires, reference %.3f ns" $clock $routed_mean($clock) $reference]
+  trim_clock_root $clock $reference $offset eco_root_$clock "eco"
+}
+detailed_placement
+global_route -end_incremental
+read_mode_constraints
+
 # Repair the slew of the nets that hold a constant in every mode, the trees of scan_en and test_mode,
 # again on their routed wires. Placement sized them, but extraction leaves them out and the case analysis
 # hides their transitions, while sign-off times their slew. Time them from their places with the case

@@ -209,6 +209,11 @@ foreach placement $placements {
 set est_column_channel [list [expr {$est_x(0) + $macro_width + $halo}] [expr {$est_lower_y - $halo}] \
   [expr {$est_x(1) - $halo}] [expr {$est_upper_y + $macro_height + $halo}]]
 create_blockage -region $est_column_channel -soft
+# and out of the rows before the column channel's mouth (release 2.0), where the read words leave the channel
+# and turn west into the logic strip under the lower estimate macros: cells packed there left the turns two
+# rows of gcells, and the last global route overflowed by 7 tracks at the mouth
+create_blockage -soft -region [list [expr {$est_x(0) + $macro_width - $::env(EST_MOUTH_WIDTH)}] \
+  [expr {$est_lower_y - $halo - $::env(EST_MOUTH_DEPTH)}] [expr {$est_x(1) + $::env(EST_MOUTH_WIDTH)}] [expr {$est_lower_y - $halo}]]
 foreach lane {0 1} {
   create_blockage -soft -region [list [expr {$acc_x($lane,lo) + $macro_width + $halo}] [expr {$acc_y - $halo}] \
     [expr {$acc_x($lane,hi) - $halo}] [expr {$acc_y + $macro_height + $halo}]]

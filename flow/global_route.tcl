@@ -15,8 +15,10 @@ foreach {layer share} $::env(ROUTING_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $share
 }
 
-# Route, and write the congestion for the picture and the overflow report
-global_route -congestion_report_file $::env(PNR_DIR)/reports/8_congestion.rpt -verbose
+# Route, and write the congestion for the picture and the overflow report. Nets are routed by congestion alone,
+# not by slack (the setting holds for the incremental routes that follow): setup meets with room at global
+# route and the routed ECO repairs on extracted wires, while routes weighted by slack kept 1 to 2 tracks over.
+global_route -critical_nets_percentage 0 -congestion_report_file $::env(PNR_DIR)/reports/8_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_scene_slack "routed globally"
 
@@ -34,7 +36,10 @@ report_scene_slack "repaired"
 global_route -start_incremental
 repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin $::env(ANTENNA_RATIO_MARGIN) -diode_only
 detailed_placement
+# The route that detailed routing takes up; the overflow check reads the router's report of it after this line
+puts "global route: the last global route before detailed routing"
 global_route -end_incremental
+puts "global route: routed for detailed routing"
 check_antennas -report_file $::env(PNR_DIR)/reports/8_antenna.rpt
 check_placement -verbose
 

@@ -6,10 +6,13 @@ load_stage 1_floorplan
 connect_supplies
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Rails on met1, straps on met4 and met5 over the L; the notch's blockages cut them
+# Rails on met1, straps on met4 and met5 over the L; the notch's blockages cut them. The met4 straps stand
+# 54.28 um apart (27.14 um until release 2.0): each drops a via stack onto every rail it crosses, and these
+# stacks took met2 and met3 tracks from the gcells where the last global route overflowed; the met5 straps,
+# whose ends are the supply pins, keep their 27.2 um
 define_pdn_grid -name core -voltage_domains CORE -pins met5
 add_pdn_stripe -grid core -layer met1 -width 0.48 -followpins
-add_pdn_stripe -grid core -layer met4 -width 1.6 -pitch 27.14 -offset 13.57
+add_pdn_stripe -grid core -layer met4 -width 1.6 -pitch $::env(MET4_STRAP_PITCH) -offset 13.57
 add_pdn_stripe -grid core -layer met5 -width 1.6 -pitch 27.2 -offset 13.6
 add_pdn_connect -grid core -layers {met1 met4}
 add_pdn_connect -grid core -layers {met4 met5}

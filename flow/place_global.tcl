@@ -17,8 +17,15 @@ set corridor [odb::dbBlockage_create $block [expr {[[$est_lower getBBox] xMax] +
   [expr {[[$est_lower getBBox] yMin] - $halo}] $notch_x [[$block getCoreArea] yMax]]
 $corridor setMaxDensity $::env(EST_CORRIDOR_DENSITY)
 
-# Place for timing, with the clocks still ideal
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+# Place for timing and for routes, with the clocks still ideal. The placer judges the routes on global routes
+# of its own, with the router's layer adjustments, and swells the cells where demand passes the target share
+# of capacity (release 2.0): without it, the pilot sums and the lanes' rows left 1 to 4 tracks of overflow at
+# the last global route.
+foreach {layer share} $::env(ROUTING_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $share
+}
+global_placement -timing_driven -routability_driven -routability_target_rc_metric $::env(PLACE_ROUTABILITY_TARGET) \
+  -density $::env(PLACE_DENSITY)
 odb::dbBlockage_destroy $corridor
 
 estimate_parasitics -placement

@@ -112,3 +112,74 @@ proc report_macro_clocks {title} {
       [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
   }
 }
+
+# Cells at a clock's root: the clock port's loads move to the new cell's output, and the cell stands at the
+# port's pin, inside the core
+proc clock_port_loads {clock} {
+  set net [[[ord::get_db_block] findBTerm $clock] getNet]
+  list $net [$net getITerms]
+}
+proc insert_root_cell {clock master name} {
+  set block [ord::get_db_block]
+  lassign [clock_port_loads $clock] net loads
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set out [odb::dbNet_create $block ${name}_net]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $out
+  }
+  [$cell findITerm A] connect $net
+  [$cell findITerm X] connect $out
+  set pin [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set core [$block getCoreArea]
+  $cell setLocation [expr {max($x, [$core xMin] + [dbu 2.0])}] [expr {max($y, [$core yMin])}]
+  $cell setPlacementStatus PLACED
+  return $cell
+}
+proc remove_root_cell {clock cell} {
+  set block [ord::get_db_block]
+  lassign [clock_port_loads $clock] net
+  set out [[$cell findITerm X] getNet]
+  foreach iterm [$out getITerms] {
+    if {[$iterm getInst] eq $cell} continue
+    $iterm disconnect
+    $iterm connect $net
+  }
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $out
+}
+
+# Bring a clock's mean register insertion at ss near an aim with cells at its root. Each round tries every
+# candidate of CLOCK_ROOT_CELLS between the port and the tree and keeps the one that brings the mean nearest
+# the aim, until none brings it nearer by 5 ps. Trials are timed on placement estimates; offset is added to
+# each, so that a routed tree is judged by its extracted mean. Returns the mean reached, offset included.
+proc trim_clock_root {clock aim offset prefix title} {
+  estimate_parasitics -placement
+  set mean [expr {[mean_clock_arrival $clock func_slow] + $offset}]
+  set round 0
+  while {$round < 4} {
+    set best ""
+    set best_gap [expr {abs($aim - $mean)}]
+    foreach master $::env(CLOCK_ROOT_CELLS) {
+      set cell [insert_root_cell $clock $master ${prefix}_$round]
+      estimate_parasitics -placement
+      set trial [expr {[mean_clock_arrival $clock func_slow] + $offset}]
+      remove_root_cell $clock $cell
+      if {abs($aim - $trial) < $best_gap - 0.005} {
+        set best $master
+        set best_gap [expr {abs($aim - $trial)}]
+      }
+    }
+    if {$best eq ""} break
+    insert_root_cell $clock $best ${prefix}_$round
+    estimate_parasitics -placement
+    set mean [expr {[mean_clock_arrival $clock func_slow] + $offset}]
+    puts [format "%s: %s_%d (%s) at the %s root, register mean %.3f ns at ss against the aim %.3f ns" \
+      $title $prefix $round $best $clock $mean $aim]
+    incr round
+  }
+  puts [format "%s: %d cells added at the %s root; register mean %.3f ns at ss, aim %.3f ns" $title $round $clock $mean $aim]
+  return $mean
+}
