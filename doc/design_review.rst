@@ -128,12 +128,20 @@ DR-23  medium    The port budgets count from each clock's mean register         
                  arrival, which the chip balances its tree to. A new tree with   insertion at ss and ff against release 1.1's (r18)    final layout, and
                  gates that moved the mean at ff 0.15 ns later would drive       within 0.10 ns, and fails outside it (seen to fail    check-clocks-insertion-bad
                  fft_data and dm_ready into their 0.0 ns minimum input budget    on a root buffer swapped for a delay cell). The tree  with the delayed root
-                 at a chip built for 1.1, a hold failure at the chip while the   stage adds root cells where the tree falls short of
-                 block signs off.                                                the reference.
+                 at a chip built for 1.1, a hold failure at the chip while the   stage aims under the reference by the largest rise
+                 block signs off.                                                that routing was seen to add, and the routed ECO
+                                                                                 trims each clock's root to the reference on
+                                                                                 extracted wires (r24).
 DR-24  medium    "No overflow at the last global route" can be met by router     Overflow is judged with release 1.0's layer           The run records of the
                  settings that shorten no net (in r05 the pin-access reserve     adjustments unchanged, and the wire length and the    release 2.0 layouts, with
                  alone took overflow from 78 to 5 tracks), while the power       repair buffers' count and power are reported against  overflow, wire length and
-                 yield counts on shorter nets and fewer repair buffers.          release 1.1's.                                        repair buffers against r18
+                 yield counts on shorter nets and fewer repair buffers.          release 1.1's. The overflow was removed by placement  repair buffers against r18;
+                                                                                 (blockage at the column channel's mouth,              make check-overflow
+                                                                                 routability-driven placement), by met4 straps at
+                                                                                 twice the pitch and by clock nets without the
+                                                                                 double-spacing rule, each of which frees or saves
+                                                                                 real tracks; wire length and repair buffers fell
+                                                                                 below r23's and r18's (r24, r25).
 =====  ========  ==============================================================  ====================================================  ===========================
 
 The covering runs are part of the testbench, and you find their vectors,
@@ -145,4 +153,4 @@ DR-15 the closure run r13 and the release run r14). DR-16 to DR-21 are covered
 by the bench against the release 1.1 model, the phase error simulation, the
 patch run r15 and the release runs r16, r17 and r18. DR-22 to DR-24 are
 covered by the power baseline r19, the new base's runs r20 and the release
-runs of 2.0, r22 and r23.
+runs of 2.0, r22 and r23, and the runs r24 and r25.

@@ -31,7 +31,7 @@ pdsch_rx_scan_chains.txt    Order of the scan chains: chain, position from scan_
 Release 2.0 recovers power and keeps the function of release 1.1 at every
 port in every cycle. For the chip, the outline, the signal pins, their order
 and the supply pins are those of release 1.1 (sign-off's frozen check against
-release 1.1's final DEF, run r23), and each clock's mean register insertion
+release 1.1's final DEF, run r25), and each clock's mean register insertion
 stays within 0.10 ns of release 1.1's (see Clocks). The layout inside is new:
 the GDS, the netlists, the timing models, the parasitics, the clock trees, the
 scan chains and the places of the spare cells. The ports' functions and the
@@ -73,7 +73,7 @@ West                met3    clk_core, rst_core_n, test_mode, scan_en, scan_in[7:
 
 Each signal pin is 0.28 by 2.0 um (met2) or 2.0 by 0.30 um (met3) at the
 edge. ``make views-check`` compares every pin of the LEF with the final DEF
-(run r23).
+(run r25).
 
 Power
 =====
@@ -95,8 +95,8 @@ Notch, west face            x = 1,153.02 um, y = 889.44 to     32        33
                             1,759.84
 ==========================  =================================  ========  ========
 
-The static IR drop inside the block, fed at these pins only, is at most 2.98 mV (0.17%) on either rail
-at 66.4 mW, against 3% (run r23). The
+The static IR drop inside the block, fed at these pins only, is at most 3.27 mV (0.18%) on either rail
+at 63.7 mW, against 3% (run r25). The
 feed points of that analysis are listed in the sign-off configuration
 (``signoff/pdsch_rx.toml``, section power). The drop of your own grid up to
 these pins adds to the block's, so the two together must stay within your
@@ -114,7 +114,7 @@ clk_fft    clk_fft    61.44 MHz (16.276 ns)   0.5 ns
 =========  =========  ======================  ==========================
 
 The two clocks are asynchronous to each other. Each port drives one balanced
-tree. Inside the block, clock gates (74, sky130_fd_sc_hd__sdlclkp) open the
+tree. Inside the block, clock gates (90, sky130_fd_sc_hd__sdlclkp) open the
 clock of each group of registers only when it loads, and each port of each
 SRAM macro has its own gate beside its clock pin, opened when the port is
 selected. In shift mode scan_en opens every gate, and both clocks run at
@@ -124,16 +124,18 @@ registers, with the chip's clock driven by a sky130_fd_sc_hd__buf_4.
 ========  ============  ===============================  ======================  ======================
 Clock     Corner        Registers, min / mean / max      Mean in release 1.1     SRAM clock pins
 ========  ============  ===============================  ======================  ======================
-clk_core  ss_100C_1v60  3.954 / 4.111 / 4.202 ns         4.174 ns                3.932 to 4.101 ns
-clk_core  ff_n40C_1v95  1.523 / 1.609 / 1.652 ns         1.653 ns                1.550 to 1.608 ns
-clk_fft   ss_100C_1v60  2.180 / 2.213 / 2.247 ns         2.190 ns                none
-clk_fft   ff_n40C_1v95  0.845 / 0.864 / 0.892 ns         0.857 ns                none
+clk_core  ss_100C_1v60  4.077 / 4.183 / 4.338 ns         4.174 ns                3.966 to 4.454 ns
+clk_core  ff_n40C_1v95  1.586 / 1.653 / 1.716 ns         1.653 ns                1.528 to 1.728 ns
+clk_fft   ss_100C_1v60  2.122 / 2.149 / 2.183 ns         2.190 ns                none
+clk_fft   ff_n40C_1v95  0.829 / 0.842 / 0.862 ns         0.857 ns                none
 ========  ============  ===============================  ======================  ======================
 
-These are the block's own clock check on the routed layout (run r23); it
+These are the block's own clock check on the routed layout (run r25); it
 leaves the 48 spare flip-flops out, which start and end no path. The
-registers of clk_core lie within 0.248 ns of each other at ss and 0.130 ns at
-ff, and those of clk_fft within 0.067 ns and 0.047 ns. Each mean lies within
+registers of clk_core lie within 0.261 ns of each other at ss and 0.130 ns at
+ff, and those of clk_fft within 0.060 ns and 0.034 ns. The routed ECO trims
+each clock's root to release 1.1's mean on extracted wires; this layout's
+trees came out within 0.05 ns of it and needed no root cell. Each mean lies within
 0.10 ns of release 1.1's, so a chip whose tree was balanced to release 1.1's
 insertion keeps its port budgets.
 
@@ -178,7 +180,7 @@ own variation adds up to 0.41 ns (dm_ready) to the setup at ss and up to
 0.20 ns on fft_data (run r12), so leave that margin at the ports or time
 the block flat with its netlist and SPEF. ``make views-check`` times each port path of each
 model against the flat netlist at the same corner, both without on-chip
-variation, and every arc agrees within 10 ps (7.4 ps at most, run r23). The reset and scan
+variation, and every arc agrees within 10 ps (7.1 ps at most, run r25). The reset and scan
 ports are bound by path delays, which a model arc cannot carry, and are not
 in the models' comparison. The hand-off SDCs carry those bounds.
 
@@ -228,7 +230,7 @@ For shift, drive test_mode and scan_en high and hold both resets inactive.
 With test_mode high every reset comes straight from its port, and scan_en
 opens every clock gate. Both clocks shift at 20 MHz. In the functional mode
 keep test_mode and scan_en low. The longest chain sets the shift time, and a
-flush of every chain through the routed netlist passes (run r23).
+flush of every chain through the routed netlist passes (run r25).
 
 Spare cells
 ===========
@@ -281,8 +283,8 @@ Latency and throughput
 =====================================================  =====  =====  ===
 Figure                                                 Limit  Value  Run
 =====================================================  =====  =====  ===
-Latency from FIFO read to accumulator write (cycles)   12     12     r23
-Cycles per subframe at two lanes                       560    518    r23
+Latency from FIFO read to accumulator write (cycles)   12     12     r25
+Cycles per subframe at two lanes                       560    518    r25
 =====================================================  =====  =====  ===
 
 Both come from the testbench's sustained workload run, measured at the ports

@@ -515,8 +515,13 @@ accumulator pair)                   addr0 shared, csb0, clock gates) and        
 The read channel is 40 um, not 60: it holds the 128 read registers, which
 the placement puts across from their read pins, and nothing else. The
 corridor by the notch, the top strip, the read channels, the strips south
-of the accumulator pairs and the rows between the outer accumulator macros
-and the core's edges are soft blockages, which only buffers enter. The
+of the accumulator pairs, the rows between the outer accumulator macros
+and the core's edges, and the rows before the column channel's mouth under
+the lower estimate macros (30 um deep, 120 um either side; the read words
+turn there into the logic strip, run r24) are soft blockages, which only
+buffers enter. The placement swells cells where its own global routes, with
+the router's layer adjustments, pass 80% of capacity, and the router routes
+by congestion alone (run r24). The
 placement puts each macro port's clock gate by the port's clock pin. The
 240 spare cells (24 clusters on release 1.1's grid) are placed with the
 design, held in place after legalisation and recorded.
@@ -532,7 +537,10 @@ West                20    clk_core, rst_core_n, test_mode, scan_en, scan_in,
 ==================  ====  =========================================================
 
 Signals route on met1 to met4. The power grid has met1 rails and met4 and met5
-straps over the whole L and none over the notch. The met5 straps cross the
+straps over the whole L and none over the notch. The met4 straps stand
+54.28 um apart since release 2.0 (27.14 um before): each drops a via stack
+onto every rail that it crosses, and these took routing tracks from the
+logic strip where the last global route overflowed (run r24). The met5 straps cross the
 macros and drop onto their met4 rings. Static IR drop must stay within 3% per
 rail, taking 3 mW for each macro.
 
@@ -814,12 +822,17 @@ deselected port sees no edge (the macro's view charges every edge). Clock
 gates by register group follow in out_stream (one a queue entry, opened by
 the push that writes it, and one on the output data while an entry is
 stored), phase_acc (six groups, each opened by the strobes that already
-qualify its loads), elem_seq (the beat register, in BEAT_FIRST) and each
-lane row (opened by the row's valid register). No register is added. The
-registers that hold other values than release 1.1's are the lane rows' data
-registers, which hold their last pair through a bubble, and registers that
-read a macro port after a deselected edge, whose read data now hold where
-they went unknown (``make equiv-release``). The block is laid out anew on the
+qualify its loads), elem_seq (the beat register, in BEAT_FIRST), each lane
+row (opened by the row's valid register), the pilot sums (one gate for each
+bank and group of six grid places, opened by the subframe start's clear of
+its bank or an add to one of its places) and each lane's estimate and
+accumulator registers (opened only for the macro of the pair that was read).
+No register is added. The registers that hold other values than release
+1.1's are the lane rows' data registers, which hold their last pair through
+a bubble, the lanes' estimate and accumulator registers, which hold an older
+word while pairs read the other macro, and registers that read a macro port
+after a deselected edge, whose read data now hold where they went unknown
+(``make equiv-release``). The block is laid out anew on the
 same outline, pins and pin order (see Floorplan), with the spares of release
 1.1 placed with the design.
 

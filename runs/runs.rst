@@ -244,3 +244,24 @@ without the macros. A record of each run stands beside this table.
      - 0
      - 650,081 um2, 62,146 cells
 
+   * - `r24 <r24_power_overflow.rst>`_
+     - 21e4ce2 to b3eb352
+     - trial layouts for the power outside the macros and the last overflow: the pilot sums and the
+       lanes' register pairs gated, the clock trim on the routed tree, placement and grid changes;
+       continuous integration from a clean clone, passed
+     - +0.203 / 0 (trial c4, sign-off's slack check)
+     - met
+     - +0.126 (trial c4)
+     - 0 tracks at the last global route (trial c4); 91 in r23
+     - 0 router markers
+     - 41,747 synthesized cells
+   * - `r25 <r25_release.rst>`_
+     - b3eb352
+     - make signoff with --record from a clean clone with the locked limits beside it, SIGNOFF PASS
+       (30 passed), every own check passed and failed on its bad input; continuous integration passed
+     - +0.203 / 0
+     - met
+     - +0.126
+     - 0 tracks at the last global route
+     - 0
+     - 656,762 um2, 61,287 cells
