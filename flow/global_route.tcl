@@ -9,8 +9,8 @@ set_placement_padding -masters $::env(PADDED_CELLS) -left 1 -right 1
 # Keep clock trunks on the upper signal layers
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# Take capacity off the lower layers for the detailed router's pin access. Only the global router
-# reads these, so they are set here and not before placement.
+# Take capacity off the lower layers for the detailed router's pin access. The global placement stage sets
+# the same shares for its own routes (release 2.0), and they are set here again for the global routes.
 foreach {layer share} $::env(ROUTING_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $share
 }
