@@ -54,8 +54,9 @@ on every valid pair although only the macro that the pair read had new data: 256
      - fails: clk_core mean insertion -0.106 ns (the tree stage aimed 0.148 ns under the reference,
        reached 3.988 ns and routing added 0.080), clk_fft +0.155 ns (its tree came out 8 levels deep)
 
-Run R's RTL is the one that was kept (commit 21e4ce2): the sums flops dropped from 1.83 mW to 0.33 mW
-in pilot_ls and the clock tree from 8.69 to 7.45 mW. Its two clock misses come from the tree's
+Run R's RTL is the one that was kept (commit 21e4ce2): pilot_ls's 2,938 flops dropped from 1.83 mW to
+0.33 mW (the 2,304 sums among them from 1.58 mW to 0.08 mW) and the clock tree from 8.69 to
+7.45 mW. Its two clock misses come from the tree's
 variation between layouts, which the tree stage could not foresee: see below.
 
 The last overflow

@@ -163,5 +163,6 @@ From ``make power-report`` on sign-off's per-instance table; the macro rows are 
      - 66.42 mW
      - 63.73 mW
 
-By unit, pilot_ls's 2,938 gated flops draw 0.33 mW (1.83 mW in r23); the lanes' 770 and 752 flops
+By unit, pilot_ls's 2,938 gated flops draw 0.33 mW (1.83 mW in r23), its 2,304 sums 0.08 mW (1.58 mW);
+the lanes' 770 and 752 flops
 2.77 and 2.73 mW (2.98 and 2.90).

@@ -77,9 +77,10 @@ pins only and sign-off adds a fixed 3 mW a macro:
 | All but the macros | 39.33 mW | 32.94 mW | 30.25 mW |
 | Total (sign-off's power_mw) | 88.11 mW | 66.42 mW | 63.73 mW |
 
-The pilot sums' 2,304 flops drew 1.83 mW in r23 behind pilot_ls's unit gate, which the workload
+The pilot sums' 2,304 flops drew 1.58 mW in r23 behind pilot_ls's unit gate, which the workload
 opens in 21.5% of its cycles, while each entry loads once a pilot; behind eight gates by bank and
-group of places they draw 0.33 mW (run r24).
+group of places they draw 0.08 mW, and all 2,938 flops of pilot_ls 0.33 mW against 1.83 mW (runs
+r24 and r25).
 
 The [run records](runs/runs.rst) give the new base's experiments at global route (r20), the release
 run r23, the trial layouts that removed the last overflow and brought the power under the bar (r24),
