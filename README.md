@@ -107,6 +107,11 @@ Open:
   is a layout's, not the RTL's.
 - The overflow is nil on this layout; trial layouts showed that 1 to 4 tracks come and go with small
   changes of the netlist (r24), and `make check-overflow` fails the build where they come back.
+- Two of the changes that removed it give up margin that no check here measures: the clock nets have
+  no double-spacing rule any more, so coupling onto the trunks is wider than before and unanalysed
+  (sign-off has no crosstalk check), and the met4 straps stand twice as far apart, so each via stack
+  to the rails carries about twice the current; sign-off's IR check passes at 0.18%, and no current
+  density of the grid was judged apart from it.
 - The equivalence checker named no register that differs between release 1.1's RTL and release
   2.0's netlist: it ended without an answer (unmatched registers, since the new gates have no
   partner). The registers that differ are named by a side-by-side simulation of both RTLs on the
