@@ -96,7 +96,9 @@ Notch, west face            x = 1,153.02 um, y = 889.44 to     32        33
 ==========================  =================================  ========  ========
 
 The static IR drop inside the block, fed at these pins only, is at most 3.27 mV (0.18%) on either rail
-at 63.7 mW, against 3% (run r25). The
+at 63.7 mW, against 3% (run r25). The met4 straps inside stand 54.28 um apart
+since release 2.0 (27.14 um before), so each via stack to the rails carries
+about twice the current; no current-density check was run on the grid. The
 feed points of that analysis are listed in the sign-off configuration
 (``signoff/pdsch_rx.toml``, section power). The drop of your own grid up to
 these pins adds to the block's, so the two together must stay within your
@@ -135,7 +137,10 @@ leaves the 48 spare flip-flops out, which start and end no path. The
 registers of clk_core lie within 0.261 ns of each other at ss and 0.130 ns at
 ff, and those of clk_fft within 0.060 ns and 0.034 ns. The routed ECO trims
 each clock's root to release 1.1's mean on extracted wires; this layout's
-trees came out within 0.05 ns of it and needed no root cell. Each mean lies within
+trees came out within 0.05 ns of it and needed no root cell. Since release
+2.0 the clock nets are routed at the layer's own spacing, without the tree
+builder's double-spacing rule (run r24); sign-off has no crosstalk check, so
+if your flow analyses noise, include the block's clock trunks. Each mean lies within
 0.10 ns of release 1.1's, so a chip whose tree was balanced to release 1.1's
 insertion keeps its port budgets.
 
