@@ -35,3 +35,10 @@ proc extract_for_timing {rules} {
 proc write_mode_sdc {mode file} {
   write_sdc -mode $mode $file
 }
+
+# Overflow of the global routes in memory, as tracks and gcell edges over the adjusted capacity. laypnr's route
+# of edits returns both whatever the run time, and with no edit pending it changes no route.
+proc route_overflow {} {
+  lassign [grt::follow_edits] tracks edges
+  list [expr {int(round($tracks))}] $edges
+}
