@@ -194,7 +194,7 @@ include tools/equiv.mk
 include tools/reset_x.mk
 include tools/checks.mk
 include tools/clocks.mk
-include tools/overflow.mk
+include flow/overflow.mk
 
 # Reference model and the testbench's vectors
 model cases:

@@ -26,6 +26,7 @@ foreach {clock reference} $::env(CLOCK_TRIM_REFERENCES) {
 }
 detailed_placement
 global_route -end_incremental
+report_route_overflow "routed ECO, clock roots"
 read_mode_constraints
 
 # Repair the slew of the nets that hold a constant in every mode, the trees of scan_en and test_mode,
@@ -42,12 +43,14 @@ repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
 read_mode_constraints
 detailed_placement
 global_route -end_incremental
+report_route_overflow "routed ECO, before detailed routing"
 route_detail
 
 # Repair limits and timing on wires extracted with the slow rules that sign-off uses. The flow's own rules
 # read up to a quarter less capacitance than these. Its routes cure antennas with bridges, and diodes
 # follow, as in routing.
 repair_routed $::env(EXTRACTION_RULES) $::env(SETUP_MARGIN) $::env(HOLD_MARGIN) $::env(ECO_SLEW_MARGIN)
+report_route_overflow "routed ECO, repaired"
 cure_antennas eco
 
 # Fill the rows again and count what is left

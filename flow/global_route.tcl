@@ -19,6 +19,7 @@ foreach {layer share} $::env(ROUTING_LAYER_ADJUSTMENTS) {
 # not by slack (the setting holds for the incremental routes that follow): setup meets with room at global
 # route and the routed ECO repairs on extracted wires, while routes weighted by slack kept 1 to 2 tracks over.
 global_route -critical_nets_percentage 0 -congestion_report_file $::env(PNR_DIR)/reports/8_congestion.rpt -verbose
+report_route_overflow "global route, first"
 estimate_parasitics -global_routing
 report_scene_slack "routed globally"
 
@@ -28,6 +29,7 @@ repair_design
 repair_timing -skip_pin_swap -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(PNR_DIR)/reports/8_congestion_repaired.rpt
+report_route_overflow "global route, repaired"
 estimate_parasitics -global_routing
 report_scene_slack "repaired"
 
@@ -36,10 +38,9 @@ report_scene_slack "repaired"
 global_route -start_incremental
 repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin $::env(ANTENNA_RATIO_MARGIN) -diode_only
 detailed_placement
-# The route that detailed routing takes up; the overflow check reads the router's report of it after this line
-puts "global route: the last global route before detailed routing"
+# The route that detailed routing takes up, which the overflow check judges
 global_route -end_incremental
-puts "global route: routed for detailed routing"
+report_route_overflow "global route, before detailed routing"
 check_antennas -report_file $::env(PNR_DIR)/reports/8_antenna.rpt
 check_placement -verbose
 

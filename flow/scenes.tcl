@@ -46,6 +46,12 @@ proc fill_and_count {label report} {
   puts "$label: $markers router markers and $faults wiring faults left"
 }
 
+# Print the overflow of the global routes in memory, for the overflow check
+proc report_route_overflow {label} {
+  lassign [route_overflow] tracks edges
+  puts "route overflow: $label: $tracks tracks on $edges gcell edges"
+}
+
 # Read each mode's constraints; after the tree their port budgets count from its mean arrival
 proc read_mode_constraints {} {
   foreach sdc $::env(MODE_SDC_FILES) {
