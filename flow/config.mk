@@ -119,8 +119,18 @@ SPARE_COLUMNS := 9
 SPARE_CELLS := nand2_1 2 nor2_1 2 inv_2 2 mux2_1 1 dfxtp_1 2
 SPARE_RECORD := signoff/spare_cells.txt
 
-# Final stage: the last stage of the layout, the routed ECO (release 1.1 ended at its patch's last repair)
-FINAL_INPUT := 10_eco
+# Clock trunk ECO (release 2.1): every trunk of the clock trees at twice the kit's spacing on the signal layers,
+# met2 opened to the trunks in the column channel between the estimate macros, and the trunks of
+# TRUNK_EXCEPTIONS kept at the default rule, each with its reason (make trunk-trial writes the list)
+TRUNK_CLOCKS := clk_core clk_fft
+TRUNK_RULE := clock_trunk
+CHANNEL_TRUNK_LAYERS := met2-met4
+TRUNK_EXCEPTIONS := flow/trunk_exceptions.txt
+TRUNK_TRIAL_ROUTES := 10
+
+# Final stage: the last stage of the layout, release 2.1's trunk ECO on release 2.0's routed ECO (release 1.1
+# ended at its patch's last repair)
+FINAL_INPUT := 11_trunks
 
 # Hand-off views: a timing model and parasitics for each corner of sign-off, with its extraction rules, and the
 # cut resistances of the kit's nominal technology LEF, which sign-off takes at every corner
