@@ -220,6 +220,7 @@ include tools/reset_x.mk
 include tools/checks.mk
 include tools/clocks.mk
 include flow/overflow.mk
+include flow/grid_current.mk
 
 # Reference model and the testbench's vectors
 model cases:
@@ -283,10 +284,11 @@ POWER_LABEL ?= this layout
 OWN_CHECKS := check-floorplan-final check-floorplan-bad check-clocks check-clocks-bad check-clocks-insertion-bad \
   scan-flush scan-flush-broken reset-x reset-x-bad check-open-outputs check-open-outputs-bad check-supply-sources \
   check-supply-sources-bad check-spare-record check-spare-record-bad equiv-synth equiv-synth-bad equiv-release equiv-release-bad \
-  check-overflow check-overflow-bad power-report power-report-bad views views-check views-check-bad
+  check-overflow check-overflow-bad power-report power-report-bad views views-check views-check-bad \
+  check-base check-base-bad check-trunk-rule check-trunk-rule-bad check-grid-current check-grid-current-bad
 
-# The frozen comparison's start is release 1.1's final DEF, rebuilt from its commit (flow/release11.mk)
-signoff: final $(PREV_DIR)/final.def
+# The frozen comparison's start is release 2.0's routed database, the trunk ECO's start
+signoff: final
 	@failed=""; \
 	echo "signoff: the whole sign-off run"; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || failed="$$failed sign-off"; \
@@ -300,6 +302,46 @@ signoff: final $(PREV_DIR)/final.def
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	pending=$$({ grep -v '^[^ ]*:' signoff/pending || true; } | cut -d' ' -f1 | tr '\n' ' '); \
 	echo "signoff: the sign-off command and every own check passed but those listed open in signoff/pending:$${open:- none}; own items still pending: $${pending:-none}"
+
+# Release 2.0's routed database, the start of the trunk ECO: its DEF must equal release 2.0's release run (r25)
+# byte for byte, and a copy with one cell moved must fail
+BASE_DEF := $(PNR_DIR)/10_eco.def
+BASE_DEF_SHA256 := 6022603154d593a2c9a9ea1b82ac8e3ce6b7751614763bd90663d67518399d0a
+
+.PHONY: check-base check-base-bad
+check-base:
+	@test -s $(BASE_DEF) || { echo "check-base: no $(BASE_DEF)"; exit 1; }
+	@sum=$$(sha256sum < $(BASE_DEF) | cut -d' ' -f1); \
+	if [ "$$sum" != "$(BASE_DEF_SHA256)" ]; then echo "check-base: FAIL, $(BASE_DEF) has sha256 $$sum, release 2.0 gave $(BASE_DEF_SHA256)"; exit 1; fi; \
+	echo "check-base: PASS, $(BASE_DEF) equals release 2.0's final DEF (sha256 $(BASE_DEF_SHA256))"
+
+check-base-bad:
+	@test -s $(BASE_DEF) || { echo "check-base-bad: no $(BASE_DEF)"; exit 1; }
+	@mkdir -p $(BUILD)/checks
+	awk '/ PLACED \( / && !moved { sub(/ PLACED \( [0-9]+/, "&0"); moved = 1 } { print }' $(BASE_DEF) > $(BUILD)/checks/base_bad.def
+	! $(MAKE) --no-print-directory check-base BASE_DEF=$(BUILD)/checks/base_bad.def
+	@echo "check-base-bad: the check fails on the copy with one cell moved, as it must"
+
+# Trunk rule of the final DEF: every trunk of the clock trees has it but those of TRUNK_EXCEPTIONS, and no
+# other net; then the same on a copy with the rule moved from a trunk to a leaf net, which must fail
+TRUNK_RULE_CHECK = python3 scripts/check_trunk_rule.py --lef $(TECH_LEF) --rule $(TRUNK_RULE) --clocks $(TRUNK_CLOCKS) \
+  --exceptions $(TRUNK_EXCEPTIONS)
+TRUNK_RULE_BAD_DIR := $(BUILD)/checks/trunk_rule_bad
+
+.PHONY: check-trunk-rule check-trunk-rule-bad
+check-trunk-rule:
+	$(TRUNK_RULE_CHECK) --def $(PNR_DIR)/final.def
+
+check-trunk-rule-bad:
+	@test -s $(PNR_DIR)/final.def || { echo "check-trunk-rule-bad: no $(PNR_DIR)/final.def"; exit 1; }
+	rm -rf $(TRUNK_RULE_BAD_DIR) && mkdir -p $(TRUNK_RULE_BAD_DIR)
+	python3 tests/trunk_rule_break.py --def $(PNR_DIR)/final.def --rule $(TRUNK_RULE) --out $(TRUNK_RULE_BAD_DIR)/final.def
+	! $(TRUNK_RULE_CHECK) --def $(TRUNK_RULE_BAD_DIR)/final.def > $(TRUNK_RULE_BAD_DIR)/check.log 2>&1
+	@read trunk leaf < $(TRUNK_RULE_BAD_DIR)/final.def.nets; \
+	grep -q "^  trunk $$trunk has the default rule" $(TRUNK_RULE_BAD_DIR)/check.log && grep -q "^  leaf net $$leaf has the rule" $(TRUNK_RULE_BAD_DIR)/check.log || \
+	  { cat $(TRUNK_RULE_BAD_DIR)/check.log; echo "check-trunk-rule-bad: the check did not fail on both nets"; exit 1; }
+	@grep '^check_trunk_rule: FAIL' $(TRUNK_RULE_BAD_DIR)/check.log
+	@echo "check-trunk-rule-bad: the check fails on the trunk without the rule and the leaf net with it, as it must"
 
 # Power of the signed-off layout by group and by unit, from sign-off's per-instance table, against release
 # 1.1's (run r18, runs/r18_power.json), and the plan's bar on all but the macros; then the same on a table
