@@ -6,8 +6,9 @@ The pdsch_rx design was reviewed by working concrete cases through the plan.
 Each row below is a fault found that way, with the change made for it and the
 run that covers it. Rows DR-9 to DR-13 come from a second review of the plan,
 rows DR-14 and DR-15 from the first routed design and its own checks,
-rows DR-16 to DR-21 from the review of the plan for release 1.1, and rows
-DR-22 to DR-24 from the review of the plan for release 2.0.
+rows DR-16 to DR-21 from the review of the plan for release 1.1, rows
+DR-22 to DR-24 from the review of the plan for release 2.0, and rows DR-25 to
+DR-29 from the review of the plan for release 2.1.
 
 =====  ========  ==============================================================  ====================================================  ===========================
 ID     Severity  Failing case                                                    Fix or status                                         Covered by
@@ -142,6 +143,41 @@ DR-24  medium    "No overflow at the last global route" can be met by router    
                                                                                  double-spacing rule, each of which frees or saves
                                                                                  real tracks; wire length and repair buffers fell
                                                                                  below r23's and r18's (r24, r25).
+DR-25  high      The overflow check needed the router's end-of-route message,    After every global route the flow prints the          make check-overflow and
+                 which the router writes only for a command longer than about    overflow that the router holds, from a query that     check-overflow-bad on the
+                 0.1 s, so it failed on r25's exact layout on a faster machine.  answers whatever the run time, and the check judges   rebuilt base and the ECO
+                 It judged overflow messages that no log of that run held, and   that line for the route before detailed routing, in   (r26, r27)
+                 after the route that followed the repairs (36 tracks over at    release 2.0's stage and in the trunk ECO. A missing
+                 its start) no line gave what its passes left.                   or unreadable line fails. The bad input is the line
+                                                                                 that the router gives for the same routes under
+                                                                                 tighter adjustments. Judged again, release 2.0's
+                                                                                 base leaves 0 tracks at each of its six routes, the
+                                                                                 one after the repairs included.
+DR-26  high      Trial c3 of r24 put the double-spacing rule on the upper half   The ECO is judged at global route first, with the     The trial routes in r26;
+                 of the tree's levels and left 2 tracks over on clock trunks in  rule on every trunk and met2 opened to the channel's  make check-overflow and
+                 the column channel, where clocks have met4 alone. The ECO puts  trunks: 382 tracks over on 323 gcell edges, nearly    check-trunk-rule on the ECO
+                 the rule on all 458 trunks, with every other net routed and no  all horizontal, where clocks have met3 alone. Trial   (r27)
+                 placement lever, so its last route would overflow.              routes then keep at the default rule the trunks that
+                                                                                 cross the most congested edges, until the route is
+                                                                                 clean: 124 trunks, each named with its reason in
+                                                                                 flow/trunk_exceptions.txt (make trunk-trial).
+DR-27  medium    None of the 24 spare clusters lies in the estimate block, 617   The rerouted trunks are timed on wires extracted      Sign-off's slack at every
+                 um and more from the column channel and 956 um from the strip   with sign-off's slow rules before the ECO stage       corner and mode on the ECO
+                 above lane 0, where the half-cycle estimate reads are. A path   ends, and a trunk that makes a path miss keeps the    layout (r27), and the
+                 that the rerouted trunks made miss there could not be           default rule. No path missed (r26), so no trunk       stage's timing in r26
+                 repaired.                                                       keeps it for timing.
+DR-28  medium    frozen's base_layers and netlist keys compare cells, places     A goal bounds nets_rerouted at the trial's count      Sign-off's frozen and goals
+                 and connections, and nets_rerouted is only a figure. An ECO     (1,673), and [frozen] keeps met5 and via4. make       checks on the ECO, check-
+                 that rerouted all 65,496 nets, or put the rule on the leaf      check-trunk-rule reads the final DEF and fails on a   trunk-rule and its bad
+                 nets, would pass every key.                                     trunk without the rule or any other net with it, the  input (r27)
+                                                                                 named trunks apart.
+DR-29  low       The plan's grid fallback, met4 straps back at 27.14 um, brings  The fallback is dropped and the straps stay at 54.28  make check-grid-current and
+                 the overflow back (run V of r24: 8 tracks against 1) and        um. make check-grid-current judges every wire         its bad input on r25's
+                 treats the wrong element. The worst currents flow in the via4   segment and via of sign-off's VDD and VSS currents    layout (r26) and on the ECO
+                 next to a feed point and in the strap ends, which the met4      against the technology LEF's average rating. The      (r27)
+                 pitch does not change.                                          worst element on r25's layout, a VDD via4 next to an
+                                                                                 east feed point, carries 1.48 mA of its 2.49 mA, so
+                                                                                 no element needed a cure.
 =====  ========  ==============================================================  ====================================================  ===========================
 
 The covering runs are part of the testbench, and you find their vectors,
@@ -153,4 +189,5 @@ DR-15 the closure run r13 and the release run r14). DR-16 to DR-21 are covered
 by the bench against the release 1.1 model, the phase error simulation, the
 patch run r15 and the release runs r16, r17 and r18. DR-22 to DR-24 are
 covered by the power baseline r19, the new base's runs r20 and the release
-runs of 2.0, r22 and r23, and the runs r24 and r25.
+runs of 2.0, r22 and r23, and the runs r24 and r25. DR-25 to DR-29 are covered
+by the trunk ECO's trials in r26 and the release run of 2.1, r27.

@@ -574,6 +574,18 @@ square, 41 ohm end to end, and carries about 0.8 mA, so fed at both ends its
 middle drops about 4 mV, which the analysis confirms (4.2 mV). The drop of the chip's
 grid up to these pins adds to the block's.
 
+Every wire segment and via of the grid must carry at most the DC average
+current rating of its layer in the kit's technology LEF, per micron of width
+for a wire and per cut for a via, at the workload's power. The LEF gives these
+ratings at a junction temperature of 90 C, and they are taken as given. The
+ratings are 2.8 mA/um on met1 and met2, 6.8 mA/um on met3 and met4, 10.17 mA/um
+on met5, and 0.29, 0.48, 0.48 and 2.49 mA a cut from via to via4. On release
+2.0's layout (run r26) the element that carries most against its rating is a
+single via4 cut next to an east feed point, where a met5 strap drops onto a
+macro's met4 ring: 1.48 mA, 59% of its rating.
+``make check-grid-current`` judges sign-off's per-segment currents against these
+ratings, with widths and cuts from the layout.
+
 Clocks, modes, resets and scan
 ==============================
 
@@ -594,6 +606,20 @@ the register tree, so macros and flops are balanced together. Clock gates
 (sky130_fd_sc_hd__sdlclkp with scan_en on the test enable) stand at each lane,
 the estimator units, the reference generator, the store of symbol 0's pilots,
 the configuration registers and each FIFO entry.
+
+A trunk is a clock net that a clock port, a tree buffer, a tree inverter or a
+clock gate drives and that itself drives a tree buffer, inverter or clock
+gate. Trunks route at twice the kit's spacing, at the kit's width, on met1 to
+met4, so that their coupling is that of 1.x's upper levels or less. The nets
+to registers and macros keep the default rule. Since release 2.1 this is a
+metal-only ECO on release 2.0's routed database (the clock trees of 2.0 were
+built without the rule, to clear the last global route). Clocks route on met3
+and met4, and on met2 too in the column channel between the estimate macros.
+Where the rule would leave the global route over capacity, the trunk keeps the
+default rule and is named with its reason. The trial routes of run r26 named
+124 of the 458 trunks, 2 roots among them (clknet_0_clk_core and
+clknet_0_clk_fft), because horizontal clock wires have met3 alone and the rows
+below the notch and in the middle of the die leave it no room.
 
 The modes are func (scan_en and test_mode low) and shift (both high, resets
 held inactive). Each reset asserts asynchronously in its own domain and is

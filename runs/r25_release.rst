@@ -166,3 +166,26 @@ From ``make power-report`` on sign-off's per-instance table; the macro rows are 
 By unit, pilot_ls's 2,938 gated flops draw 0.33 mW (1.83 mW in r23), its 2,304 sums 0.08 mW (1.58 mW);
 the lanes' 770 and 752 flops
 2.77 and 2.73 mW (2.98 and 2.90).
+
+The overflow judged again (release 2.1)
+---------------------------------------
+
+A release run of commit af19ff6 on a second, faster machine rebuilt this layout byte for byte (the
+same final DEF), but ``make check-overflow`` failed on it: the check needed the router's message
+that ends a route, and the router writes that line only for a command that runs longer than about
+0.1 s. The check of release 2.1 (commit f778e85) reads instead a line that the flow prints after
+every global route, from a query of the router's state that answers whatever the run time
+(review row DR-25). The flow with these prints rebuilt this layout unchanged: the global-route and
+routing databases byte for byte, and the final DEF with sha256 6022603154d5... as above. Judged
+again, every route of the layout leaves no overflow::
+
+  route overflow: global route, first: 0 tracks on 0 gcell edges
+  route overflow: global route, repaired: 0 tracks on 0 gcell edges
+  route overflow: global route, before detailed routing: 0 tracks on 0 gcell edges
+  route overflow: routed ECO, clock roots: 0 tracks on 0 gcell edges
+  route overflow: routed ECO, before detailed routing: 0 tracks on 0 gcell edges
+  route overflow: routed ECO, repaired: 0 tracks on 0 gcell edges
+
+The route after the repairs started from 36 tracks over ("Incremental routing of 0 nets left an
+overflow of 36"), and its passes left none, which r25's "none after its repairs" had inferred from
+the absence of an overflow message.

@@ -265,3 +265,14 @@ without the macros. A record of each run stands beside this table.
      - 0 tracks at the last global route
      - 0
      - 656,762 um2, 61,287 cells
+   * - `r26 <r26_trunk_eco.rst>`_
+     - f778e85 to 30998e6
+     - the trunk ECO of release 2.1 on release 2.0's rebuilt routed database: trial global routes,
+       124 trunks kept at the default rule, detailed route, timing and the grid's current; make
+       signoff in the working tree, SIGNOFF PASS (31 passed); continuous integration passed
+     - +0.205 / 0
+     - met
+     - +0.110
+     - 382 tracks with the rule on every trunk; 0 at the ECO's last global route
+     - 0
+     - 656,762 um2, 61,287 cells (unchanged)
