@@ -123,6 +123,9 @@ set faults [check_wiring]
 set antennas [check_antennas -report_file $::env(PNR_DIR)/reports/11_trunks_antenna.rpt]
 puts "trunk ECO: $markers router markers, $faults wiring faults and $antennas antenna violations left"
 check_placement -verbose
+if {$markers || $faults || $antennas} {
+  flow_error "trunk ECO: the routed trunks leave $markers markers, $faults wiring faults and $antennas antenna violations"
+}
 
 # Save before extraction, which drops the router's patches
 save_stage 11_trunks
@@ -135,3 +138,15 @@ foreach {clock reference} $::env(CLOCK_TRIM_REFERENCES) {
   puts [format "trunk ECO: %s register mean %.3f ns at ss, reference %.3f ns" $clock [mean_clock_arrival $clock func_slow] $reference]
 }
 write_timing_reports 11_trunks
+
+# A path that the rerouted trunks make miss stops the stage; the trunks that feed it must keep the default rule
+foreach scene [scene_names] {
+  foreach side {max min} {
+    foreach path [find_timing_paths -scenes $scene -path_delay $side -slack_max 0 -group_path_count 10 -endpoint_path_count 1] {
+      lappend misses "[get_full_name [get_property $path endpoint]] ($scene, [expr {$side eq "max" ? "setup" : "hold"}], [format %.3f [get_property $path slack]] ns)"
+    }
+  }
+}
+if {[info exists misses]} {
+  flow_error "trunk ECO: paths miss on the rerouted trunks: [join $misses {, }]"
+}
