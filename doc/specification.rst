@@ -789,10 +789,14 @@ Run              Cases
 workload         Back-to-back subframes over four hops, FFT always valid and demapper always
                  ready. Prints the figures subframe_cycles and latency_cycles
 single_beat      One beat into an idle pipeline, the write cycle of each subcarrier mod 4
-backpressure     Random demapper backpressure and FFT gaps, with seeds 1 and 2
+backpressure     Random demapper backpressure and FFT gaps, with seeds 1 and 2, and a 200-cycle
+                 demapper stall during the pads of a final repetition that a configuration beat
+                 ends after element beat 100, so that the pads wait for output credits
 blocks           Repetition counts at and below the hop count over two and four hops, back-to-back
                  blocks with different data, new_channel
-reset_core       A core reset at beat 130 of subframe 3 with the FFT running on
+reset_core       A core reset at beat 130 of subframe 3 with the FFT running on, and another
+                 200 output beats into a final repetition, with dm_valid high and dm_ready low,
+                 then a block without new_channel
 reset_fft        An FFT reset at beat 130 of subframe 3 and the FFT's restart
 config_inside    A configuration beat inside a block and inside a final repetition
 full_scale       Full-scale samples, which also reach the pilot component limit

@@ -16,6 +16,11 @@ SILENT_HOP = 1
 QUALITY_BLOCKS = {"workload": (1,), "cell_sequence": (1, 3, 5)}
 HERTZ_PER_STEP = model.PAIRS_PER_SUBFRAME * 1000.0 / (1 << model.PHASE_BITS)
 
+# Element beats of backpressure's padded final repetition, and output beats of reset_core's final repetition that
+# the demapper takes before the core reset. The bench's PAD_STALL_OUTPUTS and STREAM_RESET_OUTPUTS count on them.
+PAD_CUT_BEATS = 100
+STREAM_RESET_DELIVERED = 200
+
 
 class Channel:
     """Synthetic two-antenna channel per narrowband, with a common oscillator drift."""
@@ -340,6 +345,14 @@ def build_cases():
     stream.subframes(4)
     stream.config(hops=2, reps=4, pilot_shift=2, first_hop=0)
     stream.subframes(4)
+
+    # A final repetition ended inside symbol 5 by the next configuration beat, so that it is padded. The bench
+    # stops the demapper during the pads (PAD_STALL_OUTPUTS in tb/pdsch_rx_tb.sv), so that the pads wait for
+    # output credits.
+    stream.config(hops=2, reps=2, pilot_shift=2, first_hop=0)
+    stream.subframes(2, stop_after=PAD_CUT_BEATS)
+    stream.config(hops=2, reps=2, pilot_shift=2, first_hop=1)
+    stream.subframes(2)
     cases.append(stream)
 
     # Block sequences and both hop counts
@@ -364,6 +377,14 @@ def build_cases():
     stream.subframes(4, stop_after=130, event="core_reset")
     stream.subframes(4)
     stream.config(hops=2, reps=4, pilot_shift=4)
+    stream.subframes(4)
+
+    # Core reset while a final repetition streams and the demapper holds dm_ready low, then a block without
+    # new_channel, whose output shows that the reset cleared the tracks, the drift state and the configuration
+    stream.config(hops=2, reps=2, pilot_shift=4, first_hop=1)
+    stream.subframes(1)
+    core_reset_in_stream(stream, STREAM_RESET_DELIVERED)
+    stream.config(hops=2, reps=4, pilot_shift=4, first_hop=1)
     stream.subframes(4)
     cases.append(stream)
 
@@ -442,6 +463,32 @@ def build_cases():
 
     cases.append(reset_edge_case())
     return cases
+
+
+def core_reset_in_stream(stream, delivered):
+    """Final repetition cut by a core reset after the demapper has taken `delivered` of its output beats.
+
+    The FFT sends the whole subframe. The bench stops taking output beats after `delivered` of them and resets the
+    core while the next one waits at the port, so the rest of the subframe is never streamed, and the beats that
+    the core had not read or that the FFT sends after the reset are discarded until the next configuration beat.
+    The outputs up to the reset stay expected.
+    """
+    key = (stream.cell["cell_id"], min(stream.cell["bandwidth"], 5), stream.cell["narrowbands"][stream.hop])
+    beats, sent_symbols = stream.channel.subframe(
+        key, stream.time_ms, stream.current["pilot_shift"], stream.data_seed, stream.references()
+    )
+    stream.sent.append(sent_symbols)
+    start = len(stream.receiver.outputs)
+    for beat in beats:
+        stream.beats.append((0, beat))
+        stream.receiver.take_elements(beat)
+    if len(stream.receiver.outputs) != start + model.PAIRS_PER_SUBFRAME:
+        raise ValueError("%s: the subframe cut by the core reset is not a final repetition" % stream.name)
+    kept = stream.receiver.outputs[:start + delivered]
+    stream.receiver.reset()
+    stream.receiver.outputs = kept
+    stream.time_ms += 1
+    stream.hop = (stream.hop + 1) % stream.current["hops"]
 
 
 def cut_final(stream, taken, sent):

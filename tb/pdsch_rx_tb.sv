@@ -22,6 +22,15 @@ module pdsch_rx_tb;
   localparam real SAMPLE_GUARD_NS = 0.2;
   localparam real DRIVE_DELAY_NS = 1.0;
 
+  // Demapper stalls at chosen output beats, which model/make_cases.py places (PAD_CUT_BEATS and
+  // STREAM_RESET_DELIVERED there): in reset_core, 200 beats into the final repetition of the third block, where a
+  // core reset follows; in backpressure, at the fifth pad of the third block's final repetition, which a
+  // configuration beat ends after element beat 100
+  localparam int STREAM_RESET_OUTPUTS = PAIRS_PER_SUBFRAME + 200;
+  localparam int STREAM_STALL_CYCLES = 100;
+  localparam int PAD_STALL_OUTPUTS = 2 * PAIRS_PER_SUBFRAME + 2 * 100 + 4;
+  localparam int PAD_STALL_CYCLES = 200;
+
   typedef enum int {
     ROLE_EST_LO,
     ROLE_EST_HI,
@@ -98,6 +107,10 @@ module pdsch_rx_tb;
 
   // Demapper port state
   bit           stalled = 1'b0;
+  bit           hold_ready = 1'b0;
+  bit           core_quiet = 1'b0;
+  int           stream_resets = 0;
+  int           pad_stalls = 0;
   logic [63:0]  stalled_data = '0;
   logic         stalled_last = 1'b0;
   bit           weight_window = 1'b0;
@@ -487,6 +500,12 @@ module pdsch_rx_tb;
       stalled = 1'b0;
       return;
     end
+    // Only a block's final repetition streams, so nothing does between a core reset and the next configuration
+    // beat: a subframe that was streaming stops without its remaining beats and without dm_last
+    if (core_quiet && dm_valid !== 1'b0) begin
+      fail($sformatf("dm_valid is %b after a core reset, before any configuration beat was accepted (last %b, data %h, %0d beats received)",
+                     dm_valid, dm_last, dm_data, received));
+    end
     if (stalled && (dm_valid !== 1'b1 || dm_data !== stalled_data || dm_last !== stalled_last)) begin
       fail($sformatf("output beat %0d changed while dm_ready was low: valid %b last %b data %h, held last %b data %h",
                      received, dm_valid, dm_last, dm_data, stalled_last, stalled_data));
@@ -525,6 +544,14 @@ module pdsch_rx_tb;
       end else if ($realtime == released_at) begin
         fail("fft_ready rose in the same step as the reset release");
       end
+    end
+  end
+
+  // No port accepts a transfer while the logic behind it is in reset
+  always @(fft_sample) begin
+    if (checking && (rst_core_n !== 1'b1 || rst_fft_n !== 1'b1) && fft_ready !== 1'b0) begin
+      fail($sformatf("fft_ready is %b at a clk_fft edge while %s is asserted", fft_ready,
+                     rst_core_n !== 1'b1 ? "rst_core_n" : "rst_fft_n"));
     end
   end
 
@@ -569,6 +596,7 @@ module pdsch_rx_tb;
       end else if (valid_before !== 1'b0 && valid_fell_at != asserted_at) begin
         fail($sformatf("dm_valid fell at %0.3f ns, not with rst_core_n at %0.3f ns", valid_fell_at, asserted_at));
       end
+      core_quiet = 1'b1;
       core_reset_from.push_back(asserted_at);
       core_reset_to.push_back(1.0e15);
       // Drop accesses captured before the reset but performed after it, since they belong to the lost pipeline
@@ -590,7 +618,32 @@ module pdsch_rx_tb;
     $display("%0.3f ns: %s released", $realtime, core ? "rst_core_n" : "rst_fft_n");
     fork
       await_ready();
+      check_first_cycle(core);
     join_none
+  endtask
+
+  // In the first cycle after a reset ends, fft_ready is still low, three clk_fft cycles before the synchronizer
+  // releases it, so a beat offered then waits, and after a core reset dm_valid is low
+  task automatic check_first_cycle(bit core);
+    string name;
+    name = core ? "rst_core_n" : "rst_fft_n";
+    fork
+      begin
+        @(fft_sample);
+        if (fft_ready !== 1'b0) begin
+          fail($sformatf("fft_ready is %b at the first clk_fft edge after %s was released, so a beat offered in the first cycle is taken at once",
+                         fft_ready, name));
+        end
+      end
+      begin
+        if (core) begin
+          @(core_sample);
+          if (dm_valid !== 1'b0) begin
+            fail($sformatf("dm_valid is %b at the first clk_core edge after rst_core_n was released", dm_valid));
+          end
+        end
+      end
+    join
   endtask
 
   task automatic await_ready();
@@ -614,6 +667,64 @@ module pdsch_rx_tb;
     repeat (10) @(posedge clk_core);
     #(7.3);
     release_reset(1'b1);
+  endtask
+
+  // Core reset while a final repetition streams, run reset_core. The demapper stops taking beats 200 beats into the
+  // subframe and the core fills its queues, so that dm_valid is high with dm_ready low when the reset asserts.
+  // dm_ready rises during the reset, which the port ignores. The bench checks that dm_valid falls with the reset
+  // (assert_reset), that no port takes a transfer during it, that nothing streams until the next configuration
+  // beat, so the subframe ends without dm_last (check_demapper_port), and the first cycle after it
+  // (check_first_cycle); the model's output beats of the blocks after it show that it cleared the core.
+  task automatic reset_stalled_stream();
+    wait (received >= STREAM_RESET_OUTPUTS);
+    hold_ready = 1'b1;
+    repeat (STREAM_STALL_CYCLES) @(posedge clk_core);
+    #(4.1);
+    if (until_fft_edge() < 0.5) begin
+      #(1.0);
+    end
+    if (received != STREAM_RESET_OUTPUTS || dm_valid !== 1'b1 || dm_ready !== 1'b0 || dm_last !== 1'b0) begin
+      fail($sformatf("reset_core: the core reset does not meet a stalled stream: %0d output beats received, expected %0d, dm_valid %b, dm_ready %b, dm_last %b",
+                     received, STREAM_RESET_OUTPUTS, dm_valid, dm_ready, dm_last));
+    end
+    if (fft_ready !== 1'b0) begin
+      fail($sformatf("reset_core: fft_ready is still high after %0d cycles of demapper backpressure with the FFT offering beats",
+                     STREAM_STALL_CYCLES));
+    end
+    $display("%0.3f ns: core reset with output beat %0d waiting at the demapper port for %0d cycles", $realtime, received,
+             STREAM_STALL_CYCLES);
+    assert_reset(1'b1);
+    repeat (3) @(posedge clk_core);
+    #(DRIVE_DELAY_NS);
+    hold_ready = 1'b0;
+    dm_ready = 1'b1;
+    repeat (7) @(posedge clk_core);
+    #(7.3);
+    release_reset(1'b1);
+    stream_resets++;
+  endtask
+
+  // Demapper stall during the pads of a final repetition, run backpressure. The pads of a final repetition that a
+  // configuration beat ends take output credits like its beats, so they wait for credits while the demapper
+  // stalls: the pad at the port holds, the FIFO read waits until fft_ready falls, and no pad is lost or repeated.
+  task automatic stall_in_padding();
+    wait (received >= PAD_STALL_OUTPUTS);
+    hold_ready = 1'b1;
+    @(core_sample);
+    if (received != PAD_STALL_OUTPUTS || dm_valid !== 1'b1 || dm_last !== 1'b0 || dm_data !== 64'd0) begin
+      fail($sformatf("backpressure: the stall does not meet a pad: %0d output beats received, expected %0d, dm_valid %b, dm_last %b, dm_data %h",
+                     received, PAD_STALL_OUTPUTS, dm_valid, dm_last, dm_data));
+    end
+    repeat (PAD_STALL_CYCLES) @(posedge clk_core);
+    if (received != PAD_STALL_OUTPUTS || fft_ready !== 1'b0) begin
+      fail($sformatf("backpressure: after %0d cycles of stall during the pads, %0d output beats received (expected %0d) and fft_ready is %b (expected 0)",
+                     PAD_STALL_CYCLES, received, PAD_STALL_OUTPUTS, fft_ready));
+    end
+    $display("%0.3f ns: demapper stalled for %0d cycles with pad beat %0d of subframe %0d waiting", $realtime, PAD_STALL_CYCLES,
+             received % PAIRS_PER_SUBFRAME, received / PAIRS_PER_SUBFRAME);
+    #(DRIVE_DELAY_NS);
+    hold_ready = 1'b0;
+    pad_stalls++;
   endtask
 
   // FFT reset in mid-traffic; the FFT restarts at its next configuration beat
@@ -669,6 +780,7 @@ module pdsch_rx_tb;
           beats_since_config = 0;
           configurations++;
           weight_window = 1'b0;
+          core_quiet = 1'b0;
           $display("%0.3f ns: configuration beat %0d accepted (%0d hops, %0d repetitions, first hop %0d, new channel %0d, cell %0d, first subframe %0d)",
                    $realtime, configurations, beat[0] ? 4 : 2, beat[14:4] + 1, beat[3:2], beat[1], beat[42:34], beat[46:43]);
         end else begin
@@ -806,6 +918,7 @@ module pdsch_rx_tb;
           since_config = 0;
           configurations++;
           weight_window = 1'b0;
+          core_quiet = 1'b0;
           $display("%0.3f ns: configuration beat %0d accepted", $realtime, configurations);
         end else begin
           since_config++;
@@ -864,6 +977,9 @@ module pdsch_rx_tb;
         endcase
       end else begin
         dm_ready = 1'b1;
+      end
+      if (hold_ready) begin
+        dm_ready = 1'b0;
       end
     end
   endtask
@@ -971,8 +1087,14 @@ module pdsch_rx_tb;
       $display("FIGURE subframe_cycles %0d", longest_subframe);
       $display("FIGURE latency_cycles %0d", longest_latency);
     end
-    if ((test_name == "reset_core" || test_name == "reset_fft") && resets_applied != 1) begin
+    if ((test_name == "reset_core" || test_name == "reset_fft") && resets_applied - stream_resets != 1) begin
       fail($sformatf("%s: the reset at beat 130 of subframe 3 was never applied", test_name));
+    end
+    if (test_name == "reset_core" && stream_resets != 1) begin
+      fail("reset_core: the core reset in a stalled final repetition was never applied");
+    end
+    if (test_name == "backpressure" && pad_stalls != 1) begin
+      fail("backpressure: the demapper stall during the pads was never applied");
     end
     if (edge_run) begin
       check_edge_cuts();
@@ -1002,6 +1124,7 @@ module pdsch_rx_tb;
     #(1.0);
     core_reset_from.push_back(0.0);
     core_reset_to.push_back(1.0e15);
+    core_quiet = 1'b1;
     rst_core_n = 1'b0;
     rst_fft_n = 1'b0;
 
@@ -1075,6 +1198,16 @@ module pdsch_rx_tb;
       drive_demapper();
       watch_progress();
     join_none
+    if (test_name == "reset_core") begin
+      fork
+        reset_stalled_stream();
+      join_none
+    end
+    if (test_name == "backpressure") begin
+      fork
+        stall_in_padding();
+      join_none
+    end
 
     wait (input_index >= input_beats.size() && received >= expected_beats.size());
     $display("%0.3f ns: all input beats sent and all output beats received, draining", $realtime);
