@@ -28,14 +28,19 @@ pdsch_rx_shift.sdc          Constraints of the scan shift mode, every number res
 pdsch_rx_scan_chains.txt    Order of the scan chains: chain, position from scan_in, flip-flop
 ==========================  ===============================================================
 
-Release 2.0 recovers power and keeps the function of release 1.1 at every
-port in every cycle. For the chip, the outline, the signal pins, their order
-and the supply pins are those of release 1.1 (sign-off's frozen check against
-release 1.1's final DEF, run r25), and each clock's mean register insertion
-stays within 0.10 ns of release 1.1's (see Clocks). The layout inside is new:
-the GDS, the netlists, the timing models, the parasitics, the clock trees, the
-scan chains and the places of the spare cells. The ports' functions and the
-latency are unchanged.
+Release 2.1 is a metal-only ECO of release 2.0: the clock trunks are routed
+again at twice the kit's spacing, and nothing else changes for the chip. The
+abstract is release 2.0's: the outline, the signal pins, their order, the
+supply pins and the obstructions are the same (sign-off's frozen check against
+release 2.0's routed database). The LEF written from the ECO's database equals
+release 2.0's but for the antenna figures of the clk_core pin, whose net inside
+now runs at the trunk rule: 18.02 um2 of met4 behind the pin (11.54 before) and
+a cumulative ratio of 22.0 (37.7 before) on the gate area of 0.852 um2. The cells, their places, the netlist and the scan chains
+are release 2.0's too. New are the GDS, the parasitics and the timing models,
+since the wires of 1,673 nets moved (the 334 ruled trunks among them), and the
+clock insertion, which rose by up to 0.08 ns (see Clocks). Release 2.0 kept the
+function of release 1.1 at every port in every cycle and its abstract, so a
+chip built for release 1.1 or 2.0 takes release 2.1 unchanged.
 
 Outline and placement
 =====================
@@ -73,7 +78,7 @@ West                met3    clk_core, rst_core_n, test_mode, scan_en, scan_in[7:
 
 Each signal pin is 0.28 by 2.0 um (met2) or 2.0 by 0.30 um (met3) at the
 edge. ``make views-check`` compares every pin of the LEF with the final DEF
-(run r25).
+(run r27).
 
 Power
 =====
@@ -95,15 +100,21 @@ Notch, west face            x = 1,153.02 um, y = 889.44 to     32        33
                             1,759.84
 ==========================  =================================  ========  ========
 
-The static IR drop inside the block, fed at these pins only, is at most 3.27 mV (0.18%) on either rail
-at 63.7 mW, against 3% (run r25). The met4 straps inside stand 54.28 um apart
-since release 2.0 (27.14 um before), so each via stack to the rails carries
-about twice the current; no current-density check was run on the grid. The
-feed points of that analysis are listed in the sign-off configuration
-(``signoff/pdsch_rx.toml``, section power). The drop of your own grid up to
-these pins adds to the block's, so the two together must stay within your
-chip's budget. The power and the drop are estimates, because the SRAM has a
-typical view only and each macro is taken at 3 mW.
+The static IR drop inside the block, fed at these pins only, is at most
+3.28 mV (0.18%) on either rail at 63.8 mW, against 3% (run r27). The met4
+straps inside stand 54.28 um apart since release 2.0 (27.14 um before). Every
+wire segment and via of the grid carries at most 59% of the DC average rating
+of its layer in the kit's technology LEF, taken as given at a junction
+temperature of 90 C: the worst is the single via4 cut where a met5 strap
+drops onto an accumulator macro's met4 ring next to the east feed points
+(1.48 mA against 2.49 mA), and the next are the met5 strap ends there
+(1.57 mA against 16.3 mA) and that macro's ring (1.61 mA against 11.8 mA;
+run r27, ``make check-grid-current``). The feed points of that analysis are
+listed in the sign-off configuration (``signoff/pdsch_rx.toml``, section
+power). The drop of your own grid up to these pins adds to the block's, so the
+two together must stay within your chip's budget. The power, the drop and the
+currents are estimates, because the SRAM has a typical view only and each
+macro is taken at 3 mW.
 
 Clocks
 ======
@@ -123,26 +134,35 @@ selected. In shift mode scan_en opens every gate, and both clocks run at
 20 MHz. The table below gives the insertion delay from each clock port to the
 registers, with the chip's clock driven by a sky130_fd_sc_hd__buf_4.
 
-========  ============  ===============================  ======================  ======================
-Clock     Corner        Registers, min / mean / max      Mean in release 1.1     SRAM clock pins
-========  ============  ===============================  ======================  ======================
-clk_core  ss_100C_1v60  4.077 / 4.183 / 4.338 ns         4.174 ns                3.966 to 4.454 ns
-clk_core  ff_n40C_1v95  1.586 / 1.653 / 1.716 ns         1.653 ns                1.528 to 1.728 ns
-clk_fft   ss_100C_1v60  2.122 / 2.149 / 2.183 ns         2.190 ns                none
-clk_fft   ff_n40C_1v95  0.829 / 0.842 / 0.862 ns         0.857 ns                none
-========  ============  ===============================  ======================  ======================
+========  ============  ===============================  ===================  ===================  ===================
+Clock     Corner        Registers, min / mean / max      Mean in release 2.0  Mean in release 1.1  SRAM clock pins
+========  ============  ===============================  ===================  ===================  ===================
+clk_core  ss_100C_1v60  4.153 / 4.255 / 4.453 ns         4.183 ns             4.174 ns             4.034 to 4.497 ns
+clk_core  ff_n40C_1v95  1.630 / 1.683 / 1.762 ns         1.653 ns             1.653 ns             1.555 to 1.746 ns
+clk_fft   ss_100C_1v60  2.147 / 2.171 / 2.221 ns         2.149 ns             2.190 ns             none
+clk_fft   ff_n40C_1v95  0.837 / 0.851 / 0.878 ns         0.842 ns             0.857 ns             none
+========  ============  ===============================  ===================  ===================  ===================
 
-These are the block's own clock check on the routed layout (run r25); it
+These are the block's own clock check on the routed layout (run r27); it
 leaves the 48 spare flip-flops out, which start and end no path. The
-registers of clk_core lie within 0.261 ns of each other at ss and 0.130 ns at
-ff, and those of clk_fft within 0.060 ns and 0.034 ns. The routed ECO trims
-each clock's root to release 1.1's mean on extracted wires; this layout's
-trees came out within 0.05 ns of it and needed no root cell. Since release
-2.0 the clock nets are routed at the layer's own spacing, without the tree
-builder's double-spacing rule (run r24); sign-off has no crosstalk check, so
-if your flow analyses noise, include the block's clock trunks. Each mean lies within
-0.10 ns of release 1.1's, so a chip whose tree was balanced to release 1.1's
-insertion keeps its port budgets.
+registers of clk_core lie within 0.299 ns of each other at ss and 0.132 ns at
+ff, and those of clk_fft within 0.073 ns and 0.040 ns. Each mean lies within
+0.10 ns of release 1.1's (clk_core +0.081 ns at ss, the largest), so a chip
+whose tree was balanced to release 1.1's or 2.0's insertion keeps its port
+budgets; if you balance to the block's clock pin anew, take these figures.
+
+Since release 2.1 the clock trunks route at twice the kit's spacing at the
+kit's width on met1 to met4 (rule ``clock_trunk`` in the DEF: 0.28 um on met1
+and met2, 0.6 um on met3 and met4). A trunk is a clock net driven by a clock
+port, a tree buffer or inverter, or a clock gate that itself drives a tree
+buffer, inverter or clock gate; the nets to registers and macros keep the
+default rule. Of the 458 trunks, 334 carry the rule. The other 124 keep the
+default rule because with it the global route overflowed where they run;
+``flow/trunk_exceptions.txt`` names each with its reason, and among them are
+both roots (``clknet_0_clk_core`` and ``clknet_0_clk_fft``) and 25 more nets of
+the upper levels of clk_core's tree. Near pins, 626 um of ruled wire keeps only
+the default spacing. Sign-off has no crosstalk check, so if your flow analyses
+noise, include the block's clock trunks, those 124 first.
 
 The port budgets below count from the mean arrival of the clock at the
 block's registers, not from the clock port. The register outside the block
@@ -185,7 +205,7 @@ own variation adds up to 0.41 ns (dm_ready) to the setup at ss and up to
 0.20 ns on fft_data (run r12), so leave that margin at the ports or time
 the block flat with its netlist and SPEF. ``make views-check`` times each port path of each
 model against the flat netlist at the same corner, both without on-chip
-variation, and every arc agrees within 10 ps (7.1 ps at most, run r25). The reset and scan
+variation, and every arc agrees within 10 ps (6.7 ps at most, run r27). The reset and scan
 ports are bound by path delays, which a model arc cannot carry, and are not
 in the models' comparison. The hand-off SDCs carry those bounds.
 
@@ -235,7 +255,7 @@ For shift, drive test_mode and scan_en high and hold both resets inactive.
 With test_mode high every reset comes straight from its port, and scan_en
 opens every clock gate. Both clocks shift at 20 MHz. In the functional mode
 keep test_mode and scan_en low. The longest chain sets the shift time, and a
-flush of every chain through the routed netlist passes (run r25).
+flush of every chain through the routed netlist passes (run r27).
 
 Spare cells
 ===========
@@ -288,8 +308,8 @@ Latency and throughput
 =====================================================  =====  =====  ===
 Figure                                                 Limit  Value  Run
 =====================================================  =====  =====  ===
-Latency from FIFO read to accumulator write (cycles)   12     12     r25
-Cycles per subframe at two lanes                       560    518    r25
+Latency from FIFO read to accumulator write (cycles)   12     12     r27
+Cycles per subframe at two lanes                       560    518    r27
 =====================================================  =====  =====  ===
 
 Both come from the testbench's sustained workload run, measured at the ports

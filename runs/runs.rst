@@ -276,3 +276,14 @@ without the macros. A record of each run stands beside this table.
      - 382 tracks with the rule on every trunk; 0 at the ECO's last global route
      - 0
      - 656,762 um2, 61,287 cells (unchanged)
+   * - `r27 <r27_release.rst>`_
+     - 66f4953
+     - make signoff with --record from a clean clone with the locked limits beside it, SIGNOFF PASS
+       (30 passed), every own check passed and failed on its bad input; final DEF equal to r26's;
+       continuous integration passed
+     - +0.205 / 0
+     - met
+     - +0.110
+     - 0 tracks at the ECO's last global route
+     - 0
+     - 656,762 um2, 61,287 cells

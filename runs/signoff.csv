@@ -6,11 +6,11 @@ pdsch_rx,core_area_um2,4.04299e+06
 pdsch_rx,die_area_um2,4.08592e+06
 pdsch_rx,excepted_endpoints,1118
 pdsch_rx,exceptions,24
-pdsch_rx,hold_slack_ns,0.125542
+pdsch_rx,hold_slack_ns,0.110438
 pdsch_rx,max_delays_ns,28.776
 pdsch_rx,period_ns,12.5
-pdsch_rx,power_mw,63.7311
-pdsch_rx,setup_slack_ns,0.202702
+pdsch_rx,power_mw,63.8265
+pdsch_rx,setup_slack_ns,0.204659
 pdsch_rx,synth_cells,41739
 pdsch_rx,timed_endpoints,37804
-pdsch_rx,wire_length_um,2.61801e+06
+pdsch_rx,wire_length_um,2.62367e+06
