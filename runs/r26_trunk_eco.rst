@@ -140,6 +140,28 @@ Every own check passed on the layout and failed on its bad input, among them the
 check, the base check, the trunk rule and the grid's current. The release run r27 rebuilds this
 layout from a clean clone.
 
+The surviving mutants
+---------------------
+
+The testbench is no longer locked, so each survivor of r25 (4, 102, 107 and 109) was worked through
+for a port sequence that shows it. A scratch bench printed every port in every cycle on sequences
+that trigger each mutation (resets of each clock inside final repetitions with the output stalled,
+a configuration beat as the first transfer after a reset, a flush between subframes), on the RTL and
+on sign-off's mutated netlists with three seeds each: no trace differed from the unmutated design's,
+while mutants 101, 106, 110 and 111 changed it on the same sequences. A miter of elem_seq against
+mutant 4 was proved equal at every output, and against mutant 107 at every output but pair_final,
+which was proved equal whenever pair_valid is high; for 102 and 109 the cleared state at the first
+configuration after a reset was proved as an invariant of the unmutated design, and a miter of the
+whole core ended without an answer after 10 minutes. These proofs ran in a formal tool outside the
+flow, on harnesses that the project does not keep. The README gives the argument for each.
+
+The same work found two cases that no run reached: a core reset while a final repetition streams to
+a stalled demapper, and pads that wait for output credits. Commit 66f4953 adds both to the
+reset_core and backpressure runs. Faults planted in copies of the RTL (dm_valid held through a
+stalled reset, out_stream kept through a core reset, pads sent without credits, fft_ready high in
+the first cycle after a reset) passed the earlier bench and fail the new one; branch coverage rose
+from 97.04% to 97.21% (r27), and the four mutants still survive.
+
 What was not done
 -----------------
 
