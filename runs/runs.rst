@@ -287,3 +287,15 @@ without the macros. A record of each run stands beside this table.
      - 0 tracks at the ECO's last global route
      - 0
      - 656,762 um2, 61,287 cells
+   * - r28
+     - 8a392e2
+     - release 2.1 rebuilt on a second machine: make signoff with --record from a clean clone with an
+       empty build folder and HOME and the locked limits beside it, SIGNOFF PASS (30 passed), every own
+       check passed and failed on its bad input, 60 minutes; final DEF equal to r27's (sha256
+       426aa1699a58...); power_mw 63.826; continuous integration passed
+     - +0.205 / 0
+     - met
+     - +0.110
+     - 0 tracks at the ECO's last global route
+     - 0
+     - 656,762 um2, 61,287 cells
