@@ -287,7 +287,7 @@ without the macros. A record of each run stands beside this table.
      - 0 tracks at the ECO's last global route
      - 0
      - 656,762 um2, 61,287 cells
-   * - r28
+   * - `r28 <r28_release.rst>`_
      - 8a392e2
      - release 2.1 rebuilt on a second machine: make signoff with --record from a clean clone with an
        empty build folder and HOME and the locked limits beside it, SIGNOFF PASS (30 passed), every own
