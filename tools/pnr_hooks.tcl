@@ -42,3 +42,13 @@ proc route_overflow {} {
   lassign [grt::follow_edits] tracks edges
   list [expr {int(round($tracks))}] $edges
 }
+
+# Open a range of layers to one net, for the global and the detailed router
+proc open_net_layers {net layers} {
+  set_net_routing -layers $layers [get_nets [string map {[ \\[ ] \\]} [$net getName]]]
+}
+
+# Give setup slack beyond the target to area and power, in placement and in setup repair
+proc spend_slack_for_area {} {
+  set_opt_config -spend_slack 1
+}
