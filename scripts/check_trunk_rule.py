@@ -171,6 +171,8 @@ def main():
     clock_nets = []
     trunks = set()
     seen = set()
+    parent = {}
+    gate_nets = set()
     while queue:
         name = queue.pop(0)
         if name in seen:
@@ -187,18 +189,44 @@ def main():
                 output = by_pin.get((inst, "X")) or by_pin.get((inst, "Y"))
             elif GATE.search(master) and pin == "CLK":
                 output = by_pin.get((inst, "GCLK"))
+                gate_nets.add(name)
             else:
                 continue
             if output is None:
                 fail(f"{inst} ({master}) on clock net {name} drives no net")
             trunks.add(name)
+            parent.setdefault(output, name)
             queue.append(output)
     leaves = [name for name in clock_nets if name not in trunks]
+
+    # Roots: each clock port's net and the nets behind it down a chain of single repeaters
+    roots = set()
+    for clock in args.clocks:
+        name = ports[clock]
+        while name is not None and name not in roots:
+            roots.add(name)
+            loads = [(inst, pin) for inst, pin in nets[name][0] if inst != "PIN"]
+            if len(loads) != 1 or not REPEATER.search(masters[loads[0][0]]) or loads[0][1] != "A":
+                break
+            name = by_pin.get((loads[0][0], "X")) or by_pin.get((loads[0][0], "Y"))
+
+    # Trunks above the clock gates: every net on the way from a root down to a gate's clock pin
+    above_gates = set()
+    for name in gate_nets:
+        while name is not None and name not in above_gates:
+            above_gates.add(name)
+            name = parent.get(name)
+    print(f"check_trunk_rule: {len(roots)} root nets, {len(gate_nets)} nets into clock gates, "
+          f"{len(above_gates)} trunks above the clock gates")
     print(f"check_trunk_rule: {len(clock_nets)} clock nets, {len(trunks)} trunks, {len(leaves)} leaf nets")
 
     # Judge every net's rule
     for name in named - trunks:
         problems.append(f"{name} is named to keep the default rule but is no trunk")
+    for name in sorted(named & roots):
+        problems.append(f"named trunk {name} is a root, which must have {args.rule}")
+    for name in sorted((named & above_gates) - roots):
+        problems.append(f"named trunk {name} lies above a clock gate, so it must have {args.rule}")
     ruled = 0
     for name, (pins, rule) in sorted(nets.items()):
         if name in trunks and name not in named:

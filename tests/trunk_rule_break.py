@@ -6,12 +6,43 @@ import re
 import sys
 
 
+def name_root(args):
+    """Take the rule off clk_core's port net and name that net as a trunk kept at the default rule."""
+    with open(args.def_path) as source:
+        lines = source.readlines()
+    root = None
+    for line in lines:
+        match = re.match(r"\s*- clk_core \+ NET (\S+)", line)
+        if match:
+            root = match.group(1)
+            break
+    changed = False
+    with open(args.out, "w") as target:
+        for line in lines:
+            if root and re.match(rf"\s*- {re.escape(root)} \(", line) and f" + NONDEFAULTRULE {args.rule}" in line:
+                line = line.replace(f" + NONDEFAULTRULE {args.rule}", "")
+                changed = True
+            target.write(line)
+    if root is None or not changed:
+        print(f"trunk_rule_break: found no root net of clk_core with {args.rule}")
+        sys.exit(1)
+    with open(args.root_exceptions, "w") as handle:
+        handle.write(f"{root} kept at the default rule to test the check\n")
+    print(f"trunk_rule_break: root {root} lost {args.rule} and is named in {args.root_exceptions}, in {args.out}")
+    print(root, file=open(args.out + ".nets", "w"))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--rule", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--root-exceptions", help="name the root of clk_core in this exceptions file and take its rule off, instead")
     args = parser.parse_args()
+
+    if args.root_exceptions:
+        name_root(args)
+        return
 
     # Take the rule off the first net that has it, and put it on the first net of a leaf buffer
     trunk = leaf = None
