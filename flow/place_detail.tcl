@@ -15,7 +15,6 @@ set core [$block getCoreArea]
 lassign [notch_box] notch_x notch_y
 set clock_net [[$block findBTerm clk_core] getNet]
 set spares {}
-set pinned {}
 set cluster 0
 for {set row 0} {$row < $::env(SPARE_ROWS)} {incr row} {
   for {set column 0} {$column < $::env(SPARE_COLUMNS)} {incr column} {
@@ -86,7 +85,6 @@ foreach entry [sram_macros] {
     }
     $gate setLocation $x $y
     $gate setPlacementStatus PLACED
-    lappend pinned $gate
     incr gates
   }
 }
@@ -118,67 +116,28 @@ foreach lane {0 1} {
       }
       $register setLocation $x $y
       $register setPlacementStatus PLACED
-      lappend pinned $register
       incr registers
     }
   }
 }
 puts "place: $registers estimate read registers put by their read pins"
 
-# Keep a site free beside the tie cell and and2_0, whose poly cut layers break their spacing rule
-# (npc.2) beside some cells
-set_placement_padding -masters $::env(PADDED_CELLS) -left 1 -right 1
-
-# Legalize before any repair, so that limits and setup are repaired on the cells' real places (release 3.0)
-detailed_placement
-estimate_parasitics -placement
-report_clock_slack legalized
-
 # Buffer the scan enable and the other long nets, and repair slew, load and fanout. scan_en and test_mode
 # hold a constant in every mode, so their case analysis is lifted here; else their trees are never timed,
 # and sign-off, which judges their slew, found eleven scan-enable pins at 0.66 ns on the routed layout.
-if {"spend" in $::env(TRIAL)} { spend_slack_for_area }
-if {"app" in $::env(TRIAL)} { set_opt_config -area_per_period 0.5 }
 unset_case_analysis [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-if {"regp2" in $::env(TRIAL) || "regp3" in $::env(TRIAL) || "regp4" in $::env(TRIAL)} {
-  foreach inst [concat $spares $pinned] { $inst setPlacementStatus FIRM }
-  foreach {layer share} $::env(ROUTING_LAYER_ADJUSTMENTS) {
-    set_global_routing_layer_adjustment $layer $share
-  }
-  global_placement -incremental {*}[expr {"regp3" in $::env(TRIAL) ? "-timing_driven -keep_resize_below_overflow 0" : ""}] \
-    -routability_driven -routability_target_rc_metric $::env(PLACE_ROUTABILITY_TARGET) -density $::env(PLACE_DENSITY)
-  foreach inst $pinned { $inst setPlacementStatus PLACED }
-  detailed_placement
-  if {"regp3" in $::env(TRIAL) || "regp4" in $::env(TRIAL)} {
-    estimate_parasitics -placement
-    report_clock_slack "spread again"
-    unset_case_analysis [get_ports {scan_en test_mode}]
-    repair_design
-    set_case_analysis 0 [get_ports {scan_en test_mode}]
-  }
-}
 
-# Repair setup against the ideal clocks from the placed paths, sizing first, then buffering where sizing
-# leaves a miss, so that the logic keeps its form
+# Repair setup against the ideal clocks, resizing and buffering only, so that the logic keeps its form
 estimate_parasitics -placement
-report_clock_slack "limits repaired"
-if {"noskipbuf" ni $::env(TRIAL)} { repair_timing -setup -skip_pin_swap {*}[expr {"few" in $::env(TRIAL) || "sizefew" in $::env(TRIAL) ? "-few_cells" : ""}] -skip_buffering }
-repair_timing -setup -skip_pin_swap {*}[expr {"few" in $::env(TRIAL) ? "-few_cells" : ""}]
+report_clock_slack "before repair"
+repair_timing -setup -skip_pin_swap
 
-if {"recover" in $::env(TRIAL)} { repair_timing -recover_power 100 -setup_margin 0.3 }
-if {"regp" in $::env(TRIAL)} {
-  foreach inst [concat $spares $pinned] { $inst setPlacementStatus FIRM }
-  foreach {layer share} $::env(ROUTING_LAYER_ADJUSTMENTS) {
-    set_global_routing_layer_adjustment $layer $share
-  }
-  global_placement -incremental -timing_driven -routability_driven -routability_target_rc_metric $::env(PLACE_ROUTABILITY_TARGET) \
-    -density $::env(PLACE_DENSITY) -keep_resize_below_overflow 0
-  foreach inst $pinned { $inst setPlacementStatus PLACED }
-}
-
-# Legalize the repaired cells
+# Keep a site free beside the tie cell and and2_0, whose poly cut layers break their spacing rule
+# (npc.2) beside some cells
+set_placement_padding -masters $::env(PADDED_CELLS) -left 1 -right 1
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -17,19 +17,6 @@ set corridor [odb::dbBlockage_create $block [expr {[[$est_lower getBBox] xMax] +
   [expr {[[$est_lower getBBox] yMin] - $halo}] $notch_x [[$block getCoreArea] yMax]]
 $corridor setMaxDensity $::env(EST_CORRIDOR_DENSITY)
 
-if {"middle" in $::env(TRIAL)} {
-  set acc_top 0
-  set est_foot [[$block getCoreArea] yMax]
-  foreach entry [sram_macros] {
-    set box [[lindex $entry 0] getBBox]
-    if {[lindex $entry 2] eq "acc"} { set acc_top [expr {max($acc_top, [$box yMax])}] } else { set est_foot [expr {min($est_foot, [$box yMin])}] }
-  }
-  lassign [notch_box] notch_x notch_y
-  set core [$block getCoreArea]
-  set middle [odb::dbBlockage_create $block [$core xMin] [expr {$acc_top + $halo}] [$core xMax] [expr {min($est_foot, $notch_y) - $halo}]]
-  $middle setMaxDensity $::env(MIDDLE_DENSITY)
-}
-
 # Place for timing and for routes, with the clocks still ideal. The placer judges the routes on global routes
 # of its own, with the router's layer adjustments, and swells the cells where demand passes the target share
 # of capacity (release 2.0): without it, the pilot sums and the lanes' rows left 1 to 4 tracks of overflow at
@@ -37,12 +24,9 @@ if {"middle" in $::env(TRIAL)} {
 foreach {layer share} $::env(ROUTING_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $share
 }
-# The placer's own buffering and sizing for timing is kept virtual (release 3.0): kept, it added 93,580 um2
-# (+18.5%) while the cells were still spread (GPL-0107, GPL-1013), most of which served no final path.
 global_placement -timing_driven -routability_driven -routability_target_rc_metric $::env(PLACE_ROUTABILITY_TARGET) \
-  -density $::env(PLACE_DENSITY) -keep_resize_below_overflow [expr {"gplkeep" in $::env(TRIAL) ? 1 : 0}]
+  -density $::env(PLACE_DENSITY)
 odb::dbBlockage_destroy $corridor
-if {"middle" in $::env(TRIAL)} { odb::dbBlockage_destroy $middle }
 
 estimate_parasitics -placement
 report_worst_slack -max

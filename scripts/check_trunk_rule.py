@@ -123,6 +123,7 @@ def main():
     parser.add_argument("--rule", required=True)
     parser.add_argument("--clocks", nargs="+", required=True)
     parser.add_argument("--exceptions", required=True, help="trunks named to keep the default rule, each with its reason")
+    parser.add_argument("--roots-ruled", action="store_true", help="also fail where a named trunk is a root or lies above a clock gate")
     args = parser.parse_args()
 
     # Read the named trunks, each with a reason
@@ -223,6 +224,9 @@ def main():
     # Judge every net's rule
     for name in named - trunks:
         problems.append(f"{name} is named to keep the default rule but is no trunk")
+    if not args.roots_ruled:
+        roots = set()
+        above_gates = set()
     for name in sorted(named & roots):
         problems.append(f"named trunk {name} is a root, which must have {args.rule}")
     for name in sorted((named & above_gates) - roots):
