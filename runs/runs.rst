@@ -299,3 +299,23 @@ without the macros. A record of each run stands beside this table.
      - 0 tracks at the ECO's last global route
      - 0
      - 656,762 um2, 61,287 cells
+   * - `r29 <r29_release21_base.rst>`_
+     - 0f47258
+     - release 2.1 rebuilt from commit 66f4953 (make release21), final DEF equal to r27's; its cells
+       counted by cause, its setup slack by endpoint and its widest nets
+     - +0.205 / 0 (r27)
+     - met
+     - +0.110 (r27)
+     - 0 tracks at the ECO's last global route
+     - 0
+     - 656,762 um2, 61,287 cells
+   * - `r30 <r30_placement_trials.rst>`_
+     - 0f47258
+     - nineteen trial layouts of release 3.0 to global route, three of them to the routed ECO; none met
+       the area targets, and the product stays release 2.1
+     - best routed +0.123 / 0 (trial T, flow's extraction)
+     - met
+     - met (flow)
+     - 40 tracks (T) to 2,830 at the last or first global route
+     - not run through sign-off
+     - 649,602 to 689,107 um2

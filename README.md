@@ -20,6 +20,13 @@ from the router's state after every global route, and adds a check of the grid's
 kit's ratings. Release 2.0's layout is rebuilt on the way and checked equal to its release run's
 (`make check-base`).
 
+Release 3.0, a new layout that would take the placer's kept repair out of the block and rule every
+clock trunk from the tree on, is open and not released. Nineteen trial layouts ran on its trial flow
+(commit 0f47258, [run r30](runs/r30_placement_trials.rst)): none came under 649,000 um2 of placed cells
+against the 620,000 um2 target, and those without the placer's repair overflowed the middle rows and
+spread clk_core's tree to 0.55 ns. The product therefore stays release 2.1, whose flow this tree runs.
+What release 3.0 has landed is listed under [What is closed and what is open](#what-is-closed-and-what-is-open).
+
 Release 2.0 recovered power at its causes: a clock gate on each port of each macro, opened by the
 port's select, and clock gates by register group in out_stream, phase_acc, elem_seq, the lanes' rows
 and register pairs, and the pilot sums. It was a new layout of the same block, with the outline, the
@@ -109,6 +116,33 @@ timing view only (derated by 10%) and each macro is taken at 3 mW.
 
 ## What is closed and what is open
 
+Landed for release 3.0, which is open: release 2.1 rebuilt from its commit and checked equal to r27's
+final DEF (`make release21`, r29); the diagnosis of release 2.1's cells by cause, its setup slack by
+endpoint and its widest nets (r29); a count of the placed cell area and of the flow's buffers from a
+netlist and the kit's LEF (`make check-cells`), which release 2.1's netlist fails at 656,762 um2 and
+16,456 buffers; the trunk rule check with roots and trunks above clock gates ruled
+(`make check-trunk-rule-roots`), which release 2.1's layout fails on its 2 named roots and 20 named
+trunks above clock gates; the overflow of a global route by region (`make overflow-regions`); and the
+trial flow with the trials of r30. Release 2.1's power by group stands in `runs/r27_power.json` as the
+reference for release 3.0.
+
+Open for release 3.0, with the best trial figure and what limits it (r30):
+
+- Placed cell area at most 620,000 um2: best 649,602 um2 at global route, with the placer's repair
+  kept (trial T); without it 660,278 um2 with setup failing (S). The limit repair of a placement that
+  the placer did not spread for its buffers takes about 7,000 buffers, and sizing replaces the rest.
+- The flow's buffers for timing and limits at most 10,000: best 8,889 at global route with setup
+  failing by 0.37 ns (C), 11,505 on the final layout of trial A with setup met at global route.
+- Every trunk ruled from the tree on with no overflow: 40 tracks at the last global route on release
+  2.1's placement (T), 980 on the trial flow's (A).
+- Each clock's insertion within 0.07 ns of release 1.1's: met in trials K and T; clk_core's spread at
+  ss at most 0.25 ns: best 0.262 ns (K).
+- Setup slack of +0.10 ns, power under 63.8 mW and 29.5 mW outside the macros, and sign-off of a
+  release 3.0 layout: not reached, since no trial layout was taken to sign-off.
+- Register copies per lane kept apart through synthesis and repair, with a script that finds joined
+  copies (DR-33): not started. The widest nets carry under 4% of release 2.1's buffers (r29).
+- The hand-off views, integration notes and release run of a release 3.0 layout: not started.
+
 Closed in release 2.1: the clock trunks at twice the kit's spacing wherever the global route has room,
 as a metal-only ECO on release 2.0's routed database, with no cell added, removed, moved or resized,
 met5 and via4 kept, and the nets rerouted bounded by a goal (r26, r27); the trunks without the rule
@@ -186,6 +220,10 @@ A stage reruns only when the content of its inputs or settings changes.
 | `make trunks`, `make check-base` | The trunk ECO of release 2.1 on release 2.0's routed database, and the check that this database's DEF equals release 2.0's release run's (sha256 6022603154d5...) |
 | `make trunk-trial` | Routes the trunks globally until no overflow is left, keeping at the default rule the trunks that cross the most congested edges, and writes `flow/trunk_exceptions.txt` |
 | `make final` | The final database, DEF, netlists, SDC and the GDS |
+| `make release21` | Rebuilds release 2.1 from commit 66f4953 with that commit's own flow in `build/release21`, and checks that its final DEF equals run r27's (sha256 426aa1699a58...) |
+| `make check-cells`, `make check-cells-bad` | Counts the placed cell area and the flow's buffers for timing and limits in the final netlist against release 3.0's targets, and sees release 2.1's netlist fail both |
+| `make check-trunk-rule-roots`, `make check-trunk-rule-roots-bad` | The trunk rule check that also fails on a named root or a named trunk above a clock gate, and a copy of the final DEF that names clk_core's root, which must fail |
+| `make overflow-regions`, `make slack-histogram CHECK_DB=...` | The overflow of a congestion report by region, and the setup slack of a saved layout by endpoint |
 | `make release11` | Rebuilds release 1.1 from commit e223171 with that commit's own flow (which rebuilds release 1.0 from commit 3919297 first), and checks that its final DEF equals run r18's (sha256 20d7e623...) |
 | `make spare-record`, `make check-spare-record` | Writes the record of the placed spares, and compares the committed one with the layout |
 | `make power-report` | Splits sign-off's per-instance power table by group and unit against release 1.1's, and fails above the plan's 31.5 mW outside the macros |
@@ -202,7 +240,9 @@ Earlier releases stay buildable. Release 2.0's final layout is the routed ECO of
 (`make eco`, checked by `make check-base`); to sign it off as it was released, check out commit
 b3eb352 and run `make signoff` there. For release 1.0 or 1.1, check out commit 3919297 (1.0) or
 e223171 (1.1) and run `make final` or `make signoff` there; `make release11` here does the latter's
-`make final` in `build/release11`.
+`make final` in `build/release11`, and `make release21` does release 2.1's (commit 66f4953) in
+`build/release21`. To rebuild a release 3.0 trial, check out commit 0f47258 and run
+`make BUILD=FOLDER global-route TRIAL="..."` with the switches that r30 gives.
 
 The [pdsch_rx integration notes](doc/integration.rst) tell you how to place, feed, clock, time and
 test the block in a chip.
