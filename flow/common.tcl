@@ -346,3 +346,69 @@ proc scan_chains {} {
 }
 
 set_thread_count $::env(THREADS)
+
+# Nets of the clock trees, from each clock port through buffers, inverters and clock gates to the sinks, as
+# {nets trunks}: a trunk is a net that drives a buffer, an inverter or a clock gate's clock pin
+proc clock_tree_nets {} {
+  set block [ord::get_db_block]
+  set queue [lmap clock $::env(TRUNK_CLOCKS) {[$block findBTerm $clock] getNet}]
+  set nets {}
+  set trunks {}
+  set seen [dict create]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    lappend nets $net
+    set trunk 0
+    foreach iterm [input_iterms $net] {
+      set cell [$iterm getInst]
+      if {[repeater_kind $cell] ne ""} {
+        lappend queue [[lindex [repeater_pins $cell] 1] getNet]
+        set trunk 1
+      } elseif {[regexp {dlclkp_} [[$cell getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend queue [[$cell findITerm GCLK] getNet]
+        set trunk 1
+      }
+    }
+    if {$trunk} {
+      lappend trunks $net
+    }
+  }
+  list $nets $trunks
+}
+
+# The column channel between the estimate macros, from the lower macros' feet to the upper macros' heads
+proc est_column_channel {} {
+  set west_lower [[find_sram 0 est lo] getBBox]
+  set west_upper [[find_sram 0 est hi] getBBox]
+  set east_lower [[find_sram 1 est lo] getBBox]
+  list [$west_lower xMax] [$west_lower yMin] [$east_lower xMin] [$west_upper yMax]
+}
+
+# Give every trunk of the clock trees twice the kit's spacing at its width, and open the channel layers to the
+# trunks with a pin in the column channel; leaf nets keep the default rule. Returns the number of trunks.
+proc rule_trunks {label} {
+  set block [ord::get_db_block]
+  if {[$block findNonDefaultRule $::env(TRUNK_RULE)] eq "NULL"} {
+    create_ndr -name $::env(TRUNK_RULE) -spacing [list $::env(MIN_ROUTING_LAYER):$::env(MAX_ROUTING_LAYER) *2]
+  }
+  lassign [clock_tree_nets] clock_nets trunks
+  lassign [est_column_channel] x0 y0 x1 y1
+  set channel 0
+  foreach net $trunks {
+    assign_ndr -ndr $::env(TRUNK_RULE) -net [$net getName]
+    foreach iterm [$net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+        open_net_layers $net $::env(CHANNEL_TRUNK_LAYERS)
+        incr channel
+        break
+      }
+    }
+  }
+  puts "$label: [llength $clock_nets] clock nets, [llength $trunks] trunks with $::env(TRUNK_RULE), $channel of them may take $::env(CHANNEL_TRUNK_LAYERS) in the column channel"
+  llength $trunks
+}

@@ -93,12 +93,14 @@ CLOCK_ROOT_CELLS := sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_f
 SETUP_MARGIN := 0.05
 HOLD_MARGIN := 0.1
 
-# Clock check: spread of the register clock arrivals in each clock at each corner
-CLOCK_SKEW_LIMIT := 0.3
+# Clock check: spread of the register clock arrivals in each clock at each corner, 0.05 ns under the 0.3 ns
+# bar (release 3.0)
+CLOCK_SKEW_LIMIT := 0.25
 # and the mean register insertion of each clock at each corner, against release 1.1's as the clock check gave
 # it on the layout of run r18, since the chip balances its tree to that insertion
 CLOCK_INSERTION_REFERENCE := clk_core,func_slow 4.174 clk_core,func_fast 1.653 clk_fft,func_slow 2.190 clk_fft,func_fast 0.857
-CLOCK_INSERTION_LIMIT := 0.10
+# within 0.07 ns, so that 0.03 ns stay under the 0.10 ns bar (release 3.0, DR-34)
+CLOCK_INSERTION_LIMIT := 0.07
 
 # Routing
 MIN_CLOCK_ROUTING_LAYER := met3
@@ -119,22 +121,20 @@ SPARE_COLUMNS := 9
 SPARE_CELLS := nand2_1 2 nor2_1 2 inv_2 2 mux2_1 1 dfxtp_1 2
 SPARE_RECORD := signoff/spare_cells.txt
 
-# Clock trunk ECO (release 2.1): every trunk of the clock trees at twice the kit's spacing on the signal layers,
-# met2 opened to the trunks in the column channel between the estimate macros, and the trunks of
-# TRUNK_EXCEPTIONS kept at the default rule, each with its reason (make trunk-trial writes the list)
+# Clock trunks (release 3.0): from the tree's build on, every trunk of the clock trees at twice the kit's spacing
+# on the signal layers, met2 opened to the trunks in the column channel between the estimate macros; trunks of
+# TRUNK_EXCEPTIONS keep the default rule, each with its reason
 TRUNK_CLOCKS := clk_core clk_fft
 TRUNK_RULE := clock_trunk
 CHANNEL_TRUNK_LAYERS := met2-met4
 TRUNK_EXCEPTIONS := flow/trunk_exceptions.txt
-TRUNK_TRIAL_ROUTES := 10
 
-# Release 3.0's area targets, counted from the final netlist (make check-cells)
+# Area targets of release 3.0, counted from the final netlist (make check-cells)
 MAX_CELL_AREA := 620000
 MAX_FLOW_BUFFERS := 10000
 
-# Final stage: the last stage of the layout, release 2.1's trunk ECO on release 2.0's routed ECO (release 1.1
-# ended at its patch's last repair)
-FINAL_INPUT := 11_trunks
+# Final stage: the last stage of the layout, the routed ECO
+FINAL_INPUT := 10_eco
 
 # Hand-off views: a timing model and parasitics for each corner of sign-off, with its extraction rules, and the
 # cut resistances of the kit's nominal technology LEF, which sign-off takes at every corner

@@ -16,6 +16,9 @@ build_clock_trees $::env(CTS_MAX_SKEW) $::env(CTS_BUFFERS) $::env(CTS_ROOT_BUFFE
 
 report_cts -out_file $::env(PNR_DIR)/reports/7_cts_tree.rpt
 
+# Rule every trunk from the tree's build on (release 3.0)
+rule_trunks "tree built"
+
 # Count the port budgets from the tree's mean arrival
 set ::clock_tree_built 1
 read_mode_constraints
@@ -34,7 +37,8 @@ puts [format "tree built: register mean %.3f ns at ss, aim %.3f ns (reference %.
   $mean $aim $::env(CLOCK_ROOT_REFERENCE) $::env(CLOCK_ROUTED_RISE)]
 report_macro_clocks "root trimmed"
 
-# Repair setup and hold in both modes at both corners
+# Repair setup and hold in both modes at both corners, sizing before buffering
+repair_timing -setup -skip_pin_swap -skip_buffering -setup_margin $::env(SETUP_MARGIN)
 repair_timing -skip_pin_swap -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose

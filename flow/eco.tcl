@@ -24,6 +24,7 @@ foreach {clock reference} $::env(CLOCK_TRIM_REFERENCES) {
   puts [format "eco: %s register mean %.3f ns at ss on extracted wires, reference %.3f ns" $clock $routed_mean($clock) $reference]
   trim_clock_root $clock $reference $offset eco_root_$clock "eco"
 }
+rule_trunks "eco"
 detailed_placement
 global_route -end_incremental
 report_route_overflow "routed ECO, clock roots"

@@ -9,6 +9,9 @@ set_placement_padding -masters $::env(PADDED_CELLS) -left 1 -right 1
 # Keep clock trunks on the upper signal layers
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# Rule the trunks again, with the layers open to them in the column channel
+rule_trunks "global route"
+
 # Take capacity off the lower layers for the detailed router's pin access. The global placement stage sets
 # the same shares for its own routes (release 2.0), and they are set here again for the global routes.
 foreach {layer share} $::env(ROUTING_LAYER_ADJUSTMENTS) {
@@ -26,6 +29,7 @@ report_scene_slack "routed globally"
 # Repair limits and timing on the routed wires, and route the changes again
 global_route -start_incremental
 repair_design
+repair_timing -setup -skip_pin_swap -skip_buffering -setup_margin $::env(SETUP_MARGIN)
 repair_timing -skip_pin_swap -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(PNR_DIR)/reports/8_congestion_repaired.rpt

@@ -122,22 +122,39 @@ foreach lane {0 1} {
 }
 puts "place: $registers estimate read registers put by their read pins"
 
+# Keep a site free beside the tie cell and and2_0, whose poly cut layers break their spacing rule
+# (npc.2) beside some cells
+set_placement_padding -masters $::env(PADDED_CELLS) -left 1 -right 1
+
+# Take out the buffers that global placement kept, and legalize before any repair, so that limits and setup
+# are repaired on the cells' real places (release 3.0). Release 2.1 kept 15,208 of them (run r29). The command
+# removes buffers alone, so the placer's inverters stay (RSZ-0097 names some of them), and so do its sizes.
+set kept_buffers [lmap inst [get_cells -quiet rebuffer*] {get_full_name $inst}]
+if {[llength $kept_buffers] == 0} {
+  flow_error "place: global placement kept no buffers"
+}
+remove_buffers {*}$kept_buffers
+set left [llength [get_cells -quiet rebuffer*]]
+puts "place: [expr {[llength $kept_buffers] - $left}] of the [llength $kept_buffers] buffers and inverters of global placement removed, $left inverters left in place"
+detailed_placement
+estimate_parasitics -placement
+report_clock_slack legalized
+
 # Buffer the scan enable and the other long nets, and repair slew, load and fanout. scan_en and test_mode
 # hold a constant in every mode, so their case analysis is lifted here; else their trees are never timed,
 # and sign-off, which judges their slew, found eleven scan-enable pins at 0.66 ns on the routed layout.
 unset_case_analysis [get_ports {scan_en test_mode}]
-estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
-# Repair setup against the ideal clocks, resizing and buffering only, so that the logic keeps its form
+# Repair setup against the ideal clocks from the placed paths, sizing first, then buffering where sizing
+# leaves a miss, so that the logic keeps its form
 estimate_parasitics -placement
-report_clock_slack "before repair"
+report_clock_slack "limits repaired"
+repair_timing -setup -skip_pin_swap -skip_buffering
 repair_timing -setup -skip_pin_swap
 
-# Keep a site free beside the tie cell and and2_0, whose poly cut layers break their spacing rule
-# (npc.2) beside some cells
-set_placement_padding -masters $::env(PADDED_CELLS) -left 1 -right 1
+# Legalize the repaired cells
 detailed_placement
 optimize_mirroring
 check_placement -verbose

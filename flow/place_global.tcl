@@ -24,6 +24,10 @@ $corridor setMaxDensity $::env(EST_CORRIDOR_DENSITY)
 foreach {layer share} $::env(ROUTING_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $share
 }
+# The placer's timing-driven repair is kept while it places, so that it spreads the cells for the buffers
+# that the limits will need; placement then takes those buffers out and repairs on the legal placement
+# (release 3.0). Without them the placer packed the middle rows, whose global route overflowed by 1,163
+# tracks with the rule on every trunk (run r30).
 global_placement -timing_driven -routability_driven -routability_target_rc_metric $::env(PLACE_ROUTABILITY_TARGET) \
   -density $::env(PLACE_DENSITY)
 odb::dbBlockage_destroy $corridor
