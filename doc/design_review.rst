@@ -179,34 +179,36 @@ DR-29  low       The plan's grid fallback, met4 straps back at 27.14 um, brings 
                  pitch does not change.                                          worst element on r25's layout, a VDD via4 next to an
                                                                                  east feed point, carries 1.48 mA of its 2.49 mA, so
                                                                                  no element needed a cure.
-DR-30  high      Cutting buffers frees sites but no routing track. Release       Open. The rule was judged first, at the tree stage's  Trials A, G, K and T of
-                 2.1's global route overflowed with the rule on every trunk      first global route, by region                         r30; make overflow-regions
-                 below the notch and across the middle, where the clocks have    (scripts/overflow_regions.py). On release 2.1's
-                 met3 alone, and the trunks that must now take the rule without  placement it leaves 55 tracks (13 below the notch, 3
-                 exception cross those edges.                                    in the middle, none in the column channel, 38
-                                                                                 vertical in the west strip); on the trial placements
-                                                                                 without the placer's repair 1,163, 957 of them in
-                                                                                 the middle rows. No release 3.0 layout was closed.
-DR-31  medium    2.1's trunk rule check passes a named trunk that is a root, as  Fixed in the check: with --roots-ruled it also fails  make check-trunk-rule-roots
-                 2.1 named both, so a release could ship a root without the      where a named trunk is a root (the chain from a       and its bad input, which
-                 rule that its own target forbids.                               clock port through single repeaters) or lies on the   names clk_core's root (r30)
-                                                                                 way from a root to a clock gate. Release 2.1's
-                                                                                 layout fails it (2 roots, 20 trunks above gates).
-DR-32  medium    Limits repaired once, on the legal placement, leave the         Open with release 3.0's layout. The trial flow        Trials of r30, buffer count
-                 changes of the tree and the routes unrepaired, and a detoured   repairs limits and setup on the legal placement and   by scripts/count_cells.py
-                 net breaks the slew limit on extracted wires.                   again after the tree and at global route, sizing
-                                                                                 before buffering, and its count of buffers covers
-                                                                                 every stage.
+DR-30  high      Cutting buffers frees sites but no routing track. Release       The rule was judged first, at the tree stage's first  Trials A, G, K, T and U of
+                 2.1's global route overflowed with the rule on every trunk      global route, by region                               r30; make overflow-regions;
+                 below the notch and across the middle, where the clocks have    (scripts/overflow_regions.py): 1,163 tracks on        make check-overflow (open)
+                 met3 alone, and the trunks that must now take the rule without  placements without the placer's spreading, 957 of
+                 exception cross those edges.                                    them in the middle rows; 55 on release 2.1's
+                                                                                 placement. Release 3.0 lets the placer spread for
+                                                                                 its buffers and removes them after: 40 tracks (32
+                                                                                 below the notch, 8 in the middle, none in the column
+                                                                                 channel), 18 at the last route, none at the ECO's.
+                                                                                 The 18 stay open.
+DR-31  medium    2.1's trunk rule check passes a named trunk that is a root, as  The check also fails where a named trunk is a root    make check-trunk-rule and
+                 2.1 named both, so a release could ship a root without the      (the chain from a clock port through single           its bad input, which names
+                 rule that its own target forbids.                               repeaters) or lies on the way from a root to a clock  clk_core's root (r31)
+                                                                                 gate; release 2.1's layout fails it on 2 roots and
+                                                                                 20 such trunks. Release 3.0 names none of its 415
+                                                                                 trunks.
+DR-32  medium    Limits repaired once, on the legal placement, leave the         Limits and setup are repaired on the legal placement  Sign-off's electrical check
+                 changes of the tree and the routes unrepaired, and a detoured   and again after the tree, at global route and on      and make check-cells on
+                 net breaks the slew limit on extracted wires.                   extracted wires in the routed ECO, sizing before      r31's layout
+                                                                                 buffering; the count of buffers reads the final
+                                                                                 netlist, so every stage's buffers count.
 DR-33  medium    A register copied per bank or lane shares its inputs with its   Open, not started. The widest nets (done_parity 266   none yet
                  siblings, so a synthesis that merges equal registers joins the  buffers, two decode outputs 172 and 149) carry under
                  copies again and the repair rebuilds the buffer tree, while     4% of release 2.1's 16,456 buffers (r29), so no copy
                  function and equivalence still pass.                            was made, and the script that finds joined copies
                                                                                  was not written.
-DR-34  low       Insertion within 0.10 ns of r18 is the bar itself: a tree at    The trial flow's clock check takes 0.07 ns for        Clock check on trials A, K,
-                 +0.099 ns would pass with 1 ps of room.                         insertion and 0.25 ns for spread. With the placer's   Q and T of r30
-                                                                                 repair kept, insertion stayed within 0.07 ns (trials
-                                                                                 K, T); spread was 0.262 ns at best. The product's
-                                                                                 check keeps release 2.1's bars.
+DR-34  low       Insertion within 0.10 ns of r18 is the bar itself: a tree at    The clock check takes 0.07 ns for insertion and 0.25  make check-clocks and its
+                 +0.099 ns would pass with 1 ps of room.                         ns for spread. Release 3.0: insertion +0.026,         two bad inputs on r31's
+                                                                                 -0.017, -0.014 and -0.005 ns; clk_core spread 0.248   layout
+                                                                                 ns at ss.
 =====  ========  ==============================================================  ====================================================  ===========================
 
 The covering runs are part of the testbench, and you find their vectors,
@@ -220,5 +222,5 @@ patch run r15 and the release runs r16, r17 and r18. DR-22 to DR-24 are
 covered by the power baseline r19, the new base's runs r20 and the release
 runs of 2.0, r22 and r23, and the runs r24 and r25. DR-25 to DR-29 are covered
 by the trunk ECO's trials in r26 and the release run of 2.1, r27. DR-30 to DR-34
-are covered by release 2.1's rebuild (r29) and release 3.0's trials (r30); no
-release 3.0 layout has been closed, so DR-30, DR-32 and DR-33 stay open.
+are covered by release 2.1's rebuild (r29), release 3.0's trials (r30) and its
+release run (r31); DR-33 and the last 18 tracks of DR-30 stay open.

@@ -28,19 +28,15 @@ pdsch_rx_shift.sdc          Constraints of the scan shift mode, every number res
 pdsch_rx_scan_chains.txt    Order of the scan chains: chain, position from scan_in, flip-flop
 ==========================  ===============================================================
 
-Release 2.1 is a metal-only ECO of release 2.0: the clock trunks are routed
-again at twice the kit's spacing, and nothing else changes for the chip. The
-abstract is release 2.0's: the outline, the signal pins, their order, the
-supply pins and the obstructions are the same (sign-off's frozen check against
-release 2.0's routed database). The LEF written from the ECO's database equals
-release 2.0's but for the antenna figures of the clk_core pin, whose net inside
-now runs at the trunk rule: 18.02 um2 of met4 behind the pin (11.54 before) and
-a cumulative ratio of 22.0 (37.7 before) on the gate area of 0.852 um2. The cells, their places, the netlist and the scan chains
-are release 2.0's too. New are the GDS, the parasitics and the timing models,
-since the wires of 1,673 nets moved (the 334 ruled trunks among them), and the
-clock insertion, which rose by up to 0.08 ns (see Clocks). Release 2.0 kept the
-function of release 1.1 at every port in every cycle and its abstract, so a
-chip built for release 1.1 or 2.0 takes release 2.1 unchanged.
+Release 3.0 is a new layout of release 2.1's RTL. The outline, the signal pins,
+their order and the supply pins are release 2.1's, which are release 1.1's
+(sign-off's frozen check against release 2.1's final DEF, rebuilt from its
+commit), and the function is release 2.1's at every port in every cycle. The
+cells, their places, the scan chains, the GDS, the parasitics, the timing
+models and the clock insertion are new, so take every view of this release
+together. The LEF's antenna figures follow the new nets behind the pins; the
+read-back compares the LEF with the final DEF (254 pins, no mismatch, run
+r31).
 
 Outline and placement
 =====================
@@ -78,7 +74,7 @@ West                met3    clk_core, rst_core_n, test_mode, scan_en, scan_in[7:
 
 Each signal pin is 0.28 by 2.0 um (met2) or 2.0 by 0.30 um (met3) at the
 edge. ``make views-check`` compares every pin of the LEF with the final DEF
-(run r27).
+(run r31).
 
 Power
 =====
@@ -101,15 +97,13 @@ Notch, west face            x = 1,153.02 um, y = 889.44 to     32        33
 ==========================  =================================  ========  ========
 
 The static IR drop inside the block, fed at these pins only, is at most
-3.28 mV (0.18%) on either rail at 63.8 mW, against 3% (run r27). The met4
+3.18 mV (0.18%) on either rail at 63.6 mW, against 3% (run r31). The met4
 straps inside stand 54.28 um apart since release 2.0 (27.14 um before). Every
 wire segment and via of the grid carries at most 59% of the DC average rating
 of its layer in the kit's technology LEF, taken as given at a junction
 temperature of 90 C: the worst is the single via4 cut where a met5 strap
 drops onto an accumulator macro's met4 ring next to the east feed points
-(1.48 mA against 2.49 mA), and the next are the met5 strap ends there
-(1.57 mA against 16.3 mA) and that macro's ring (1.61 mA against 11.8 mA;
-run r27, ``make check-grid-current``). The feed points of that analysis are
+(1.47 mA against 2.49 mA; run r31, ``make check-grid-current``). The feed points of that analysis are
 listed in the sign-off configuration (``signoff/pdsch_rx.toml``, section
 power). The drop of your own grid up to these pins adds to the block's, so the
 two together must stay within your chip's budget. The power, the drop and the
@@ -135,34 +129,31 @@ selected. In shift mode scan_en opens every gate, and both clocks run at
 registers, with the chip's clock driven by a sky130_fd_sc_hd__buf_4.
 
 ========  ============  ===============================  ===================  ===================  ===================
-Clock     Corner        Registers, min / mean / max      Mean in release 2.0  Mean in release 1.1  SRAM clock pins
+Clock     Corner        Registers, min / mean / max      Mean in release 2.1  Mean in release 1.1  SRAM clock pins
 ========  ============  ===============================  ===================  ===================  ===================
-clk_core  ss_100C_1v60  4.153 / 4.255 / 4.453 ns         4.183 ns             4.174 ns             4.034 to 4.497 ns
-clk_core  ff_n40C_1v95  1.630 / 1.683 / 1.762 ns         1.653 ns             1.653 ns             1.555 to 1.746 ns
-clk_fft   ss_100C_1v60  2.147 / 2.171 / 2.221 ns         2.149 ns             2.190 ns             none
-clk_fft   ff_n40C_1v95  0.837 / 0.851 / 0.878 ns         0.842 ns             0.857 ns             none
+clk_core  ss_100C_1v60  4.085 / 4.200 / 4.332 ns         4.255 ns             4.174 ns             4.065 to 4.303 ns
+clk_core  ff_n40C_1v95  1.559 / 1.636 / 1.691 ns         1.683 ns             1.653 ns             1.569 to 1.672 ns
+clk_fft   ss_100C_1v60  2.113 / 2.176 / 2.262 ns         2.171 ns             2.190 ns             none
+clk_fft   ff_n40C_1v95  0.824 / 0.852 / 0.899 ns         0.851 ns             0.857 ns             none
 ========  ============  ===============================  ===================  ===================  ===================
 
-These are the block's own clock check on the routed layout (run r27); it
+These are the block's own clock check on the routed layout (run r31); it
 leaves the 48 spare flip-flops out, which start and end no path. The
-registers of clk_core lie within 0.299 ns of each other at ss and 0.132 ns at
-ff, and those of clk_fft within 0.073 ns and 0.040 ns. Each mean lies within
-0.10 ns of release 1.1's (clk_core +0.081 ns at ss, the largest), so a chip
-whose tree was balanced to release 1.1's or 2.0's insertion keeps its port
-budgets; if you balance to the block's clock pin anew, take these figures.
+registers of clk_core lie within 0.248 ns of each other at ss and 0.132 ns at
+ff, and those of clk_fft within 0.149 ns and 0.075 ns. Each mean lies within
+0.07 ns of release 1.1's (clk_core +0.026 ns at ss, the largest), so a chip
+whose tree was balanced to release 1.1's, 2.0's or 2.1's insertion keeps its
+port budgets; if you balance to the block's clock pin anew, take these
+figures.
 
-Since release 2.1 the clock trunks route at twice the kit's spacing at the
-kit's width on met1 to met4 (rule ``clock_trunk`` in the DEF: 0.28 um on met1
-and met2, 0.6 um on met3 and met4). A trunk is a clock net driven by a clock
-port, a tree buffer or inverter, or a clock gate that itself drives a tree
-buffer, inverter or clock gate; the nets to registers and macros keep the
-default rule. Of the 458 trunks, 334 carry the rule. The other 124 keep the
-default rule because with it the global route overflowed where they run;
-``flow/trunk_exceptions.txt`` names each with its reason, and among them are
-both roots (``clknet_0_clk_core`` and ``clknet_0_clk_fft``) and 25 more nets of
-the upper levels of clk_core's tree. Near pins, 626 um of ruled wire keeps only
-the default spacing. Sign-off has no crosstalk check, so if your flow analyses
-noise, include the block's clock trunks, those 124 first.
+Every clock trunk routes at twice the kit's spacing at the kit's width on
+met1 to met4 (rule ``clock_trunk`` in the DEF: 0.28 um on met1 and met2, 0.6
+um on met3 and met4), from the tree's build on. A trunk is a clock net driven
+by a clock port, a tree buffer or inverter, or a clock gate that itself
+drives a tree buffer, inverter or clock gate; the nets to registers and
+macros keep the default rule. All 415 trunks carry the rule, the roots among
+them. Sign-off has no crosstalk check, so if your flow analyses noise,
+include the block's clock trunks.
 
 The port budgets below count from the mean arrival of the clock at the
 block's registers, not from the clock port. The register outside the block
@@ -205,7 +196,7 @@ own variation adds up to 0.41 ns (dm_ready) to the setup at ss and up to
 0.20 ns on fft_data (run r12), so leave that margin at the ports or time
 the block flat with its netlist and SPEF. ``make views-check`` times each port path of each
 model against the flat netlist at the same corner, both without on-chip
-variation, and every arc agrees within 10 ps (6.7 ps at most, run r27). The reset and scan
+variation, and every arc agrees within 10 ps (6.5 ps at most, run r31). The reset and scan
 ports are bound by path delays, which a model arc cannot carry, and are not
 in the models' comparison. The hand-off SDCs carry those bounds.
 
@@ -236,8 +227,8 @@ Scan
 ====
 
 Full scan uses mux-D flops in eight chains, stitched by location. No chain
-crosses a clock domain, so no lockup latch is needed. Release 2.0 is placed
-anew, so the lengths and the order of every chain differ from release 1.1's.
+crosses a clock domain, so no lockup latch is needed. Release 3.0 is placed
+anew, so the lengths and the order of every chain differ from release 2.1's.
 ``make views`` writes the order of every chain
 (``pdsch_rx_scan_chains.txt``: chain, position from scan_in, flip-flop).
 Regenerate your patterns from it.
@@ -245,7 +236,7 @@ Regenerate your patterns from it.
 =======  ===============  =================  ========
 Chain    Ports            Clock              Flops
 =======  ===============  =================  ========
-0 to 5   scan_in[0..5],   clk_core           1,257 to 1,264
+0 to 5   scan_in[0..5],   clk_core           1,260 to 1,261
          scan_out[0..5]
 6 and 7  scan_in[6..7],   clk_fft            654 and 653
          scan_out[6..7]
@@ -255,7 +246,7 @@ For shift, drive test_mode and scan_en high and hold both resets inactive.
 With test_mode high every reset comes straight from its port, and scan_en
 opens every clock gate. Both clocks shift at 20 MHz. In the functional mode
 keep test_mode and scan_en low. The longest chain sets the shift time, and a
-flush of every chain through the routed netlist passes (run r27).
+flush of every chain through the routed netlist passes (run r31).
 
 Spare cells
 ===========
@@ -308,8 +299,8 @@ Latency and throughput
 =====================================================  =====  =====  ===
 Figure                                                 Limit  Value  Run
 =====================================================  =====  =====  ===
-Latency from FIFO read to accumulator write (cycles)   12     12     r27
-Cycles per subframe at two lanes                       560    518    r27
+Latency from FIFO read to accumulator write (cycles)   12     12     r31
+Cycles per subframe at two lanes                       560    518    r31
 =====================================================  =====  =====  ===
 
 Both come from the testbench's sustained workload run, measured at the ports

@@ -311,11 +311,22 @@ without the macros. A record of each run stands beside this table.
      - 656,762 um2, 61,287 cells
    * - `r30 <r30_placement_trials.rst>`_
      - 0f47258
-     - nineteen trial layouts of release 3.0 to global route, three of them to the routed ECO; none met
-       the area targets, and the product stays release 2.1
-     - best routed +0.123 / 0 (trial T, flow's extraction)
+     - twenty-one trial layouts of release 3.0 to global route, four of them to the routed ECO; none met
+       the area targets, and trial U became release 3.0
+     - best routed +0.207 / 0 (trial U, flow's extraction)
      - met
      - met (flow)
-     - 40 tracks (T) to 2,830 at the last or first global route
+     - 18 tracks (U) to 2,830 at the last or first global route
      - not run through sign-off
-     - 649,602 to 689,107 um2
+     - 648,429 to 689,107 um2
+   * - `r31 <r31_release.rst>`_
+     - 9b05747
+     - release 3.0: make signoff with --record from a clean clone with an empty build folder and HOME and
+       the locked limits beside it, SIGNOFF OPEN (29 passed, the area goal open), every own check passed
+       and failed on its bad input but the three listed open, 58 minutes; continuous integration passed
+     - +0.219 / 0
+     - met
+     - +0.132
+     - 18 tracks at the stage's last global route, 0 at the ECO's
+     - 0
+     - 654,823 um2, 59,303 cells

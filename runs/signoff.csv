@@ -1,16 +1,16 @@
 name,figure,value
 pdsch_rx,bench_latency_cycles,12
 pdsch_rx,bench_subframe_cycles,518
-pdsch_rx,cell_area_um2,656762
+pdsch_rx,cell_area_um2,654823
 pdsch_rx,core_area_um2,4.04299e+06
 pdsch_rx,die_area_um2,4.08592e+06
-pdsch_rx,excepted_endpoints,1118
+pdsch_rx,excepted_endpoints,1110
 pdsch_rx,exceptions,24
-pdsch_rx,hold_slack_ns,0.110438
+pdsch_rx,hold_slack_ns,0.13196
 pdsch_rx,max_delays_ns,28.776
 pdsch_rx,period_ns,12.5
-pdsch_rx,power_mw,63.8265
-pdsch_rx,setup_slack_ns,0.204659
+pdsch_rx,power_mw,63.5558
+pdsch_rx,setup_slack_ns,0.218698
 pdsch_rx,synth_cells,41739
-pdsch_rx,timed_endpoints,37804
-pdsch_rx,wire_length_um,2.62367e+06
+pdsch_rx,timed_endpoints,37800
+pdsch_rx,wire_length_um,2.63532e+06
