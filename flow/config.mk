@@ -92,6 +92,10 @@ CLOCK_TRIM_REFERENCES = clk_core $(word 2,$(CLOCK_INSERTION_REFERENCE)) clk_fft 
 CLOCK_ROOT_CELLS := sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 SETUP_MARGIN := 0.05
 HOLD_MARGIN := 0.1
+# The routed ECO repairs hold to a smaller margin on wires extracted with sign-off's rules, where the flow's hold
+# at ff came within 5 ps of sign-off's (r31: +0.137 against +0.132 ns). With 0.1 ns it added 1,446 hold buffers
+# (r31, 10_eco.log); with 0.05 ns it added none, for 5,700 um2 less, and hold at ff stayed at +0.084 ns (r32).
+ECO_HOLD_MARGIN := 0.05
 
 # Clock check: spread of the register clock arrivals in each clock at each corner, 0.05 ns under the 0.3 ns
 # bar (release 3.0)

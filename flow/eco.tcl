@@ -47,10 +47,10 @@ global_route -end_incremental
 report_route_overflow "routed ECO, before detailed routing"
 route_detail
 
-# Repair limits and timing on wires extracted with the slow rules that sign-off uses. The flow's own rules
-# read up to a quarter less capacitance than these. Its routes cure antennas with bridges, and diodes
-# follow, as in routing.
-repair_routed $::env(EXTRACTION_RULES) $::env(SETUP_MARGIN) $::env(HOLD_MARGIN) $::env(ECO_SLEW_MARGIN)
+# Repair limits and timing on wires extracted with the slow rules that sign-off uses, and hold to a margin
+# of its own (ECO_HOLD_MARGIN). The flow's own rules read up to a quarter less capacitance than these. Its
+# routes cure antennas with bridges, and diodes follow, as in routing.
+repair_routed $::env(EXTRACTION_RULES) $::env(SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) $::env(ECO_SLEW_MARGIN)
 report_route_overflow "routed ECO, repaired"
 cure_antennas eco
 
