@@ -48,6 +48,13 @@ proc open_net_layers {net layers} {
   set_net_routing -layers $layers [get_nets [string map {[ \\[ ] \\]} [$net getName]]]
 }
 
+# Repair setup on the failing paths alone, a few cells at a time and each change timed, where laypnr's full
+# repair would size the whole design for a few failing ends (RSZ-9969); it closes near misses and leaves
+# large ones as they are (run r32)
+proc repair_failing_setup {margin} {
+  repair_timing -setup -skip_pin_swap -few_cells -setup_margin $margin
+}
+
 # Give setup slack beyond the target to area and power, in placement and in setup repair
 proc spend_slack_for_area {} {
   set_opt_config -spend_slack 1
