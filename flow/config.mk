@@ -96,6 +96,17 @@ HOLD_MARGIN := 0.1
 # at ff came within 5 ps of sign-off's (r31: +0.137 against +0.132 ns). With 0.1 ns it added 1,446 hold buffers
 # (r31, 10_eco.log); with 0.05 ns it added none, for 5,700 um2 less, and hold at ff stayed at +0.084 ns (r32).
 ECO_HOLD_MARGIN := 0.05
+# Global route gives back area where setup has more than AREA_RECOVERY_MARGIN, with an output slew under
+# AREA_RECOVERY_SLEW, then sizes up the paths under FAILING_PATH_MARGIN (flow/repair.tcl). The smaller cells
+# lose more on extracted wires: setup fell from +0.245 ns at global route to +0.077 ns after the ECO in trial
+# X15 of r34, against +0.239 to +0.207 ns on r33's flow, so the routed ECO repairs setup to ECO_SETUP_MARGIN,
+# which keeps sign-off's slack over the target of +0.10 ns. The ECO first evens out each clock's routed tree
+# to the spread of CLOCK_EVEN_TARGETS at ss.
+AREA_RECOVERY_MARGIN := 0.3
+AREA_RECOVERY_SLEW := 0.40
+FAILING_PATH_MARGIN := 0.25
+ECO_SETUP_MARGIN := 0.15
+CLOCK_EVEN_TARGETS := clk_core 0.21 clk_fft 0.20
 
 # Clock check: spread of the register clock arrivals in each clock at each corner, 0.05 ns under the 0.3 ns
 # bar (release 3.0)

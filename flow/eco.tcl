@@ -14,6 +14,15 @@ remove_fillers
 # the root is judged by the change that it brings on placement estimates. The router takes up the cells and
 # the nets that they change, and the port budgets follow the trimmed tree.
 extract_for_timing $::env(EXTRACTION_RULES)
+
+# Even out each clock's routed tree first, resizing tree cells above its earliest and latest registers on the
+# extracted wires: routing spread the tree by 0.06 to 0.11 ns over the global route's estimate, and took
+# clk_core past the 0.25 ns bar on three trial layouts of r32 (0.262 to 0.264 ns) and one of r34 (0.259 ns). The root trim below then
+# counts the mean of the evened tree.
+source $flow_dir/repair.tcl
+foreach {clock target} $::env(CLOCK_EVEN_TARGETS) {
+  even_clock_tree $clock func_slow $target 20 "eco"
+}
 foreach {clock reference} $::env(CLOCK_TRIM_REFERENCES) {
   set routed_mean($clock) [mean_clock_arrival $clock func_slow]
 }
@@ -47,10 +56,10 @@ global_route -end_incremental
 report_route_overflow "routed ECO, before detailed routing"
 route_detail
 
-# Repair limits and timing on wires extracted with the slow rules that sign-off uses, and hold to a margin
-# of its own (ECO_HOLD_MARGIN). The flow's own rules read up to a quarter less capacitance than these. Its
+# Repair limits and timing on wires extracted with the slow rules that sign-off uses, setup and hold to
+# margins of their own (ECO_SETUP_MARGIN, ECO_HOLD_MARGIN). The flow's own rules read up to a quarter less capacitance than these. Its
 # routes cure antennas with bridges, and diodes follow, as in routing.
-repair_routed $::env(EXTRACTION_RULES) $::env(SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) $::env(ECO_SLEW_MARGIN)
+repair_routed $::env(EXTRACTION_RULES) $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) $::env(ECO_SLEW_MARGIN)
 report_route_overflow "routed ECO, repaired"
 cure_antennas eco
 

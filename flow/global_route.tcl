@@ -31,6 +31,17 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -skip_pin_swap -skip_buffering -setup_margin $::env(SETUP_MARGIN)
 repair_timing -skip_pin_swap -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)
+
+# Give back area where setup has room, size up what then fails, and repair the limits again. The layout
+# tool's repairs size the whole design whenever one end fails (RSZ-9969): in r31 placement's resized 12,277
+# cells for 88 failing ends and this stage's 5,616 for 11, while 15,452 of 18,493 ends kept over 4 ns of
+# slack (r29). The trials of r34 gave back about 37,000 um2 here.
+source $flow_dir/repair.tcl
+recover_area $::env(AREA_RECOVERY_MARGIN) $::env(AREA_RECOVERY_SLEW) 4 global_routing
+size_failing_paths $::env(FAILING_PATH_MARGIN) 20 global_routing
+repair_failing_setup $::env(SETUP_MARGIN)
+repair_design
+report_scene_slack "area recovered"
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(PNR_DIR)/reports/8_congestion_repaired.rpt
 report_route_overflow "global route, repaired"
