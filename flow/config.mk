@@ -107,6 +107,8 @@ AREA_RECOVERY_SLEW := 0.40
 FAILING_PATH_MARGIN := 0.25
 ECO_SETUP_MARGIN := 0.15
 CLOCK_EVEN_TARGETS := clk_core 0.21 clk_fft 0.20
+# Least size of a buffer behind a tie cell, whose slew the flow's timing does not read (flow/repair.tcl)
+TIE_BUFFER_CELL := sky130_fd_sc_hd__buf_4
 
 # Clock check: spread of the register clock arrivals in each clock at each corner, 0.05 ns under the 0.3 ns
 # bar (release 3.0)

@@ -51,6 +51,7 @@ foreach mode {func shift} {
 estimate_parasitics -placement
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
 read_mode_constraints
+size_tie_buffers $::env(TIE_BUFFER_CELL) "eco"
 detailed_placement
 global_route -end_incremental
 report_route_overflow "routed ECO, before detailed routing"

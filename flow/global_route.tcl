@@ -41,6 +41,7 @@ recover_area $::env(AREA_RECOVERY_MARGIN) $::env(AREA_RECOVERY_SLEW) 4 global_ro
 size_failing_paths $::env(FAILING_PATH_MARGIN) 20 global_routing
 repair_failing_setup $::env(SETUP_MARGIN)
 repair_design
+size_tie_buffers $::env(TIE_BUFFER_CELL) "global route"
 report_scene_slack "area recovered"
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(PNR_DIR)/reports/8_congestion_repaired.rpt

@@ -1,4 +1,4 @@
-# Repairs of the flow's own, on top of the layout tool's (release 3.0, runs r32, r34 and r35): area given back
+# Repairs of the flow's own, on top of the layout tool's (release 3.0, runs r32, r34, r35 and r36): area given back
 # where setup has room, the paths that still fail sized up one cell at a time, and the clock trees evened out
 # on extracted wires. Each judges its changes by the timing in memory and takes back a change that breaks a
 # limit or the margin. The procedures use OpenROAD's timing and database commands alone.
@@ -315,4 +315,30 @@ proc even_clock_tree {clock scene target max_changes title} {
   }
   puts [format "%s: %s register spread %.3f ns at %s after %d changes" $title $clock $spread $scene $changes]
   return $spread
+}
+
+# Give every buffer that a tie cell drives at least the given size. The flow's timing holds a tie cell's net
+# constant and reads no slew on it or behind a buffer on it, while sign-off does: in run r35 a clkbuf_2 that
+# the limit repair had put behind a tie cell drove four register inputs across the die at 0.646 ns.
+proc size_tie_buffers {master_name title} {
+  set block [ord::get_db_block]
+  set target [[ord::get_db] findMaster $master_name]
+  if {$target eq "NULL"} {
+    flow_error "$title: no cell $master_name"
+  }
+  set sized 0
+  set seen 0
+  foreach inst [$block getInsts] {
+    if {[repeater_kind $inst] ne "buf" || [$inst isDoNotTouch]} continue
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
+    set driver [output_iterm [$input getNet]]
+    if {$driver eq "" || ![string match *__conb_* [[[$driver getInst] getMaster] getName]]} continue
+    incr seen
+    if {[master_area [$inst getMaster]] < [master_area $target]} {
+      $inst swapMaster $target
+      incr sized
+    }
+  }
+  puts "$title: $seen buffers behind tie cells, $sized of them sized up to $master_name"
 }
