@@ -31,7 +31,7 @@ estimate_parasitics -placement
 foreach {clock reference} $::env(CLOCK_TRIM_REFERENCES) {
   set offset [expr {$routed_mean($clock) - [mean_clock_arrival $clock func_slow]}]
   puts [format "eco: %s register mean %.3f ns at ss on extracted wires, reference %.3f ns" $clock $routed_mean($clock) $reference]
-  trim_clock_root $clock $reference $offset eco_root_$clock "eco"
+  trim_clock_root $clock $reference $offset eco_root_$clock "eco" 1
 }
 rule_trunks "eco"
 detailed_placement

@@ -43,7 +43,11 @@ repair_failing_setup $::env(SETUP_MARGIN)
 repair_design
 size_tie_buffers $::env(TIE_BUFFER_CELL) "global route"
 report_scene_slack "area recovered"
+# Legalize, then anneal the placement for wire length, timing and room for routes: the last route before
+# detailed routing left 13 tracks on horizontal edges under the notch's south edge (r34, r36), and the
+# annealing took them to 4 (trial X25 of r37)
 detailed_placement
+improve_placement_holding {scan_en test_mode} "global route"
 global_route -end_incremental -congestion_report_file $::env(PNR_DIR)/reports/8_congestion_repaired.rpt
 report_route_overflow "global route, repaired"
 estimate_parasitics -global_routing
@@ -54,8 +58,19 @@ report_scene_slack "repaired"
 global_route -start_incremental
 repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin $::env(ANTENNA_RATIO_MARGIN) -diode_only
 detailed_placement
-# The route that detailed routing takes up, which the overflow check judges
+improve_placement_holding {scan_en test_mode} "global route"
+# The route that detailed routing takes up, which the overflow check judges. While it overflows, anneal the
+# placement again and route what moved, three rounds at most (trials X26 and X27 of r37: 2 tracks after the
+# diodes, none after the third round).
 global_route -end_incremental
+for {set round 1} {$round <= 3} {incr round} {
+  lassign [route_overflow] tracks edges
+  if {$tracks == 0} break
+  report_route_overflow "global route, annealing round $round"
+  global_route -start_incremental
+  improve_placement_holding {scan_en test_mode} "global route"
+  global_route -end_incremental
+}
 report_route_overflow "global route, before detailed routing"
 check_antennas -report_file $::env(PNR_DIR)/reports/8_antenna.rpt
 check_placement -verbose

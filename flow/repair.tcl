@@ -101,7 +101,8 @@ proc size_failing_paths {margin passes parasitics} {
 # Give back area where setup has room: in rounds, every cell with more than the margin and half a nanosecond
 # of setup slack through its output takes its next smaller size; a cell whose output then has less slack
 # than the margin or a slew over slew_limit, or that drives a net over its slew or capacitance limit, takes
-# its size back. Tree cells, clock gates, hold cells, ties, diodes and the held spares keep theirs.
+# its size back. Tree cells, clock gates, hold cells, ties, diodes, the held spares and cells without a
+# finite slack keep theirs.
 proc recover_area {margin slew_limit rounds parasitics} {
   set block [ord::get_db_block]
   set sizes [cell_sizes]
@@ -131,8 +132,10 @@ proc recover_area {margin slew_limit rounds parasitics} {
       if {$out eq ""} continue
       set pin [get_pins -quiet [$inst getName]/[[$out getMTerm] getName]]
       if {$pin eq ""} continue
+      # A cell whose output holds a constant or is not timed has no slack to judge it by (the scan enable and
+      # test mode trees, tie nets): it keeps its size, since sign-off times their slew (r37)
       set slack [get_property $pin slack_max]
-      if {$slack eq "" || $slack < $margin + 0.5} continue
+      if {![string is double -strict $slack] || $slack > 1e6 || $slack < $margin + 0.5} continue
       lappend changed [list $inst $master $smaller $pin]
     }
     foreach entry $changed {
@@ -341,4 +344,64 @@ proc size_tie_buffers {master_name title} {
     }
   }
   puts "$title: $seen buffers behind tie cells, $sized of them sized up to $master_name"
+}
+
+# The repeaters of the trees that hold a constant in every mode (from the given ports, through buffers and
+# inverters) and the tie cells with the buffers behind them. The flow's timing reads no slew on these nets,
+# so steps that move cells for timing and wire length leave them where they stand: in r37 the placer's
+# annealing stretched a scan enable net to 0.576 ns at sign-off.
+proc constant_net_cells {ports} {
+  set block [ord::get_db_block]
+  set cells [dict create]
+  set nets {}
+  foreach port $ports {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL"} {
+      flow_error "constant_net_cells: no port $port"
+    }
+    lappend nets [$bterm getNet]
+  }
+  foreach inst [$block getInsts] {
+    if {[string match *__conb_* [[$inst getMaster] getName]]} {
+      dict set cells [$inst getName] $inst
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend nets [$iterm getNet]
+        }
+      }
+    }
+  }
+  set seen [dict create]
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [input_iterms $net] {
+      set inst [$iterm getInst]
+      if {[repeater_kind $inst] eq ""} continue
+      dict set cells [$inst getName] $inst
+      set output [[lindex [repeater_pins $inst] 1] getNet]
+      if {$output ne "NULL"} {
+        lappend nets $output
+      }
+    }
+  }
+  return [dict values $cells]
+}
+
+# Anneal the placement with the cells on constant nets held where they stand
+proc improve_placement_holding {ports title} {
+  set held {}
+  foreach inst [constant_net_cells $ports] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  puts "$title: [llength $held] cells on constant nets held in place"
+  improve_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
 }

@@ -161,7 +161,11 @@ proc remove_root_cell {clock cell} {
 # candidate of CLOCK_ROOT_CELLS between the port and the tree and keeps the one that brings the mean nearest
 # the aim, until none brings it nearer by 5 ps. Trials are timed on placement estimates; offset is added to
 # each, so that a routed tree is judged by its extracted mean. Returns the mean reached, offset included.
-proc trim_clock_root {clock aim offset prefix title} {
+# With resize, the cells of the root chain (from the port through single buffers) then take, one at a time,
+# the size of CLOCK_ROOT_CELLS that brings the mean nearest the aim, where that gains 2 ps or more: a cell
+# added at the root moves the mean by 0.1 ns or more, and in r37 the routed ECO's cell took clk_core from
+# -0.094 to +0.071 ns of release 1.1's, over the 0.07 ns limit of the clock check.
+proc trim_clock_root {clock aim offset prefix title {resize 0}} {
   estimate_parasitics -placement
   set mean [expr {[mean_clock_arrival $clock func_slow] + $offset}]
   set round 0
@@ -187,5 +191,50 @@ proc trim_clock_root {clock aim offset prefix title} {
     incr round
   }
   puts [format "%s: %d cells added at the %s root; register mean %.3f ns at ss, aim %.3f ns" $title $round $clock $mean $aim]
+  if {$resize} {
+    set mean [size_clock_root $clock $aim $offset $mean $title]
+  }
+  return $mean
+}
+
+# The buffers at a clock's root: from the port, each buffer that is its net's only load
+proc clock_root_chain {clock} {
+  set chain {}
+  lassign [clock_port_loads $clock] net loads
+  while {[llength $loads] == 1} {
+    set inst [[lindex $loads 0] getInst]
+    if {[repeater_kind $inst] ne "buf"} break
+    lappend chain $inst
+    set net [[lindex [repeater_pins $inst] 1] getNet]
+    set loads [input_iterms $net]
+  }
+  return $chain
+}
+
+proc size_clock_root {clock aim offset mean title} {
+  set db [ord::get_db]
+  foreach inst [clock_root_chain $clock] {
+    set old [$inst getMaster]
+    set best $old
+    set best_gap [expr {abs($aim - $mean) - 0.002}]
+    foreach name $::env(CLOCK_ROOT_CELLS) {
+      set master [$db findMaster $name]
+      if {$master eq $old} continue
+      $inst swapMaster $master
+      estimate_parasitics -placement
+      set trial [expr {[mean_clock_arrival $clock func_slow] + $offset}]
+      if {abs($aim - $trial) < $best_gap} {
+        set best $master
+        set best_gap [expr {abs($aim - $trial)}]
+      }
+    }
+    $inst swapMaster $best
+    estimate_parasitics -placement
+    set mean [expr {[mean_clock_arrival $clock func_slow] + $offset}]
+    if {$best ne $old} {
+      puts [format "%s: %s at the %s root from %s to %s, register mean %.3f ns at ss against the aim %.3f ns" \
+        $title [$inst getName] $clock [$old getName] [$best getName] $mean $aim]
+    }
+  }
   return $mean
 }
