@@ -211,6 +211,15 @@ proc clock_register_latencies {pins clock scene edge} {
   return $latency
 }
 
+# The worst clock slew at the given register clock pins, in ns, over the scenes
+proc clock_pin_slew {pins} {
+  set worst 0.0
+  foreach pin $pins {
+    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  return $worst
+}
+
 proc latency_spread {latency} {
   set values [dict values $latency]
   expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}
@@ -252,7 +261,9 @@ proc clock_ancestors {pin_name} {
 # Even out a clock's register arrivals at one scene by resizing cells of its tree: a buffer, inverter or clock
 # gate above the earliest registers takes its next smaller size, which makes them later, or one above the
 # latest its next larger size, the nearest to the registers first. A change is kept only where it narrows the
-# spread over all the clock's registers, and the loop ends at the target, after max_changes or where no
+# spread over all the clock's registers and leaves no register clock pin with a slower edge than the tree's
+# worst before the changes (in r37 smaller leaves gave 47 pins 175 ps at tt, against sign-off's 150 ps), and
+# the loop ends at the target, after max_changes or where no
 # change narrows it. Routing spreads the tree by 0.06 to 0.11 ns over the estimate of global route, gated
 # branches as a whole (r32); on extracted wires a resized cell changes its own delay and its load on the net
 # above, so the change holds once the router takes up the new cells. Registers, macros and the recorded spare
@@ -284,7 +295,8 @@ proc even_clock_tree {clock scene target max_changes title} {
   }
   set latency [clock_register_latencies $pins $clock $scene $edge]
   set spread [latency_spread $latency]
-  puts [format "%s: %s at %s, register spread %.3f ns" $title $clock $scene $spread]
+  set slew_bound [clock_pin_slew $pins]
+  puts [format "%s: %s at %s, register spread %.3f ns, worst clock slew %.3f ns" $title $clock $scene $spread $slew_bound]
   set changes 0
   set tried [dict create]
   while {$spread > $target && $changes < $max_changes} {
@@ -302,7 +314,7 @@ proc even_clock_tree {clock scene target max_changes title} {
         $inst swapMaster $new
         set trial [clock_register_latencies $pins $clock $scene $edge]
         set new_spread [latency_spread $trial]
-        if {$new_spread < $spread - 0.001} {
+        if {$new_spread < $spread - 0.001 && [clock_pin_slew $pins] <= $slew_bound} {
           puts [format "%s: %s %s to %s, spread %.3f ns" $title [$inst getName] [$old getName] [$new getName] $new_spread]
           set latency $trial
           set spread $new_spread
