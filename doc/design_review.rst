@@ -180,35 +180,51 @@ DR-29  low       The plan's grid fallback, met4 straps back at 27.14 um, brings 
                                                                                  east feed point, carries 1.48 mA of its 2.49 mA, so
                                                                                  no element needed a cure.
 DR-30  high      Cutting buffers frees sites but no routing track. Release       The rule was judged first, at the tree stage's first  Trials A, G, K, T and U of
-                 2.1's global route overflowed with the rule on every trunk      global route, by region                               r30; make overflow-regions;
-                 below the notch and across the middle, where the clocks have    (scripts/overflow_regions.py): 1,163 tracks on        make check-overflow (open)
-                 met3 alone, and the trunks that must now take the rule without  placements without the placer's spreading, 957 of
+                 2.1's global route overflowed with the rule on every trunk      global route, by region                               r30, r32, r34, r37; make
+                 below the notch and across the middle, where the clocks have    (scripts/overflow_regions.py): 1,163 tracks on        overflow-regions; make
+                 met3 alone, and the trunks that must now take the rule without  placements without the placer's spreading, 957 of     check-overflow (r38)
                  exception cross those edges.                                    them in the middle rows; 55 on release 2.1's
                                                                                  placement. Release 3.0 lets the placer spread for
-                                                                                 its buffers and removes them after: 40 tracks (32
-                                                                                 below the notch, 8 in the middle, none in the column
-                                                                                 channel), 18 at the last route, none at the ECO's.
-                                                                                 The 18 stay open.
+                                                                                 its buffers and removes them after: 40 tracks at the
+                                                                                 first route (32 below the notch, 8 in the middle,
+                                                                                 none in the column channel). The last route before
+                                                                                 detailed routing left 12 to 18 tracks under the
+                                                                                 notch's south edge until the global-route stage
+                                                                                 annealed the placement, with the cells on constant
+                                                                                 nets held, until none was left (r37): none in r38,
+                                                                                 and none at the routed ECO's routes.
 DR-31  medium    2.1's trunk rule check passes a named trunk that is a root, as  The check also fails where a named trunk is a root    make check-trunk-rule and
                  2.1 named both, so a release could ship a root without the      (the chain from a clock port through single           its bad input, which names
-                 rule that its own target forbids.                               repeaters) or lies on the way from a root to a clock  clk_core's root (r31)
+                 rule that its own target forbids.                               repeaters) or lies on the way from a root to a clock  clk_core's root (r38)
                                                                                  gate; release 2.1's layout fails it on 2 roots and
                                                                                  20 such trunks. Release 3.0 names none of its 415
                                                                                  trunks.
 DR-32  medium    Limits repaired once, on the legal placement, leave the         Limits and setup are repaired on the legal placement  Sign-off's electrical check
-                 changes of the tree and the routes unrepaired, and a detoured   and again after the tree, at global route and on      and make check-cells on
-                 net breaks the slew limit on extracted wires.                   extracted wires in the routed ECO, sizing before      r31's layout
-                                                                                 buffering; the count of buffers reads the final
-                                                                                 netlist, so every stage's buffers count.
-DR-33  medium    A register copied per bank or lane shares its inputs with its   Open, not started. The widest nets (done_parity 266   none yet
-                 siblings, so a synthesis that merges equal registers joins the  buffers, two decode outputs 172 and 149) carry under
-                 copies again and the repair rebuilds the buffer tree, while     4% of release 2.1's 16,456 buffers (r29), so no copy
-                 function and equivalence still pass.                            was made, and the script that finds joined copies
-                                                                                 was not written.
+                 changes of the tree and the routes unrepaired, and a detoured   and again after the tree, at global route and on      (failed in r35, passed in
+                 net breaks the slew limit on extracted wires.                   extracted wires in the routed ECO, sizing before      r36 and r38) and make
+                                                                                 buffering; the area given back at global route takes  check-cells on r38's layout
+                                                                                 back every size that breaks a slew or capacitance
+                                                                                 limit and leaves cells on constant nets alone,
+                                                                                 buffers behind tie cells take at least buf_4 (r35),
+                                                                                 and the annealing holds the cells on constant nets
+                                                                                 (r37), whose slew the flow's timing does not read.
+                                                                                 The count of buffers reads the final netlist, so
+                                                                                 every stage's buffers count.
+DR-33  medium    A register copied per bank or lane shares its inputs with its   Not applicable in release 3.0: no register was        none (no copy made)
+                 siblings, so a synthesis that merges equal registers joins the  copied. The widest nets (done_parity 266 buffers,
+                 copies again and the repair rebuilds the buffer tree, while     two decode outputs 172 and 149) carry under 4% of
+                 function and equivalence still pass.                            release 2.1's 16,456 buffers (r29), too few to close
+                                                                                 the buffer target, and the area target was met
+                                                                                 without copies (r38). The script that finds joined
+                                                                                 copies was not written; a release that copies
+                                                                                 registers needs it.
 DR-34  low       Insertion within 0.10 ns of r18 is the bar itself: a tree at    The clock check takes 0.07 ns for insertion and 0.25  make check-clocks and its
-                 +0.099 ns would pass with 1 ps of room.                         ns for spread. Release 3.0: insertion +0.026,         two bad inputs on r31's
-                                                                                 -0.017, -0.014 and -0.005 ns; clk_core spread 0.248   layout
-                                                                                 ns at ss.
+                 +0.099 ns would pass with 1 ps of room.                         ns for spread, and the routed ECO evens each tree     two bad inputs on r38's
+                                                                                 out on extracted wires and sizes the cells at each    layout
+                                                                                 root before the check. Release 3.0 (r38): insertion
+                                                                                 -0.003 and -0.031 ns for clk_core at ss and ff,
+                                                                                 +0.039 and +0.014 ns for clk_fft; clk_core spread
+                                                                                 0.207 ns at ss.
 =====  ========  ==============================================================  ====================================================  ===========================
 
 The covering runs are part of the testbench, and you find their vectors,
@@ -222,5 +238,6 @@ patch run r15 and the release runs r16, r17 and r18. DR-22 to DR-24 are
 covered by the power baseline r19, the new base's runs r20 and the release
 runs of 2.0, r22 and r23, and the runs r24 and r25. DR-25 to DR-29 are covered
 by the trunk ECO's trials in r26 and the release run of 2.1, r27. DR-30 to DR-34
-are covered by release 2.1's rebuild (r29), release 3.0's trials (r30) and its
-release run (r31); DR-33 and the last 18 tracks of DR-30 stay open.
+are covered by release 2.1's rebuild (r29), release 3.0's trials (r30, r32,
+r34, r37) and its release runs (r31, r33, r35 to r38); DR-33 does not apply,
+since no register was copied.

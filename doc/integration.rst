@@ -36,7 +36,7 @@ cells, their places, the scan chains, the GDS, the parasitics, the timing
 models and the clock insertion are new, so take every view of this release
 together. The LEF's antenna figures follow the new nets behind the pins; the
 read-back compares the LEF with the final DEF (254 pins, no mismatch, run
-r31).
+r38).
 
 Outline and placement
 =====================
@@ -74,7 +74,7 @@ West                met3    clk_core, rst_core_n, test_mode, scan_en, scan_in[7:
 
 Each signal pin is 0.28 by 2.0 um (met2) or 2.0 by 0.30 um (met3) at the
 edge. ``make views-check`` compares every pin of the LEF with the final DEF
-(run r31).
+(run r38).
 
 Power
 =====
@@ -97,13 +97,13 @@ Notch, west face            x = 1,153.02 um, y = 889.44 to     32        33
 ==========================  =================================  ========  ========
 
 The static IR drop inside the block, fed at these pins only, is at most
-3.18 mV (0.18%) on either rail at 63.6 mW, against 3% (run r31). The met4
+3.07 mV (0.17%) on either rail at 62.20 mW, against 3% (run r38). The met4
 straps inside stand 54.28 um apart since release 2.0 (27.14 um before). Every
-wire segment and via of the grid carries at most 59% of the DC average rating
+wire segment and via of the grid carries at most 58% of the DC average rating
 of its layer in the kit's technology LEF, taken as given at a junction
 temperature of 90 C: the worst is the single via4 cut where a met5 strap
 drops onto an accumulator macro's met4 ring next to the east feed points
-(1.47 mA against 2.49 mA; run r31, ``make check-grid-current``). The feed points of that analysis are
+(1.455 mA against 2.49 mA; run r38, ``make check-grid-current``). The feed points of that analysis are
 listed in the sign-off configuration (``signoff/pdsch_rx.toml``, section
 power). The drop of your own grid up to these pins adds to the block's, so the
 two together must stay within your chip's budget. The power, the drop and the
@@ -131,17 +131,17 @@ registers, with the chip's clock driven by a sky130_fd_sc_hd__buf_4.
 ========  ============  ===============================  ===================  ===================  ===================
 Clock     Corner        Registers, min / mean / max      Mean in release 2.1  Mean in release 1.1  SRAM clock pins
 ========  ============  ===============================  ===================  ===================  ===================
-clk_core  ss_100C_1v60  4.085 / 4.200 / 4.332 ns         4.255 ns             4.174 ns             4.065 to 4.303 ns
-clk_core  ff_n40C_1v95  1.559 / 1.636 / 1.691 ns         1.683 ns             1.653 ns             1.569 to 1.672 ns
-clk_fft   ss_100C_1v60  2.113 / 2.176 / 2.262 ns         2.171 ns             2.190 ns             none
-clk_fft   ff_n40C_1v95  0.824 / 0.852 / 0.899 ns         0.851 ns             0.857 ns             none
+clk_core  ss_100C_1v60  4.085 / 4.171 / 4.291 ns         4.255 ns             4.174 ns             4.025 to 4.263 ns
+clk_core  ff_n40C_1v95  1.571 / 1.622 / 1.685 ns         1.683 ns             1.653 ns             1.550 to 1.654 ns
+clk_fft   ss_100C_1v60  2.137 / 2.229 / 2.335 ns         2.171 ns             2.190 ns             none
+clk_fft   ff_n40C_1v95  0.831 / 0.871 / 0.910 ns         0.851 ns             0.857 ns             none
 ========  ============  ===============================  ===================  ===================  ===================
 
-These are the block's own clock check on the routed layout (run r31); it
+These are the block's own clock check on the routed layout (run r38); it
 leaves the 48 spare flip-flops out, which start and end no path. The
-registers of clk_core lie within 0.248 ns of each other at ss and 0.132 ns at
-ff, and those of clk_fft within 0.149 ns and 0.075 ns. Each mean lies within
-0.07 ns of release 1.1's (clk_core +0.026 ns at ss, the largest), so a chip
+registers of clk_core lie within 0.207 ns of each other at ss and 0.114 ns at
+ff, and those of clk_fft within 0.198 ns and 0.080 ns. Each mean lies within
+0.07 ns of release 1.1's (clk_fft +0.039 ns at ss, the largest), so a chip
 whose tree was balanced to release 1.1's, 2.0's or 2.1's insertion keeps its
 port budgets; if you balance to the block's clock pin anew, take these
 figures.
@@ -152,7 +152,9 @@ um on met3 and met4), from the tree's build on. A trunk is a clock net driven
 by a clock port, a tree buffer or inverter, or a clock gate that itself
 drives a tree buffer, inverter or clock gate; the nets to registers and
 macros keep the default rule. All 415 trunks carry the rule, the roots among
-them. Sign-off has no crosstalk check, so if your flow analyses noise,
+them. The routed ECO made 15 changes of size to cells of the trees (13 on clk_core,
+2 on clk_fft) to even them out on extracted wires, and added and sized cells at
+clk_core's root to bring its insertion to release 1.1's. Sign-off has no crosstalk check, so if your flow analyses noise,
 include the block's clock trunks.
 
 The port budgets below count from the mean arrival of the clock at the
@@ -196,7 +198,7 @@ own variation adds up to 0.41 ns (dm_ready) to the setup at ss and up to
 0.20 ns on fft_data (run r12), so leave that margin at the ports or time
 the block flat with its netlist and SPEF. ``make views-check`` times each port path of each
 model against the flat netlist at the same corner, both without on-chip
-variation, and every arc agrees within 10 ps (6.5 ps at most, run r31). The reset and scan
+variation, and every arc agrees within 10 ps (6.6 ps at most, run r38). The reset and scan
 ports are bound by path delays, which a model arc cannot carry, and are not
 in the models' comparison. The hand-off SDCs carry those bounds.
 
@@ -246,7 +248,7 @@ For shift, drive test_mode and scan_en high and hold both resets inactive.
 With test_mode high every reset comes straight from its port, and scan_en
 opens every clock gate. Both clocks shift at 20 MHz. In the functional mode
 keep test_mode and scan_en low. The longest chain sets the shift time, and a
-flush of every chain through the routed netlist passes (run r31).
+flush of every chain through the routed netlist passes (run r38).
 
 Spare cells
 ===========
@@ -299,8 +301,8 @@ Latency and throughput
 =====================================================  =====  =====  ===
 Figure                                                 Limit  Value  Run
 =====================================================  =====  =====  ===
-Latency from FIFO read to accumulator write (cycles)   12     12     r31
-Cycles per subframe at two lanes                       560    518    r31
+Latency from FIFO read to accumulator write (cycles)   12     12     r38
+Cycles per subframe at two lanes                       560    518    r38
 =====================================================  =====  =====  ===
 
 Both come from the testbench's sustained workload run, measured at the ports

@@ -330,3 +330,79 @@ without the macros. A record of each run stands beside this table.
      - 18 tracks at the stage's last global route, 0 at the ECO's
      - 0
      - 654,823 um2, 59,303 cells
+   * - `r32 <r32_area_trials.rst>`_
+     - 88028c5
+     - eleven trial layouts of release 3.0's product flow, to global route or the final layout: repair of
+       failing paths alone, the placer's inverters taken out, slack spent, synthesis with margin, the
+       routed ECO's hold margin; the last (X10) became the product flow
+     - +0.115 to +0.207 / 0 (flow, after the ECO)
+     - met
+     - +0.053 to +0.115 (flow)
+     - 1 to 67 tracks at the stage's last global route
+     - not run through sign-off
+     - 638,601 to 657,920 um2
+   * - `r33 <r33_release.rst>`_
+     - a59312d
+     - make signoff with --record from a clean clone with an empty build folder and HOME, SIGNOFF OPEN
+       (28 passed, the area goal open), every own check passed and failed on its bad input but the three
+       listed open, 31 minutes; the lock check, which that clone's place skipped, passed on a second clone
+     - +0.219 / 0
+     - met
+     - +0.085
+     - 18 tracks at the stage's last global route, 0 at the ECO's
+     - 0
+     - 649,154 um2, 57,853 cells
+   * - `r34 <r34_area_recovery.rst>`_
+     - a59312d
+     - eleven trial layouts with the flow's own sizing of failing paths, area recovery at global route and
+       evening of the routed trees; the last (X20) became the product flow
+     - +0.068 to +0.167 / 0 (flow, after the ECO)
+     - met
+     - +0.105 to +0.116 (flow, X15 to X22)
+     - 12 to 4,749 tracks at a global route
+     - not run through sign-off
+     - 617,590 to 630,656 um2 (final layouts)
+   * - `r35 <r35_release.rst>`_
+     - ee2c2d9
+     - make signoff with --record from a clean clone with the locked limits beside it, SIGNOFF FAIL: one net
+       behind a tie cell at 0.646 ns against sign-off's 0.5 ns slew limit; the goals passed, every own check
+       passed and failed on its bad input but the two listed open, 32 minutes
+     - +0.200 / 0
+     - met
+     - +0.098
+     - 13 tracks at the stage's last global route, 0 at the ECO's
+     - 0
+     - 618,821 um2, 59,003 cells
+   * - `r36 <r36_release.rst>`_
+     - a687c54
+     - make signoff with --record from a clean clone with an empty build folder and HOME and the locked
+       limits beside it, SIGNOFF PASS (30 passed), every own check passed and failed on its bad input but
+       the two listed open (overflow, buffers), 31 minutes
+     - +0.200 / 0
+     - met
+     - +0.098
+     - 13 tracks at the stage's last global route, 0 at the ECO's
+     - 0
+     - 618,824 um2, 59,003 cells
+   * - `r37 <r37_release.rst>`_
+     - a687c54, 8523c4b
+     - three trials of annealing at global route (X25 to X27), then the release run of 8523c4b: SIGNOFF
+       FAIL on the clock slew at tt (47 pins at 175 ps against 150); every own check passed and failed on
+       its bad input but the buffer count, the overflow check among those that passed, 32 minutes
+     - +0.187 / 0
+     - met
+     - +0.110
+     - 0 tracks at the stage's last global route and at the ECO's
+     - 0
+     - 619,529 um2, 59,041 cells
+   * - `r38 <r38_release.rst>`_
+     - bfa2e8e
+     - release 3.0: make signoff with --record from a clean clone with an empty build folder and HOME and
+       the locked limits beside it, SIGNOFF PASS (30 passed), every own check passed and failed on its bad
+       input but the buffer count (listed open), 30 minutes
+     - +0.167 / 0
+     - met
+     - +0.113
+     - 0 tracks at the stage's last global route and at the ECO's
+     - 0
+     - 619,569 um2, 59,063 cells
