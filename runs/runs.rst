@@ -406,3 +406,14 @@ without the macros. A record of each run stands beside this table.
      - 0 tracks at the stage's last global route and at the ECO's
      - 0
      - 619,569 um2, 59,063 cells
+   * - `r39 <r39_ci.rst>`_
+     - 3e6f13a
+     - continuous integration (.ci/run) on a clean clone with an empty HOME: passed, 4 minutes (make ci:
+       model, bench with coverage and mutants, synthesis and placement with their checks, equivalence,
+       four-state reset, early sign-off run); the commit changes no build input of bfa2e8e (r38)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
