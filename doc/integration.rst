@@ -221,6 +221,10 @@ rst_fft_n alone      The FFT side of the element FIFO is cleared and     fft_rea
 Both                 As rst_core_n alone.                                As rst_core_n alone.
 ===================  ==================================================  ==================================================
 
+fft_ready falls asynchronously to clk_fft when rst_core_n asserts. Treat the
+beat offered then as lost, and sample fft_ready so that a metastable value in
+that cycle does no harm, or reset the FFT with rst_core_n.
+
 A transfer offered in the first cycle after a reset waits until fft_ready
 rises. The demapper must be reset with clk_core, because a subframe cut by a
 core reset never gets its dm_last.

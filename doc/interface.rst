@@ -73,7 +73,8 @@ core finds subframes by counting 252 beats.
 Bits     Field        Meaning
 =======  ===========  ========================================================
 0        hops_four    0 for two narrowbands, 1 for four
-1        new_channel  Clear tracks and drift state before this block
+1        new_channel  Clear tracks and drift state, and drop an update still
+                      being computed, before this block
 3:2      first_hop    Hop of the first subframe, taken mod N
 14:4     repetitions  R - 1, so R is 1 to 2048
 17:15    pilot_shift  0 to 5, and 6 or 7 are taken mod 6
@@ -195,13 +196,15 @@ Each reset may be applied alone, at any time, with the other domain running.
    * - rst_core_n
      - All core state is cleared, including the tracks, the drift state and
        the configuration. elem_fifo is emptied on both sides and out_stream
-       is emptied. dm_valid is low and dm_ready is ignored. fft_ready is low
-       from the moment the reset asserts. A subframe that was streaming stops
-       without dm_last.
-     - dm_valid is low. fft_ready rises when the clk_fft synchronizer has
-       released, three clk_fft cycles after the reset ends (the testbench
-       allows 16). Element beats are then accepted and discarded until a
-       configuration beat.
+       is emptied. dm_valid is low and dm_ready is ignored. A subframe that
+       was streaming stops without dm_last. fft_ready falls asynchronously to
+       clk_fft when rst_core_n asserts. Treat the beat offered then as lost,
+       and sample fft_ready so that a metastable value in that cycle does no
+       harm, or reset the FFT with rst_core_n.
+     - dm_valid is low. fft_ready is low at the first three clk_fft rising
+       edges after the reset ends and high from the fourth, where a beat
+       offered since the first cycle is taken. Element beats are then
+       accepted and discarded until a configuration beat.
    * - rst_fft_n
      - The clk_fft side of elem_fifo is cleared and fft_ready is low. The core
        sees the flush from the second clk_core edge after the reset asserts.
@@ -210,11 +213,10 @@ Each reset may be applied alone, at any time, with the other domain running.
        padding a started final repetition from its first unread beat.
        Tracks, drift state and configuration are kept. The demapper port
        keeps working.
-     - fft_ready rises three clk_fft cycles after the reset ends (the
-       testbench allows 16), and a beat offered in the first cycle waits. The
-       flush ends on the fourth clk_core edge after the reset ends, before any
-       new write pointer reaches the core, so no beat accepted after the reset
-       is lost. Element beats are discarded until a configuration beat.
+     - fft_ready returns as after a core reset. The flush ends on the fourth
+       clk_core edge after the reset ends, before any new write pointer
+       reaches the core, so no beat accepted after the reset is lost. Element
+       beats are discarded until a configuration beat.
 
 When both resets are applied, the outcome is that of a core reset. The
 testbench applies each reset alone in mid-traffic (beat 130 of subframe 3,
@@ -248,6 +250,10 @@ the new pointer at edge 1, as it does in RTL simulation. In silicon it can
 resolve one edge later, which moves every boundary one edge later. A beat that
 waits behind other beats, for output credits or for a track update is read
 later, so it stays exposed for longer.
+
+If rst_fft_n falls after a subframe's first beat or a configuration beat is
+accepted and before eight more beats are accepted, you cannot tell whether it
+was read, so set new_channel in the next configuration beat.
 
 The testbench run reset_fft_edges holds the FFT until the beats before the
 chosen beat have been read, either until their output beats have been
@@ -290,8 +296,9 @@ Where requests meet
      - Padding to 504 beats with dm_last, then the new block.
    * - Demapper backpressure
      - Delays the FIFO read through out_stream's 16 credits, and fft_ready
-       falls once elem_fifo is full. The 12-cycle path never waits, and no
-       beat is lost or repeated.
+       falls once elem_fifo is full. Reads of repetitions other than the
+       final one take no credits and never wait for the demapper. The
+       12-cycle path never waits, and no beat is lost or repeated.
    * - Correction and symbol advance on the phase
      - Corrections and the gap advance are applied at block and subframe
        start, before the first element pair, never in the same cycle as the
