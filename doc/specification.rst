@@ -261,9 +261,11 @@ gives about 144 x 40 x 40 = 230,400.
 
 The subframe in slot s gives the correction ``offset[h] += e >> kp_shift`` and
 ``F += e >> ki_shift``, both modulo 2^24, which is applied at the start of the
-subframe in slot s + 2. The recommended gains are kp_shift = 0 and
-ki_shift = 13. Every subframe that has started takes a slot, whether it
-completes or not.
+subframe in slot s + 2. Slots count started subframes only, so the idle slots
+that gap counts do not move a pending correction. The shifts are those of the
+block whose subframe gave e, also when the correction is applied in the next
+block. The recommended gains are kp_shift = 0 and ki_shift = 13. Every
+subframe that has started takes a slot, whether it completes or not.
 
 Phase accumulator
 -----------------
@@ -274,7 +276,8 @@ pairs per 1 ms subframe its LSB is about 0.030 Hz. At the start of a subframe:
 
 #. theta advances by 504 x F, with F from before the correction. The first
    subframe after a reset or a new channel takes theta = 0 instead.
-#. The correction from two slots before is added to F and to its hop's offset.
+#. The correction from two slots before is added to F and to the offset of
+   the hop whose subframe gave it.
 #. The four estimate phases ``theta + K x F + offset[h]`` for K = 144, 192,
    240 and 288 are formed by shifts and adds, and kept as their top 10 bits,
    which is all that the table reads.
@@ -410,7 +413,8 @@ Hop and phase at each block
   beat theta advances by gap x 504 x F, where gap is the number of idle
   subframe slots since the previous block. Subframes that the block discarded
   or that were never sent therefore do not put the hop or the phase out of
-  step with the narrowband and the oscillator.
+  step with the narrowband and the oscillator, as long as the FFT knows which
+  subframes were read (the interface document, FFT reset next to a beat).
 
 FFT reset
   rst_fft_n reaches the core only as a synchronous flush. It has its own reset
@@ -447,7 +451,9 @@ New channel
   new_channel clears all tracks, the drift state (theta, F and the offsets)
   and any pending drift correction. A change of the hop count clears the
   tracks, the offsets and any pending correction, and keeps theta and F. A
-  core reset clears all of them.
+  track update or correction of the previous block that is still being
+  computed when new_channel or a change of the hop count starts the block is
+  dropped. A core reset clears all of them.
 
 Floorplan
 =========
@@ -701,10 +707,13 @@ visits, N subframes apart. The CORDIC resolves a full turn, so the residual
 frequency offset must keep that drift below half a turn. This gives ±125 Hz
 with four hops (4 ms between visits) and ±250 Hz with two (2 ms). The model
 confirms both edges (``python3 model/pull_in.py``, recommended gains, 96
-subframes to settle and then a block of eight). Inside the ranges F settles
-to within 0.3 Hz of the offset in 25 to 49 subframes and the last combined
-subframe has no sign errors. Beyond them the loop locks on an alias,
-F = f -/+ 1000/N Hz, which nothing in the block detects.
+subframes to settle and then a block of eight). Inside the ranges F comes
+within 1 Hz of the offset for good after 25 to 49 subframes and ends within
+0.01 to 0.24 Hz of it, and the last combined subframe has no sign errors.
+Beyond them the loop locks on an alias, F = f -/+ 1000/N Hz, which nothing in
+the block detects. These figures are those of the model's own channel (seed 21,
+amplitude 150, noise 6). What the block promises is the two ranges and no
+sign errors inside them.
 
 =====  ==========  ===========  ================  ===================  ===================
 Hops   Offset      Factor of    F at end (Hz)     Settled (subframes)  Sign errors of 960
