@@ -69,6 +69,13 @@ set_false_path -hold -from [get_ports rst_core_n]
 set_max_delay 16.276 -ignore_clock_latency -from [get_ports rst_fft_n]
 set_false_path -hold -from [get_ports rst_fft_n]
 
+# rst_fft_n clears the FIFO's write pointer through u_fft_reset and raises the flush through u_fft_reset_core, and
+# the core reads the synchronized write pointer only while no flush masks it. The two must therefore reach the core
+# within one clk_core edge of each other, so bound both wires to half a core period. The other half covers the
+# clear-to-output delays, the reset tree and the synchronizers' setup.
+set fft_reset_synchronizers [get_pins {u_fft_reset.*/RESET_B u_fft_reset_core.*/RESET_B}]
+set_max_delay 6.25 -ignore_clock_latency -from [get_ports rst_fft_n] -to $fft_reset_synchronizers
+
 # Element FIFO: the Gray pointers cross through synchronizers, so bound their skew to the shorter period and drop hold.
 set write_pointer [get_cells u_fifo.write_pointer_gray*]
 set read_pointer [get_cells u_fifo.read_pointer_gray*]

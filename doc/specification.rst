@@ -424,7 +424,11 @@ FFT reset
   elem_fifo and ends the block as a configuration beat would. The write
   pointer crosses to clk_core through three synchronizer flops, so the flush
   (from the second clk_core edge after rst_fft_n falls) always arrives before
-  the reset write pointer (from the third edge at the earliest).
+  the reset write pointer (from the third edge at the earliest), and lasts
+  until the reset pointer has arrived. This holds while rst_fft_n reaches the
+  write side's reset synchronizer and the core's within one clk_core period
+  of each other. The functional constraints bound both wires to half a
+  period (6.25 ns).
 
   The flush acts on what the core has read, not on what the FFT port has
   accepted. A beat that was read before the flush is processed in full, both
@@ -438,6 +442,13 @@ FFT reset
   the demapper still receives 504 beats ending with dm_last. One that has not
   started is not streamed. The interface document gives the resulting timing
   at the ports (Resets).
+
+  A flush can be as short as two cycles, so elem_seq holds it until it reaches a
+  state that acts on it, and the read side of elem_fifo stays empty while it
+  is held. A flush of any length therefore ends the block. A configuration
+  beat that was read before the flush is applied first, with its gap and
+  new_channel, and its block then ends without a subframe. A final
+  repetition that is being padded is padded to its end first.
 
 Track update order
   A track update starts only after its subframe has taken all 252 beats. An

@@ -5,6 +5,7 @@ module elem_seq (
   input  logic         reset_n,
   input  logic         scan_enable,
   input  logic         flush,
+  output logic         flush_active,
 
   // Element FIFO
   input  logic         fifo_valid,
@@ -83,6 +84,8 @@ module elem_seq (
   logic       use_base;
   logic       contribution_seen;
   logic       config_waiting;
+  logic       flush_held;
+  logic       flush_seen;
   logic [4:0] credits;
   logic [1:0] update_pending;
   logic [1:0] pending_hop [2];
@@ -108,10 +111,31 @@ module elem_seq (
   assign start_allowed = ~update_pending[parity]
                          & ~(update_pending[~parity] & pending_hop[~parity] == hop);
 
-  assign read_beat = state == BEAT_FIRST && !flush && head_element && credits >= {3'd0, credit_needed};
+  // Hold a flush until a state that acts on it
+  //
+  // A flush can last only two cycles, and APPLY, BLOCK_WAIT, SUBFRAME_PREP, BEAT_SECOND and PAD do not act on it.
+  // So the flush is held through those states, and the FIFO's read side stays empty while it is held.
+  // SUBFRAME_CHECK then ends a block whose configuration beat was read, BEAT_FIRST takes back a subframe whose
+  // first beat was not read, and pads that a configuration beat started still lead to that beat's block.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      flush_held <= 1'b0;
+    end else begin
+      case (state)
+        APPLY, BLOCK_WAIT, SUBFRAME_PREP, BEAT_SECOND: flush_held <= flush_seen;
+        PAD: flush_held <= flush_seen && config_waiting;
+        default: flush_held <= 1'b0;
+      endcase
+    end
+  end
+
+  assign flush_seen = flush | flush_held;
+  assign flush_active = flush_seen;
+
+  assign read_beat = state == BEAT_FIRST && !flush_seen && head_element && credits >= {3'd0, credit_needed};
 
   // A flush before the subframe's first beat is read takes back its start
-  assign subframe_abort = state == BEAT_FIRST && flush && symbol == 4'd0 && beat_in_symbol == 5'd0;
+  assign subframe_abort = state == BEAT_FIRST && flush_seen && symbol == 4'd0 && beat_in_symbol == 5'd0;
   assign send_pad = state == PAD && credits != 5'd0;
 
   // Read the FIFO
@@ -124,7 +148,7 @@ module elem_seq (
         config_capture = head_config;
       end
       SUBFRAME_CHECK, BEAT_FIRST: begin
-        if (!flush && head_config) begin
+        if (!flush_seen && head_config) begin
           fifo_read = 1'b1;
           config_capture = 1'b1;
         end else begin
@@ -190,7 +214,7 @@ module elem_seq (
         end
 
         SUBFRAME_CHECK: begin
-          if (flush) begin
+          if (flush_seen) begin
             state <= DISCARD;
           end else if (head_config) begin
             state <= APPLY;
@@ -213,7 +237,7 @@ module elem_seq (
         end
 
         BEAT_FIRST: begin
-          if (flush) begin
+          if (flush_seen) begin
             config_waiting <= 1'b0;
             pad_second <= 1'b0;
             if (!subframe_abort) begin

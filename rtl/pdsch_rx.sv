@@ -42,6 +42,7 @@ module pdsch_rx (
   logic flush_first;
   logic flush_second;
   logic flush;
+  logic sequencer_flush;
 
   reset_sync u_core_reset (
     .clk         (clk_core),
@@ -83,7 +84,7 @@ module pdsch_rx (
     .fft_word     ({fft_cfg, fft_data}),
     .core_clk     (clk_core),
     .core_reset_n (core_reset_n),
-    .core_flush   (flush),
+    .core_flush   (sequencer_flush),
     .scan_enable  (scan_en),
     .read_valid   (fifo_valid),
     .read_word    (fifo_word),
@@ -167,6 +168,7 @@ module pdsch_rx (
     .reset_n             (core_reset_n),
     .scan_enable         (scan_en),
     .flush               (flush),
+    .flush_active        (sequencer_flush),
     .fifo_valid          (fifo_valid),
     .fifo_word           (fifo_word),
     .fifo_read           (fifo_read),
