@@ -32,7 +32,7 @@ export EXTRACTION_RULES ECO_SLEW_MARGIN ECO_HOLD_MARGIN ECO_SETUP_MARGIN AREA_RE
 TRUNK_SETTINGS := TRUNK_CLOCKS TRUNK_RULE CHANNEL_TRUNK_LAYERS TRUNK_EXCEPTIONS
 export $(TRUNK_SETTINGS)
 
-.PHONY: all setup synth floorplan place cts global-route route eco final views views-check views-check-bad signoff check-floorplan check-floorplan-final check-floorplan-bad check-open-outputs check-open-outputs-bad supply-sources check-supply-sources check-supply-sources-bad picture equiv equiv-synth equiv-synth-bad reset-x reset-x-bad ci model model-test cases clean FORCE
+.PHONY: all setup synth floorplan place cts global-route route eco flush-eco final views views-check views-check-bad signoff check-floorplan check-floorplan-final check-floorplan-bad check-open-outputs check-open-outputs-bad supply-sources check-supply-sources check-supply-sources-bad picture equiv equiv-synth equiv-synth-bad reset-x reset-x-bad ci model model-test cases clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -85,6 +85,21 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.hash
 
 synth: $(SYNTH_NETLIST)
 
+# Release 3.0's layout, the base of the flush ECO: its RTL and constraints, taken from its commit, run through this
+# tree's flow up to the routed ECO. Each base stage is made by a make of its own with those inputs, so that this
+# tree's RTL and constraints never reach it; flow/release30.mk checks that it equals release 3.0's.
+BASE_COMMIT := bfa2e8e1659ce4afa77e2db504d9a3884cc9b050
+BASE_DIR := $(BUILD)/release30
+BASE_SOURCE := $(BASE_DIR)/source
+BASE_STAGES := 1_floorplan 2_pdn 3_scan_swap 4_place_global 5_scan_stitch 6_place_detail 7_cts 8_global_route 9_route 10_eco
+BASE_SETTINGS = BASE_LAYOUT=1 SYNTH_DIR=$(BASE_DIR)/synth RTL_FILES="$(addprefix $(BASE_SOURCE)/,$(RTL_FILES))" \
+  SDC_FILE=$(BASE_SOURCE)/$(SDC_FILE) MODE_SDC_FILES="$(addprefix $(BASE_SOURCE)/,$(MODE_SDC_FILES))"
+
+$(BASE_SOURCE)/design.json:
+	@git cat-file -e $(BASE_COMMIT)^{commit} 2>/dev/null || { echo "base: commit $(BASE_COMMIT) is not in this clone's history"; exit 1; }
+	rm -rf $(BASE_SOURCE) && mkdir -p $(BASE_SOURCE)
+	git archive $(BASE_COMMIT) rtl constraints design.json | tar -x -C $(BASE_SOURCE)
+
 # Floorplan, power grid and scan flops, then placement and scan chains
 PNR_COMMON := flow/common.tcl $(PNR_HOOKS) $(SDC_FILE) $(SRAM_LIB) $(SRAM_LEF)
 PNR_SETTINGS := TOP SLOW_LIB TECH_LEF SC_LEF THREADS CORE_UTILIZATION OUTLINE_CELL_AREA DEMAPPER_PIN_PITCH ASPECT_WIDTH ASPECT_HEIGHT CORE_MARGIN \
@@ -104,6 +119,7 @@ $(PNR_DIR)/$(1).odb: $(PNR_DIR)/$(1).hash
 	@! grep -E 'STA-0349|STA-0366|STA-0471' $(PNR_DIR)/logs/$(1).log || { rm -f $$@; echo "$(1): a constraint matches nothing"; exit 1; }
 endef
 
+ifeq ($(BASE_LAYOUT),1)
 $(eval $(call pnr_stage,1_floorplan,flow/floorplan.tcl,$(SYNTH_NETLIST),flow/pin_order.tcl))
 $(eval $(call pnr_stage,2_pdn,flow/pdn.tcl,$(PNR_DIR)/1_floorplan.odb,,SUPPLY_PIN_LENGTH MET4_STRAP_PITCH))
 $(eval $(call pnr_stage,3_scan_swap,flow/scan_swap.tcl,$(PNR_DIR)/2_pdn.odb))
@@ -122,11 +138,19 @@ $(eval $(call pnr_stage,7_cts,flow/cts.tcl,$(PNR_DIR)/6_place_detail.odb,$(SCENE
 $(eval $(call pnr_stage,8_global_route,flow/global_route.tcl,$(PNR_DIR)/7_cts.odb,$(SCENE_INPUTS),$(ROUTE_SETTINGS)))
 $(eval $(call pnr_stage,9_route,flow/route.tcl,$(PNR_DIR)/8_global_route.odb,$(SCENE_INPUTS),$(ROUTE_SETTINGS)))
 $(eval $(call pnr_stage,10_eco,flow/eco.tcl,$(PNR_DIR)/9_route.odb,$(SCENE_INPUTS) $(EXTRACTION_RULES),$(ROUTE_SETTINGS) ECO_SLEW_MARGIN ECO_HOLD_MARGIN ECO_SETUP_MARGIN CLOCK_EVEN_TARGETS CLOCK_TRIM_REFERENCES))
+else
+$(addprefix $(PNR_DIR)/,$(addsuffix .odb,$(BASE_STAGES))): FORCE $(BASE_SOURCE)/design.json
+	@$(MAKE) --no-print-directory $@ $(BASE_SETTINGS)
+endif
+
+# The flush mend as an ECO on release 3.0's routed database, timed with this tree's constraints
+$(eval $(call pnr_stage,11_flush_eco,flow/flush_eco.tcl,$(PNR_DIR)/10_eco.odb,$(SCENE_INPUTS) $(EXTRACTION_RULES),$(ROUTE_SETTINGS) ECO_SLEW_MARGIN ECO_HOLD_MARGIN ECO_SETUP_MARGIN))
 
 cts: $(PNR_DIR)/7_cts.odb
 global-route: $(PNR_DIR)/8_global_route.odb
 route: $(PNR_DIR)/9_route.odb
 eco: $(PNR_DIR)/10_eco.odb
+flush-eco: $(PNR_DIR)/11_flush_eco.odb
 
 floorplan: $(PNR_DIR)/3_scan_swap.odb
 place: $(PNR_DIR)/6_place_detail.odb $(PNR_DIR)/placed.png
@@ -193,6 +217,7 @@ check-open-outputs-bad:
 include flow/views.mk
 include flow/release11.mk
 include flow/release21.mk
+include flow/release30.mk
 include flow/spares.mk
 
 include tools/equiv.mk
@@ -265,7 +290,7 @@ OWN_CHECKS := check-floorplan-final check-floorplan-bad check-clocks check-clock
   scan-flush scan-flush-broken reset-x reset-x-bad check-open-outputs check-open-outputs-bad check-supply-sources \
   check-supply-sources-bad check-spare-record check-spare-record-bad equiv-synth equiv-synth-bad equiv-release equiv-release-bad \
   check-overflow check-overflow-bad power-report power-report-bad views views-check views-check-bad \
-  release21-check release21-check-bad check-trunk-rule check-trunk-rule-bad check-cells check-cells-bad check-grid-current check-grid-current-bad
+  release21-check release21-check-bad release30-check release30-check-bad check-trunk-rule check-trunk-rule-bad check-cells check-cells-bad check-grid-current check-grid-current-bad
 
 # The frozen comparison's start is release 2.1's final DEF, rebuilt from its commit. Own checks that fail are
 # open only where OPEN_CHECKS lists them with a reason, and a listed check that passes fails the target.
@@ -278,7 +303,7 @@ signoff: final $(R21_DIR)/final.def
 	open=""; \
 	for check in $(OWN_CHECKS); do \
 	  echo "signoff: $$check"; \
-	  $(MAKE) --no-print-directory $$check CHECK_DB=$(PNR_DIR)/final.odb SCAN_DB=$(PNR_DIR)/final.odb \
+	  $(MAKE) --no-print-directory $$check CHECK_DB=$(PNR_DIR)/final.odb SCAN_DB=$(PNR_DIR)/final.odb SCAN_STITCH_LOG=$(PNR_DIR)/logs/11_flush_eco.log \
 	    RESET_X_NETLIST=$(PNR_DIR)/final_sim.v POWER_LABEL="$(POWER_LABEL)" || \
 	    if grep -q "^$$check " $(OPEN_CHECKS); then open="$$open $$check"; else failed="$$failed $$check"; fi; \
 	done; \
@@ -325,7 +350,8 @@ CELL_COUNT_DIR := $(BUILD)/checks/cells
 
 check-cells:
 	@mkdir -p $(CELL_COUNT_DIR)
-	$(CELL_COUNT) --synthesized $(SYNTH_NETLIST) --netlist $(PNR_DIR)/final.v --json $(CELL_COUNT_DIR)/cells.json
+	$(CELL_COUNT) --synthesized $(BASE_DIR)/synth/$(TOP).v --synthesized $(SYNTH_NETLIST) --netlist $(PNR_DIR)/final.v \
+	  --json $(CELL_COUNT_DIR)/cells.json
 
 check-cells-bad: $(R21_DIR)/final.def
 	@mkdir -p $(CELL_COUNT_DIR)

@@ -151,7 +151,7 @@ MAX_CELL_AREA := 620000
 MAX_FLOW_BUFFERS := 10000
 
 # Final stage: the last stage of the layout, the routed ECO
-FINAL_INPUT := 10_eco
+FINAL_INPUT := 11_flush_eco
 
 # Hand-off views: a timing model and parasitics for each corner of sign-off, with its extraction rules, and the
 # cut resistances of the kit's nominal technology LEF, which sign-off takes at every corner

@@ -1,17 +1,20 @@
-# Overflow of the global routes that detailed routing takes up: in the global-route stage and in the routed ECO,
-# from the line that the flow prints after each global route
+# Overflow of the global routes that detailed routing takes up: in the global-route stage, in the routed ECO and in
+# the flush ECO, from the line that the flow prints after each global route
 
 BASE_ROUTE_LOG := $(PNR_DIR)/logs/8_global_route.log
 BASE_ROUTE_LABEL := global route, before detailed routing
 ECO_ROUTE_LOG := $(PNR_DIR)/logs/10_eco.log
 ECO_ROUTE_LABEL := routed ECO, before detailed routing
+FLUSH_ROUTE_LOG := $(PNR_DIR)/logs/11_flush_eco.log
+FLUSH_ROUTE_LABEL := flush ECO, before detailed routing
 OVERFLOW_BAD_DIR := $(BUILD)/checks/overflow_bad
 
 .PHONY: check-overflow check-overflow-bad
 
 # Judge both logs as they stand; the check never starts the layout flow
 check-overflow:
-	python3 scripts/check_overflow.py --judge $(BASE_ROUTE_LOG) "$(BASE_ROUTE_LABEL)" --judge $(ECO_ROUTE_LOG) "$(ECO_ROUTE_LABEL)"
+	python3 scripts/check_overflow.py --judge $(BASE_ROUTE_LOG) "$(BASE_ROUTE_LABEL)" --judge $(ECO_ROUTE_LOG) "$(ECO_ROUTE_LABEL)" \
+	  --judge $(FLUSH_ROUTE_LOG) "$(FLUSH_ROUTE_LABEL)"
 
 # Print the line of the base's judged route from its routes under tighter layer adjustments, in a session of the
 # layout tool, put it in place of the real one in a copy of the log, and check that copy, which must fail

@@ -24,6 +24,7 @@ FLOW_KINDS = [
     ("output", "port"),
     ("scan_out_buffer_", "port"),
     ("spare_", "spare"),
+    ("eco_flush_", "eco"),
     ("ANTENNA", "antenna"),
     ("TAP_", "tap"),
     ("FILLER", "fill"),
@@ -99,7 +100,8 @@ def flow_kind(name):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True, help="final netlist")
-    parser.add_argument("--synthesized", required=True, help="netlist of synthesis, whose cells are the design's own")
+    parser.add_argument("--synthesized", action="append", required=True,
+                        help="netlist of synthesis, whose cells are the design's own; once for each synthesis")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--max-area", type=float)
     parser.add_argument("--max-buffers", type=int)
@@ -110,19 +112,19 @@ def main():
     print(f"count_cells: {len(masters)} cell types in the LEF files")
 
     # Count the synthesized cells
-    synthesized = read_netlist(args.synthesized)
     own = set()
-    synth_cells = 0
-    synth_area = 0.0
-    for master, name in synthesized:
-        if master not in masters:
-            fail(f"{args.synthesized}: {name} is a {master}, which no LEF file holds")
-        own.add(name)
-        area, cell_class = masters[master]
-        if cell_class not in UNPLACED_CLASSES:
-            synth_cells += 1
-            synth_area += area
-    print(f"count_cells: synthesis {synth_cells} cells of {synth_area:.0f} um2, macros left out")
+    for path in args.synthesized:
+        synth_cells = 0
+        synth_area = 0.0
+        for master, name in read_netlist(path):
+            if master not in masters:
+                fail(f"{path}: {name} is a {master}, which no LEF file holds")
+            own.add(name)
+            area, cell_class = masters[master]
+            if cell_class not in UNPLACED_CLASSES:
+                synth_cells += 1
+                synth_area += area
+        print(f"count_cells: synthesis {path}: {synth_cells} cells of {synth_area:.0f} um2, macros left out")
 
     # Sort every cell of the final netlist by who made it
     counts = {}

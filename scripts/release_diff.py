@@ -41,6 +41,12 @@ REASONS = [
      "selected read"),
 ]
 
+# Registers of this release that release 1.1 does not have, and why; they are left out of the comparison
+NEW_REGISTERS = {
+    "u_seq.flush_held": "the sequencer holds a flush until a state that acts on it (the flush mend); release 1.1 "
+                        "loses a flush that meets another state",
+}
+
 # A register that differed only where release 1.1's value was unknown
 UNKNOWN_REASON = ("release 1.1 held an unknown value there, read from a macro port after a deselected edge (its read "
                   "data went unknown at every edge), where this release's gated port holds its last read; the bench "
@@ -115,6 +121,11 @@ def build(args):
         else:
             new_out.append(path)
     registers = reference_registers(args.reference)
+    for name, reason in NEW_REGISTERS.items():
+        if not any(register == name or register.startswith(name + " [") for register, _ in registers):
+            fail(f"the new register {name} is not in {args.reference}")
+        print(f"release_diff: {name} has no partner in release 1.1 and is not compared: {reason}")
+    registers = [(register, width) for register, width in registers if register.split(" [")[0] not in NEW_REGISTERS]
     top = open(args.top_file).read()
     ports = re.search(r"module\s+pdsch_rx\s*\((.*?)\);", top, re.S).group(1)
     port_names = re.findall(r"(input|output)\s+logic\s*(\[[^\]]*\])?\s*(\w+)", ports)
