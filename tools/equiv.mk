@@ -3,7 +3,8 @@
 # The checker refuses paths through a symbolic link and inputs in its working folder, so it runs in the real
 # folder with its inputs one folder below. Scan is compared in functional mode, without the scan outputs.
 EQUIV_DIR := $(BUILD)/equiv
-EQUIV_DB := $(PNR_DIR)/6_place_detail.odb
+EQUIV_DB := $(PNR_DIR)/11_flush_eco.odb
+EQUIV_HINTS := $(STAGES_DIR)
 
 # $(1) folder, $(2) netlist, $(3) job template, $(4) RTL files, $(5) folder of those files, or empty
 define equiv_inputs
@@ -12,12 +13,13 @@ define equiv_inputs
 	python3 scripts/drop_output.py $(2) $(1)/in/net.v scan_out
 	$(if $(5),cd $(5) && ,)$(SYNTH_TOOL) ref --top $(TOP) --lib $(abspath $(SLOW_LIB)) --lib $(abspath $(SRAM_LIB)) --remove-port scan_out \
 	  --threads $(THREADS) -o $(abspath $(1))/in/ref.v $(4) > $(abspath $(1))/ref.log 2>&1
-	cp -r $(STAGES_DIR) $(1)/in/stages
+	cp -r $(EQUIV_HINTS) $(1)/in/stages
 	sed -e 's|@TOP@|$(TOP)|g' -e 's|@SLOW_LIB@|$(abspath $(SLOW_LIB))|' -e 's|@SRAM_LIB@|$(abspath $(SRAM_LIB))|' -e 's|@THREADS@|$(THREADS)|' \
 	  $(3) > $(1)/job.yaml
 endef
 
-# The placed netlist, with the synthesis stages as hints
+# The netlist of the flush ECO, with the stages of release 3.0's synthesis, whose cells it keeps, as hints
+equiv: EQUIV_HINTS = $(BASE_DIR)/synth/stages
 equiv: $(EQUIV_DB) $(SYNTH_NETLIST)
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)
@@ -25,7 +27,7 @@ equiv: $(EQUIV_DB) $(SYNTH_NETLIST)
 	mv $(EQUIV_DIR)/placed.v $(BUILD)/equiv_placed.v
 	$(call equiv_inputs,$(EQUIV_DIR),$(BUILD)/equiv_placed.v,tools/equiv.yaml,$(RTL_FILES))
 	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1 \
-	  || { tail -5 equiv.log; echo "equiv: the placed netlist is not proved equal to the RTL"; exit 1; }
+	  || { tail -5 equiv.log; echo "equiv: the flush ECO's netlist is not proved equal to the RTL"; exit 1; }
 	@grep -h "Verdict" $(EQUIV_DIR)/equiv.log
 
 # The synthesized netlist, which sign-off compares the final netlist with. Sign-off's own RTL comparison leaves
@@ -54,7 +56,9 @@ equiv-synth-bad: $(SYNTH_NETLIST)
 	@echo "equiv-synth-bad: the check fails on the broken netlist, as it must"
 
 # Registers that differ between release 1.1's RTL and this one, with their reasons: both RTLs side by side in
-# the simulator on the bench's twelve runs, compared register by register at every clock edge
+# the simulator on the bench's twelve runs, compared register by register at every clock edge. A run of several
+# vector sets takes its first alone, since reset_fft_states, the only later set, checks the flush mend, whose
+# outputs differ from release 1.1's by design
 # (scripts/release_diff.py). The equivalence checker, asked for the same, ended without an answer, since the
 # new clock gates leave registers of this release without a partner. The bad case stores the complement of the
 # parity in phase_acc's saved state, which only a flush before a subframe's first beat reads: the workload still
@@ -77,7 +81,8 @@ endef
 equiv-release: $(KIT_STAMP)
 	@git cat-file -e $(PREV_COMMIT)^{commit} 2>/dev/null || { echo "equiv-release: commit $(PREV_COMMIT) is not in this clone's history"; exit 1; }
 	$(call release_diff_build,$(RELEASE_DIFF_DIR)/gen,$(RTL_FILES))
-	@python3 -c 'import json; [print(p) for p in json.load(open("design.json"))["bench"]["plusargs"]]' > $(RELEASE_DIFF_DIR)/runs.txt
+	@python3 -c 'import json, re; [print(re.sub(r"(\+test=[^, ]+),\S+", r"\1", p)) for p in json.load(open("design.json"))["bench"]["plusargs"]]' \
+	  > $(RELEASE_DIFF_DIR)/runs.txt
 	@run=0; while read -r args; do run=$$((run + 1)); \
 	  $(SIM_TOOL) sim $(RELEASE_DIFF_MODELS) $(subst $(RELEASE_DIFF_DIR)/gen,$(RELEASE_DIFF_DIR)/gen,$(RELEASE_DIFF_BENCH)) \
 	    --top pdsch_rx_tb --seed 1 $$args > $(RELEASE_DIFF_DIR)/run$$run.log 2>&1 || true; \
