@@ -21,6 +21,10 @@ HERTZ_PER_STEP = model.PAIRS_PER_SUBFRAME * 1000.0 / (1 << model.PHASE_BITS)
 PAD_CUT_BEATS = 100
 STREAM_RESET_DELIVERED = 200
 
+# Element beats of the two final repetitions of reset_fft_states that a configuration beat cuts before an FFT reset
+# meets their pads. The bench's STATE_PAD_FIRST_CUT and STATE_PAD_SECOND_CUT count on them.
+STATE_PAD_BEATS = (60, 140)
+
 
 class Channel:
     """Synthetic two-antenna channel per narrowband, with a common oscillator drift."""
@@ -110,6 +114,40 @@ class UngatedReceiver(model.Receiver):
         return model.cordic_angle(correlation_i, correlation_q) << 8
 
 
+class EventRecorder:
+    """Receiver that keeps its beats and FFT resets in order, so that a run can be replayed with one of them changed.
+
+    Core resets are not kept, so a run that has one cannot be replayed.
+    """
+
+    def __init__(self, release="1.1"):
+        super().__init__(release)
+        self.events = []
+
+    def take_config(self, data):
+        self.events.append(("config", data))
+        super().take_config(data)
+
+    def take_elements(self, data):
+        self.events.append(("elements", data))
+        super().take_elements(data)
+
+    def fft_reset(self):
+        self.events.append(("fft_reset", None))
+        super().fft_reset()
+
+    def mark(self, name):
+        self.events.append(("mark", name))
+
+
+class RecordingReceiver(EventRecorder, model.Receiver):
+    pass
+
+
+class FixedRecordingReceiver(EventRecorder, FixedReferenceReceiver):
+    pass
+
+
 class Stream:
     """Input beats, model events and the expected output of one run."""
 
@@ -135,11 +173,14 @@ class Stream:
     def subframe_number(self):
         return (self.subframe_base + self.time_ms) % 10
 
-    def config(self, alias_subframe=False, **fields):
+    def config(self, alias_subframe=False, discarded=0, **fields):
         # Take the cell from the block before unless given, and the subframe number from the FFT's count
         for name in self.cell:
             self.cell[name] = fields.setdefault(name, self.cell[name])
         self.time_ms += fields.get("gap", 0)
+
+        # Count in the gap the subframes that the FFT sent and the block discarded, which keeps the phase in step
+        fields["gap"] = fields.get("gap", 0) + discarded
         fields["first_subframe"] = self.subframe_number()
         if alias_subframe and fields["first_subframe"] < 6:
             fields["first_subframe"] += 10
@@ -462,6 +503,7 @@ def build_cases():
     cases.append(stream)
 
     cases.append(reset_edge_case())
+    cases.append(reset_state_case())
     return cases
 
 
@@ -536,6 +578,129 @@ def reset_edge_case():
     return stream
 
 
+def reset_state_case():
+    # FFT resets that meet a configuration beat already read or a subframe not yet started, each followed by a
+    # block whose output is marked with the event that it must show
+    stream = Stream("reset_fft_states", 13, cell_id=77, first_subframe=5, bandwidth=2, narrowbands=(3, 1, 0, 0))
+    if Stream.fixed_reference:
+        stream.receiver = FixedRecordingReceiver(stream.release)
+    else:
+        stream.receiver = RecordingReceiver(stream.release)
+    receiver = stream.receiver
+    stream.later_blocks = []
+
+    # Train both hops until F is near the offset, so that gaps and slots move the phase
+    stream.config(hops=2, reps=24, pilot_shift=5, new_channel=1)
+    stream.subframes(24)
+
+    # A final repetition cut by the next block's configuration beat, and an FFT reset during its pads. The reset
+    # ends the new block before it reads a beat, so the FFT's beats of that block are discarded.
+    stream.config(hops=2, reps=1, pilot_shift=5, first_hop=0)
+    stream.subframes(1, stop_after=STATE_PAD_BEATS[0])
+    stream.config(hops=2, reps=2, pilot_shift=5)
+    receiver.fft_reset()
+    stream.subframes(2)
+    stream.config(hops=2, reps=2, pilot_shift=5, discarded=2)
+    stream.subframes(2)
+
+    # An FFT reset just after a configuration beat is read. The beat carries no new_channel and no gap, because with
+    # a write pointer synchronizer one edge later the flush takes it unread, which must not change the output.
+    receiver.mark("read_config")
+    stream.config(hops=2, reps=2, pilot_shift=5)
+    receiver.fft_reset()
+    stream.subframes(2)
+    stream.config(hops=2, reps=2, pilot_shift=5, discarded=2)
+    stream.subframes(2)
+    stream.later_blocks.append(
+        ("read_config", len(receiver.outputs), "the configuration beat is lost unread", stream.sent[-1], False))
+
+    # A short FFT reset during the phase preparation of a subframe, which neither starts nor takes a slot, then a
+    # block whose phase and corrections follow the slot count
+    stream.config(hops=2, reps=1, pilot_shift=5, first_hop=0)
+    receiver.mark("first_beat")
+    receiver.fft_reset()
+    stream.subframes(1)
+    stream.config(hops=2, reps=2, pilot_shift=5, discarded=1)
+    stream.subframes(2)
+    for label in ("the cut subframe starts", "the cut subframe takes a slot"):
+        stream.later_blocks.append(("first_beat", len(receiver.outputs), label, stream.sent[-1], True))
+
+    # The reset during the pads again, with new_channel in the ended block, which the next block shows by training
+    # both hops again
+    stream.config(hops=2, reps=1, pilot_shift=5, first_hop=1)
+    stream.subframes(1, stop_after=STATE_PAD_BEATS[1])
+    receiver.mark("pads_config")
+    stream.config(hops=2, reps=2, pilot_shift=5, new_channel=1)
+    receiver.fft_reset()
+    stream.subframes(2)
+    stream.config(hops=2, reps=3, pilot_shift=5, discarded=2)
+    stream.subframes(3)
+    stream.later_blocks.append(
+        ("pads_config", len(receiver.outputs), "the ended block's new_channel is lost", stream.sent[-1], True))
+    return stream
+
+
+def replay_changed(stream, mark, change):
+    """Outputs of the stream's events replayed with the change made at a mark.
+
+    The change "skip config" drops the next configuration beat, "start" starts the subframe whose first beat the
+    reset cuts, and "slot" only counts its slot.
+    """
+    receiver = FixedReferenceReceiver(stream.release) if Stream.fixed_reference else model.Receiver(stream.release)
+    skip_config = False
+    for kind, data in stream.receiver.events:
+        if kind == "mark":
+            if data == mark and change == "skip config":
+                skip_config = True
+            elif data == mark and change == "start":
+                receiver.start_subframe()
+            elif data == mark and change == "slot":
+                receiver.slot += 1
+            continue
+        if kind == "config" and skip_config:
+            skip_config = False
+            continue
+        if kind == "config":
+            receiver.take_config(data)
+        elif kind == "elements":
+            receiver.take_elements(data)
+        else:
+            receiver.fft_reset()
+    return receiver.outputs
+
+
+def check_reset_states(stream):
+    """Return the number of blocks after a reset whose output does not change as marked when one event changes.
+
+    A block marked to change must show the event in its output. One marked not to change must give the same output
+    either way, so that the outcome does not rest on the edge at which a synchronizer resolves.
+    """
+    changes = {
+        "the ended block's new_channel is lost": "skip config",
+        "the configuration beat is lost unread": "skip config",
+        "the cut subframe starts": "start",
+        "the cut subframe takes a slot": "slot",
+    }
+    expected = stream.receiver.outputs
+    failures = 0
+    for mark, end, label, sent, must_change in stream.later_blocks:
+        outputs = replay_changed(stream, mark, changes[label])
+        if len(outputs) != len(expected):
+            print("%-13s %d output beats when %s, against %d" % (stream.name, len(outputs), label, len(expected)))
+            failures += 1
+            continue
+        start = end - model.PAIRS_PER_SUBFRAME
+        changed = sum(1 for index in range(start, end) if outputs[index] != expected[index])
+        same_before = outputs[:start] == expected[:start]
+        if (changed > 0) != must_change or not same_before:
+            failures += 1
+        errors, total = quality(expected[start:end], sent)
+        print("%-13s block from output beat %d: %d sign errors in %d data elements, %d of %d output beats change "
+              "when %s%s" % (stream.name, start, errors, total, changed, model.PAIRS_PER_SUBFRAME, label,
+                             "" if same_before else " (and earlier beats too)"))
+    return failures
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))
@@ -559,6 +724,8 @@ def main():
             failures += wrong_references(stream)
         if stream.name == "cell_sequence":
             failures += check_silent_hop(stream)
+        if stream.name == "reset_fft_states":
+            failures += check_reset_states(stream)
     if failures:
         print("make_cases: %d checks failed" % failures)
         return 1
