@@ -803,37 +803,49 @@ expected output beats of each run from ``tests/cases/``, which the reference
 model writes (``make model``), and compares every output beat. The sign-off
 command runs it on the RTL and on the netlists, with coverage and mutants.
 
-===============  ==============================================================================
-Run              Cases
-===============  ==============================================================================
-workload         Back-to-back subframes over four hops, FFT always valid and demapper always
-                 ready. Prints the figures subframe_cycles and latency_cycles
-single_beat      One beat into an idle pipeline, the write cycle of each subcarrier mod 4
-backpressure     Random demapper backpressure and FFT gaps, with seeds 1 and 2, and a 200-cycle
-                 demapper stall during the pads of a final repetition that a configuration beat
-                 ends after element beat 100, so that the pads wait for output credits
-blocks           Repetition counts at and below the hop count over two and four hops, back-to-back
-                 blocks with different data, new_channel
-reset_core       A core reset at beat 130 of subframe 3 with the FFT running on, and another
-                 200 output beats into a final repetition, with dm_valid high and dm_ready low,
-                 then a block without new_channel
-reset_fft        An FFT reset at beat 130 of subframe 3 and the FFT's restart
-config_inside    A configuration beat inside a block and inside a final repetition
-full_scale       Full-scale samples, which also reach the pilot component limit
-config_pairs     Pairs of configurations, pilot shifts 6 and 7, subframe numbers above 9,
-                 bandwidth codes 6 and 7
-cell_sequence    Cells 12 and 252 at pilot shift 0, a block on other narrowbands and bandwidth,
-                 and a cell whose second block has one hop without signal
-reset_fft_edges  FFT resets next to a beat of a final repetition, in each timing window of
-                 the interface document (Resets)
-===============  ==============================================================================
+================  ==============================================================================
+Run               Cases
+================  ==============================================================================
+workload          Back-to-back subframes over four hops, FFT always valid and demapper always
+                  ready. Prints the figures subframe_cycles and latency_cycles
+single_beat       One beat into an idle pipeline, the write cycle of each subcarrier mod 4
+backpressure      Random demapper backpressure and FFT gaps, with seeds 1 and 2, and a 200-cycle
+                  demapper stall during the pads of a final repetition that a configuration beat
+                  ends after element beat 100, so that the pads wait for output credits
+blocks            Repetition counts at and below the hop count over two and four hops, back-to-back
+                  blocks with different data, new_channel
+reset_core        A core reset at beat 130 of subframe 3 with the FFT running on, and another
+                  200 output beats into a final repetition, with dm_valid high and dm_ready low,
+                  then a block without new_channel
+reset_fft         An FFT reset at beat 130 of subframe 3 and the FFT's restart
+config_inside     A configuration beat inside a block and inside a final repetition
+full_scale        Full-scale samples, which also reach the pilot component limit
+config_pairs      Pairs of configurations, pilot shifts 6 and 7, subframe numbers above 9,
+                  bandwidth codes 6 and 7
+cell_sequence     Cells 12 and 252 at pilot shift 0, a block on other narrowbands and bandwidth,
+                  and a cell whose second block has one hop without signal
+reset_fft_edges   FFT resets next to a beat of a final repetition, in each timing window of
+                  the interface document (Resets)
+reset_fft_states  FFT resets during the pads of a final repetition that a configuration beat
+                  cut, just after a configuration beat is read, and for a few nanoseconds while
+                  a subframe prepares its phase, each followed by a block whose output shows
+                  what the ended block changed
+================  ==============================================================================
 
 The vector generator checks its own streams as it writes them. For
 cell_sequence, decoding the same input with the cell identity, first
 subframe, narrowbands or bandwidth one off, or with a fixed reference,
 changes every output beat of every block, so the run fails on a wrong
 reference. The silent hop's three updates leave F and every offset as they
-were, and the same updates without the gate move F by up to 17 Hz.
+were, and the same updates without the gate move F by up to 17 Hz. For
+reset_fft_states the generator replays the model's events with one outcome
+of a reset changed. The block after the reset must change in every case but
+one: the ended block's new_channel lost (504 of 504 output beats), the cut
+subframe started (504) and the cut subframe counted as a slot only (353).
+The configuration beat that the reset follows at once carries no new_channel
+and no gap, so taking it unread must leave the output as it is, which makes
+the run independent of the edge at which the write pointer synchronizer
+resolves.
 ``make model-test`` compares the model's sequence with a second, bit-serial
 implementation of the two recursions, written apart from the model, over 296
 configurations (cells 0, 503 and 511, slots 0, 1, 18 and 19, every bandwidth

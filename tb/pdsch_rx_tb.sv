@@ -954,6 +954,244 @@ module pdsch_rx_tb;
 
   // End of the FFT reset edge runs
 
+  // FFT resets that meet a configuration beat already read, run reset_fft_states
+  //
+  // The flush ends the block that the core has taken, so the FFT's beats after each reset are discarded until the
+  // next configuration beat, and the block after the reset shows in its output what the ended block changed. The
+  // FFT runs at full rate except where a cut below holds it, and no beat is skipped after a reset.
+  //   Pads: a configuration beat cuts a final repetition after element beat 60 (140 in the second instance, whose
+  //   configuration beat sets new_channel), and rst_fft_n is low for two clk_fft cycles from the 48th pad.
+  //   Configuration: the FFT holds the fifth configuration beat until the core is idle, then sends on. rst_fft_n
+  //   falls between clk_core edges 2 and 3 counted from the beat's acceptance, near the middle, and is low for two
+  //   clk_fft cycles. The flush arrives from edge 4, where the beat is read. With a write pointer synchronizer one
+  //   edge later the flush would take the beat unread, so it carries no new_channel and no gap, which gives the
+  //   same output either way.
+  //   First beat: the FFT holds the first element beat of the seventh block until the core is idle. rst_fft_n is
+  //   low for 2 to 4 ns between clk_core edges 2 and 3 counted from the beat's acceptance, and the FFT sends on
+  //   after it. The flush arrives from edge 4, in the start checks, or before them with a synchronizer one edge
+  //   later, and in both cases before the read at edge 7.
+  // Every pulse keeps 2 ns from the clk_core edges that bound its window, and its edges keep 1 ns from every clock
+  // edge.
+  localparam int  STATE_PAD_LEAD = 48;
+  localparam int  STATE_PAD_FIRST_CUT = 60;
+  localparam int  STATE_PAD_SECOND_CUT = 140;
+  localparam int  STATE_CONFIG_CUT = 5;
+  localparam int  STATE_CONFIG_OUTPUTS = 3 * PAIRS_PER_SUBFRAME;
+  localparam int  STATE_FIRST_CUT = 7;
+  localparam int  STATE_FIRST_OUTPUTS = 4 * PAIRS_PER_SUBFRAME;
+  localparam int  STATE_IDLE_CYCLES = 2000;
+  localparam int  STATE_CUTS = 4;
+  localparam int  STATE_WINDOW_EDGE = 2;
+  localparam real STATE_WINDOW_MARGIN_NS = 2.0;
+  localparam real STATE_CLEAR_NS = 1.0;
+  localparam real STATE_STEP_NS = 0.25;
+  localparam real STATE_PAD_PHASE_NS = 4.1;
+  localparam real STATE_SHORT_NS = 4.0;
+  localparam real STATE_SHORT_MIN_NS = 2.0;
+
+  bit      state_run = 1'b0;
+  int      state_cuts_done = 0;
+  realtime state_config_at = -1.0;
+
+  // Distance from a time to the nearest rising or falling edge of either clock
+  function automatic real edge_clearance(realtime at);
+    real half;
+    real since;
+    real nearest;
+    half = period_ns / 2.0;
+    since = at - half * $floor(at / half);
+    nearest = since < half - since ? since : half - since;
+    half = FFT_PERIOD_NS / 2.0;
+    since = (at - FFT_PHASE_NS) - half * $floor((at - FFT_PHASE_NS) / half);
+    if (since < nearest) begin
+      nearest = since;
+    end
+    if (half - since < nearest) begin
+      nearest = half - since;
+    end
+    return nearest;
+  endfunction
+
+  function automatic bit pulse_clear(realtime from, real width);
+    return edge_clearance(from) >= STATE_CLEAR_NS && edge_clearance(from + width) >= STATE_CLEAR_NS;
+  endfunction
+
+  // Wait for clk_core edge 2 counted from an acceptance, and return its time
+  task automatic await_window(realtime accepted_at, output realtime window_from);
+    int core_edges;
+    core_edges = edge_core_at > accepted_at ? 1 : 0;
+    while (core_edges < STATE_WINDOW_EDGE) begin
+      @(posedge clk_core);
+      core_edges++;
+    end
+    window_from = $realtime;
+  endtask
+
+  task automatic pulse_fft_reset_for(real width);
+    assert_reset(1'b0);
+    #(width);
+    release_reset(1'b0);
+    state_cuts_done++;
+  endtask
+
+  // Reset during the pads of a final repetition that a configuration beat has ended
+  task automatic reset_in_pads(int ended, int cut_beats, int outputs_before);
+    int pads_from;
+    int pads_to;
+    pads_from = outputs_before + 2 * cut_beats;
+    pads_to = outputs_before + PAIRS_PER_SUBFRAME;
+    wait (received >= pads_from + STATE_PAD_LEAD);
+    @(posedge clk_core);
+    #(STATE_PAD_PHASE_NS);
+    while (!pulse_clear($realtime, 2.0 * FFT_PERIOD_NS)) begin
+      #(STATE_STEP_NS);
+    end
+    if (configurations != ended || received < pads_from || received > pads_to - STATE_PAD_LEAD) begin
+      fail($sformatf("reset_fft_states: the FFT reset misses the pads: %0d output beats received, pads from %0d to %0d, %0d configuration beats accepted, expected %0d",
+                     received, pads_from, pads_to, configurations, ended));
+    end
+    $display("%0.3f ns: FFT reset with pad %0d of %0d streaming, after configuration beat %0d ended the final repetition at element beat %0d",
+             $realtime, received - pads_from, pads_to - pads_from, ended, cut_beats);
+    pulse_fft_reset_for(2.0 * FFT_PERIOD_NS);
+  endtask
+
+  task automatic reset_pads_twice();
+    reset_in_pads(3, STATE_PAD_FIRST_CUT, PAIRS_PER_SUBFRAME);
+    reset_in_pads(10, STATE_PAD_SECOND_CUT, 5 * PAIRS_PER_SUBFRAME);
+  endtask
+
+  // Reset between clk_core edges 2 and 3 after a configuration beat was accepted, while the FFT sends on
+  task automatic reset_after_config();
+    realtime window_from;
+    real     offset;
+    int      step;
+    await_window(state_config_at, window_from);
+
+    // Search outward from the middle of the window for a fall and a release clear of every edge
+    step = 0;
+    offset = period_ns / 2.0;
+    while (!pulse_clear(window_from + offset, 2.0 * FFT_PERIOD_NS) && offset > STATE_WINDOW_MARGIN_NS) begin
+      step++;
+      offset = period_ns / 2.0 + (step % 2 == 1 ? 1.0 : -1.0) * ((step + 1) / 2) * STATE_STEP_NS;
+    end
+    if (!pulse_clear(window_from + offset, 2.0 * FFT_PERIOD_NS) || offset < STATE_WINDOW_MARGIN_NS
+        || offset > period_ns - STATE_WINDOW_MARGIN_NS) begin
+      fail($sformatf("reset_fft_states: no fall clear of the clock edges between clk_core edges 2 and 3 after %0.3f ns",
+                     window_from));
+    end
+    #(window_from + offset - $realtime);
+    $display("%0.3f ns: FFT reset %0.3f ns after clk_core edge %0d counted from configuration beat %0d, accepted at %0.3f ns",
+             $realtime, offset, STATE_WINDOW_EDGE, STATE_CONFIG_CUT, state_config_at);
+    pulse_fft_reset_for(2.0 * FFT_PERIOD_NS);
+  endtask
+
+  // Short reset between clk_core edges 2 and 3 after the first beat of a subframe was accepted, with the FFT idle
+  task automatic reset_before_start(realtime accepted_at);
+    realtime window_from;
+    real     offset;
+    real     width;
+    bit      found;
+    offer_idle();
+    await_window(accepted_at, window_from);
+
+    // Find the widest pulse up to STATE_SHORT_NS inside the window whose edges are clear of every clock edge
+    found = 1'b0;
+    width = STATE_SHORT_NS;
+    offset = 0.0;
+    while (!found && width >= STATE_SHORT_MIN_NS) begin
+      offset = STATE_WINDOW_MARGIN_NS + STATE_CLEAR_NS;
+      while (!found && offset + width <= period_ns - STATE_WINDOW_MARGIN_NS) begin
+        found = pulse_clear(window_from + offset, width);
+        if (!found) begin
+          offset = offset + STATE_STEP_NS;
+        end
+      end
+      if (!found) begin
+        width = width - 2.0 * STATE_STEP_NS;
+      end
+    end
+    if (!found) begin
+      fail($sformatf("reset_fft_states: no short pulse clear of the clock edges between clk_core edges 2 and 3 after %0.3f ns",
+                     window_from));
+      width = STATE_SHORT_MIN_NS;
+      offset = STATE_WINDOW_MARGIN_NS + STATE_CLEAR_NS;
+    end
+    #(window_from + offset - $realtime);
+    $display("%0.3f ns: FFT reset for %0.3f ns, %0.3f ns after clk_core edge %0d counted from the first element beat of configuration beat %0d, accepted at %0.3f ns",
+             $realtime, width, offset, STATE_WINDOW_EDGE, STATE_FIRST_CUT, accepted_at);
+    pulse_fft_reset_for(width);
+  endtask
+
+  function automatic bit state_hold_due(int since_config);
+    if (input_index >= input_beats.size()) begin
+      return 1'b0;
+    end
+    if (input_beats[input_index][160]) begin
+      return configurations == STATE_CONFIG_CUT - 1;
+    end
+    return configurations == STATE_FIRST_CUT && since_config == 0;
+  endfunction
+
+  task automatic drive_fft_states();
+    bit           accepted;
+    int           since_config;
+    logic [160:0] beat;
+    edge_cut_t    hold;
+
+    since_config = 0;
+    offer(1'b0);
+    forever begin
+      @(fft_sample);
+      accepted = fft_valid === 1'b1 && fft_ready === 1'b1;
+      @(posedge clk_fft);
+      #(DRIVE_DELAY_NS);
+      if (accepted) begin
+        beat = input_beats[input_index];
+        input_index++;
+        last_progress = core_cycle;
+        if (beat[160]) begin
+          since_config = 0;
+          configurations++;
+          weight_window = 1'b0;
+          core_quiet = 1'b0;
+          $display("%0.3f ns: configuration beat %0d accepted", $realtime, configurations);
+          if (configurations == STATE_CONFIG_CUT) begin
+            state_config_at = $realtime - DRIVE_DELAY_NS;
+            fork
+              reset_after_config();
+            join_none
+          end
+        end else begin
+          since_config++;
+          if (configurations == STATE_FIRST_CUT && since_config == 1) begin
+            reset_before_start($realtime - DRIVE_DELAY_NS);
+            offer(1'b0);
+            continue;
+          end
+        end
+
+        // Hold the cut beat until the core is idle
+        if (state_hold_due(since_config)) begin
+          hold = '{configuration: configurations, beat: since_config, outputs: input_beats[input_index][160]
+                   ? STATE_CONFIG_OUTPUTS : STATE_FIRST_OUTPUTS, idle_cycles: STATE_IDLE_CYCLES, late: 1'b0};
+          hold_for_cut(hold);
+          continue;
+        end
+      end
+      if (accepted || fft_valid !== 1'b1) begin
+        offer(1'b0);
+      end
+    end
+  endtask
+
+  initial begin
+    wait (state_run);
+    @(posedge rst_fft_n);
+    drive_fft_states();
+  end
+
+  // End of the FFT reset state runs
+
   // Demapper: always ready, or random backpressure with long stalls
   task automatic drive_demapper();
     int mode;
@@ -1099,6 +1337,9 @@ module pdsch_rx_tb;
     if (edge_run) begin
       check_edge_cuts();
     end
+    if (state_run && (state_cuts_done != STATE_CUTS || resets_applied != STATE_CUTS)) begin
+      fail($sformatf("reset_fft_states: %0d of %0d FFT resets applied", state_cuts_done, STATE_CUTS));
+    end
   endfunction
 
   task automatic finish_run();
@@ -1139,7 +1380,7 @@ module pdsch_rx_tb;
     repeat (8) @(posedge clk_core);
     #(3.3);
     release_reset(1'b0);
-    if (!edge_run) begin
+    if (!edge_run && !state_run) begin
       fork
         drive_fft();
       join_none
@@ -1172,7 +1413,7 @@ module pdsch_rx_tb;
       test_name = "none";
     end
     if (!(test_name inside {"workload", "single_beat", "backpressure", "blocks", "reset_core", "reset_fft", "config_inside",
-                            "full_scale", "config_pairs", "cell_sequence", "reset_fft_edges"})) begin
+                            "full_scale", "config_pairs", "cell_sequence", "reset_fft_edges", "reset_fft_states"})) begin
       $display("BENCH FAIL: unknown run +test=%s", test_name);
       $error("unknown run");
       $finish;
@@ -1180,6 +1421,7 @@ module pdsch_rx_tb;
     random_ready = test_name == "backpressure";
     random_gaps = test_name == "backpressure";
     plan_edge_cuts();
+    state_run = test_name == "reset_fft_states";
     void'($urandom(seed));
 
     load_vectors(test_name);
@@ -1206,6 +1448,11 @@ module pdsch_rx_tb;
     if (test_name == "backpressure") begin
       fork
         stall_in_padding();
+      join_none
+    end
+    if (state_run) begin
+      fork
+        reset_pads_twice();
       join_none
     end
 
