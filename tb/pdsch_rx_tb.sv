@@ -105,6 +105,17 @@ module pdsch_rx_tb;
   int           errors = 0;
   string        first_error = "";
 
+  // Parts of a run, named in +test with commas between them. Each part starts from both resets with the bench as
+  // at time zero, and its times are counted from run_origin.
+  string        run_name = "none";
+  string        part_names[$];
+  int           part_index = 0;
+  bit           part_over = 1'b0;
+  realtime      run_origin = 0.0;
+  string        failed_parts[$];
+  int           failed_errors[$];
+  string        failed_first_errors[$];
+
   // Demapper port state
   bit           stalled = 1'b0;
   bit           hold_ready = 1'b0;
@@ -142,13 +153,19 @@ module pdsch_rx_tb;
   int             single_latencies[$];
   realtime        single_reads[$];
 
-  // Report an error and keep running up to the limit
+  // Report an error and keep running up to the limit. A part's processes run on after its verdict until the
+  // restart, so their errors are dropped then.
   function automatic void fail(string message);
+    if (finishing) begin
+      return;
+    end
     errors++;
     if (errors == 1) begin
       first_error = message;
     end
-    if (errors <= ERROR_LIMIT) begin
+    if (errors <= ERROR_LIMIT && part_names.size() > 1) begin
+      $display("ERROR in %s at %0.3f ns, core cycle %0d: %s", test_name, $realtime, core_cycle, message);
+    end else if (errors <= ERROR_LIMIT) begin
       $display("ERROR at %0.3f ns, core cycle %0d: %s", $realtime, core_cycle, message);
     end
   endfunction
@@ -241,9 +258,15 @@ module pdsch_rx_tb;
     end
   endtask
 
+  // Time since the part's start, rounded to the bench's 1 ps precision. A later part's times carry rounding errors
+  // of their own, which would otherwise move a choice made at a clearance of exactly 1 ns.
+  function automatic real since_origin(realtime at);
+    return $floor((at - run_origin) * 1000.0 + 0.5) / 1000.0;
+  endfunction
+
   function automatic real until_fft_edge();
     real since;
-    since = $realtime - FFT_PHASE_NS;
+    since = since_origin($realtime) - FFT_PHASE_NS;
     since = since - FFT_PERIOD_NS * $floor(since / FFT_PERIOD_NS);
     return FFT_PERIOD_NS - since;
   endfunction
@@ -284,23 +307,23 @@ module pdsch_rx_tb;
     subframe_open = 1'b0;
   endfunction
 
-  // Replay the estimate writes that came before their macro's lane was known
+  // Replay the estimate writes that came before their macro's lane was known. The replay calls
+  // take_estimate_write, not take_estimate, because a recursive function broke sign-off's bench build once the main
+  // process grew: its C++ declared the function outside its class.
   function automatic void place_writes();
     access_t waiting[$];
     waiting = unplaced_writes;
     unplaced_writes.delete();
     foreach (waiting[index]) begin
-      take_estimate(waiting[index], macro_role[waiting[index].macro]);
+      take_estimate_write(waiting[index], macro_role[waiting[index].macro]);
     end
   endfunction
 
   // Estimate macros: port 1 is the lane read, port 0 the track update
   function automatic void take_estimate(access_t access, role_t role);
-    int      subcarrier;
-    int      lane;
-    int      half;
-    string   key;
-    access_t copy;
+    int    subcarrier;
+    int    lane;
+    string key;
 
     key = macro_key[access.macro];
     if (access.port == 1) begin
@@ -320,10 +343,19 @@ module pdsch_rx_tb;
       place_writes();
       return;
     end
-
-    if (!access.write) begin
-      return;
+    if (access.write) begin
+      take_estimate_write(access, role);
     end
+  endfunction
+
+  // Pair each estimate write with its copy in the other lane
+  function automatic void take_estimate_write(access_t access, role_t role);
+    int      lane;
+    int      half;
+    string   key;
+    access_t copy;
+
+    key = macro_key[access.macro];
     if (!lane_of_key.exists(key)) begin
       unplaced_writes.push_back(access);
       return;
@@ -939,13 +971,6 @@ module pdsch_rx_tb;
     end
   endtask
 
-  // Start with the FFT stream of the initial reset, in a process of its own
-  initial begin
-    wait (edge_run);
-    @(posedge rst_fft_n);
-    drive_fft_edges();
-  end
-
   function automatic void check_edge_cuts();
     if (edge_cuts_done != edge_cuts.size() || resets_applied != edge_cuts.size()) begin
       fail($sformatf("%s: %0d of %0d FFT resets applied", test_name, edge_cuts_done, edge_cuts.size()));
@@ -998,11 +1023,13 @@ module pdsch_rx_tb;
     real half;
     real since;
     real nearest;
+    real run_time;
+    run_time = since_origin(at);
     half = period_ns / 2.0;
-    since = at - half * $floor(at / half);
+    since = run_time - half * $floor(run_time / half);
     nearest = since < half - since ? since : half - since;
     half = FFT_PERIOD_NS / 2.0;
-    since = (at - FFT_PHASE_NS) - half * $floor((at - FFT_PHASE_NS) / half);
+    since = (run_time - FFT_PHASE_NS) - half * $floor((run_time - FFT_PHASE_NS) / half);
     if (since < nearest) begin
       nearest = since;
     end
@@ -1184,13 +1211,18 @@ module pdsch_rx_tb;
     end
   endtask
 
-  initial begin
-    wait (state_run);
-    @(posedge rst_fft_n);
-    drive_fft_states();
-  end
-
   // End of the FFT reset state runs
+
+  // Start the FFT stream of the run's kind
+  task automatic drive_fft_stream();
+    if (edge_run) begin
+      drive_fft_edges();
+    end else if (state_run) begin
+      drive_fft_states();
+    end else begin
+      drive_fft();
+    end
+  endtask
 
   // Demapper: always ready, or random backpressure with long stalls
   task automatic drive_demapper();
@@ -1349,13 +1381,137 @@ module pdsch_rx_tb;
     finishing = 1'b1;
     $display("%s: %0d of %0d input beats sent, %0d of %0d output beats received, %0d core cycles",
              test_name, input_index, input_beats.size(), received, expected_beats.size(), core_cycle);
+    if (part_names.size() == 1) begin
+      if (errors == 0) begin
+        $display("BENCH PASS");
+      end else begin
+        $display("BENCH FAIL: %0d errors, the first: %s", errors, first_error);
+        $error("%s failed", test_name);
+      end
+      $finish;
+      return;
+    end
+
+    // Keep the part's verdict, and go on to the next part
     if (errors == 0) begin
-      $display("BENCH PASS");
+      $display("PART PASS: %s", test_name);
     end else begin
-      $display("BENCH FAIL: %0d errors, the first: %s", errors, first_error);
-      $error("%s failed", test_name);
+      $display("PART FAIL: %s, %0d errors, the first: %s", test_name, errors, first_error);
+      failed_parts.push_back(test_name);
+      failed_errors.push_back(errors);
+      failed_first_errors.push_back(first_error);
+    end
+    if (part_index + 1 < part_names.size()) begin
+      part_over = 1'b1;
+      return;
+    end
+    finish_parts();
+  endtask
+
+  // Verdict of a run of several parts, which names every part that failed
+  task automatic finish_parts();
+    string names;
+    if (failed_parts.size() == 0) begin
+      $display("BENCH PASS");
+    end else if (failed_parts.size() == 1) begin
+      $display("BENCH FAIL: part %s, %0d errors, the first: %s", failed_parts[0], failed_errors[0], failed_first_errors[0]);
+      $error("%s failed", failed_parts[0]);
+    end else begin
+      names = "";
+      foreach (failed_parts[index]) begin
+        if (index > 0 && index + 1 == failed_parts.size()) begin
+          names = {names, " and "};
+        end else if (index > 0) begin
+          names = {names, ", "};
+        end
+        names = {names, $sformatf("%s (%0d errors)", failed_parts[index], failed_errors[index])};
+      end
+      $display("BENCH FAIL: parts %s, the first error in %s: %s", names, failed_parts[0], failed_first_errors[0]);
+      $error("%s failed", names);
     end
     $finish;
+  endtask
+
+  // Put every variable of the bench back to its value at time zero
+  function automatic void clear_bench();
+    // Ports
+    fft_valid = 1'b0;
+    fft_cfg = 1'b0;
+    fft_data = '0;
+    dm_ready = 1'b1;
+
+    // Vectors and progress
+    input_beats.delete();
+    expected_beats.delete();
+    element_beats = 0;
+    core_cycle = 0;
+    last_progress = 0;
+    input_index = 0;
+    received = 0;
+    configurations = 0;
+    checking = 1'b0;
+    draining = 1'b0;
+    finishing = 1'b0;
+    part_over = 1'b0;
+    errors = 0;
+    first_error = "";
+
+    // Demapper port
+    stalled = 1'b0;
+    hold_ready = 1'b0;
+    core_quiet = 1'b0;
+    stream_resets = 0;
+    pad_stalls = 0;
+    stalled_data = '0;
+    stalled_last = 1'b0;
+    weight_window = 1'b0;
+
+    // Reset observation
+    ready_fell_at = -1.0;
+    valid_fell_at = -1.0;
+    released_at = -1.0;
+    resets_applied = 0;
+
+    // Macro accesses and figures. Accesses before the restart belong to the part before.
+    accesses.delete();
+    collisions = 0;
+    core_reset_from.delete();
+    core_reset_to.delete();
+    dropped_before = run_origin;
+    macro_role.delete();
+    macro_key.delete();
+    lane_of_key.delete();
+    clear_pipeline();
+    pairs_measured = 0;
+    longest_latency = 0;
+    subframes_started = 0;
+    longest_subframe = 0;
+    subframe_started_at = 0.0;
+    single_subcarriers.delete();
+    single_latencies.delete();
+    single_reads.delete();
+
+    // FFT reset edge and state runs
+    edge_run = 1'b0;
+    edge_cuts.delete();
+    edge_cuts_done = 0;
+    edge_core_at = -1.0;
+    state_run = 1'b0;
+    state_cuts_done = 0;
+    state_config_at = -1.0;
+  endfunction
+
+  // Stop the part before at an instant where both clocks are low, so that restarting them low adds no edge, then
+  // begin again as at time zero. Both resets fall 1 ns later, before the first rising edge of either clock.
+  task automatic restart_bench();
+    do begin
+      @(negedge clk_core or negedge clk_fft);
+    end while (clk_core !== 1'b0 || clk_fft !== 1'b0);
+    disable fork;
+    run_origin = $realtime;
+    clear_bench();
+    $display("%0.3f ns: bench restarted for part %0d of %0d, %s", $realtime, part_index + 1, part_names.size(),
+             part_names[part_index]);
   endtask
 
   // Initial reset of both domains, released apart
@@ -1363,7 +1519,7 @@ module pdsch_rx_tb;
     rst_core_n = 1'b1;
     rst_fft_n = 1'b1;
     #(1.0);
-    core_reset_from.push_back(0.0);
+    core_reset_from.push_back(run_origin);
     core_reset_to.push_back(1.0e15);
     core_quiet = 1'b1;
     rst_core_n = 1'b0;
@@ -1380,44 +1536,32 @@ module pdsch_rx_tb;
     repeat (8) @(posedge clk_core);
     #(3.3);
     release_reset(1'b0);
-    if (!edge_run && !state_run) begin
-      fork
-        drive_fft();
-      join_none
-    end
+    fork
+      drive_fft_stream();
+    join_none
     repeat (4) @(posedge clk_core);
     #(5.1);
     release_reset(1'b1);
   endtask
 
-  initial begin
+  // Split +test at its commas
+  function automatic void split_parts(string text);
+    int from;
+    part_names.delete();
+    from = 0;
+    for (int at = 0; at <= text.len(); at++) begin
+      if (at == text.len() || text.getc(at) == ",") begin
+        part_names.push_back(text.substr(from, at - 1));
+        from = at + 1;
+      end
+    end
+  endfunction
+
+  // One part of a run, from the initial reset to its verdict
+  task automatic run_part(string name);
     longint budget;
 
-    test_mode = 1'b0;
-    scan_en = 1'b0;
-    scan_in = 8'h00;
-    fft_valid = 1'b0;
-    fft_cfg = 1'b0;
-    fft_data = '0;
-    dm_ready = 1'b1;
-    rst_core_n = 1'b1;
-    rst_fft_n = 1'b1;
-    released_at = -1.0;
-
-    // Read the run's settings
-    period_ns = 12.5;
-    seed = 1;
-    void'($value$plusargs("period_ns=%f", period_ns));
-    void'($value$plusargs("seed=%d", seed));
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "none";
-    end
-    if (!(test_name inside {"workload", "single_beat", "backpressure", "blocks", "reset_core", "reset_fft", "config_inside",
-                            "full_scale", "config_pairs", "cell_sequence", "reset_fft_edges", "reset_fft_states"})) begin
-      $display("BENCH FAIL: unknown run +test=%s", test_name);
-      $error("unknown run");
-      $finish;
-    end
+    test_name = name;
     random_ready = test_name == "backpressure";
     random_gaps = test_name == "backpressure";
     plan_edge_cuts();
@@ -1456,12 +1600,71 @@ module pdsch_rx_tb;
       join_none
     end
 
-    wait (input_index >= input_beats.size() && received >= expected_beats.size());
+    // A watchdog or the error limit can end the part early
+    wait ((input_index >= input_beats.size() && received >= expected_beats.size()) || part_over);
+    if (part_over) begin
+      return;
+    end
     $display("%0.3f ns: all input beats sent and all output beats received, draining", $realtime);
     draining = 1'b1;
-    repeat (DRAIN_CYCLES) @(posedge clk_core);
+    repeat (DRAIN_CYCLES) begin
+      @(posedge clk_core);
+      if (part_over) begin
+        return;
+      end
+    end
     final_checks();
     finish_run();
+  endtask
+
+  initial begin
+    bit known;
+
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = 8'h00;
+    fft_valid = 1'b0;
+    fft_cfg = 1'b0;
+    fft_data = '0;
+    dm_ready = 1'b1;
+    rst_core_n = 1'b1;
+    rst_fft_n = 1'b1;
+    released_at = -1.0;
+
+    // Read the run's settings
+    period_ns = 12.5;
+    seed = 1;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("seed=%d", seed));
+    if (!$value$plusargs("test=%s", run_name)) begin
+      run_name = "none";
+    end
+    split_parts(run_name);
+    known = 1'b1;
+    foreach (part_names[part]) begin
+      if (!(part_names[part] inside {"workload", "single_beat", "backpressure", "blocks", "reset_core", "reset_fft",
+                                     "config_inside", "full_scale", "config_pairs", "cell_sequence", "reset_fft_edges",
+                                     "reset_fft_states"})) begin
+        $display("BENCH FAIL: unknown run +test=%s", part_names[part]);
+        known = 1'b0;
+      end
+    end
+    if (!known) begin
+      $error("unknown run");
+      $finish;
+      part_names.delete();
+    end
+    if (part_names.size() > 1) begin
+      $display("%s: %0d parts, each from both resets", run_name, part_names.size());
+    end
+
+    // Run the parts one after the other
+    for (part_index = 0; part_index < part_names.size(); part_index++) begin
+      if (part_index > 0) begin
+        restart_bench();
+      end
+      run_part(part_names[part_index]);
+    end
   end
 
 endmodule
