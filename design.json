@@ -46,7 +46,7 @@
       "+test=full_scale",
       "+test=config_pairs",
       "+test=cell_sequence",
-      "+test=reset_fft_edges"
+      "+test=reset_fft_edges,reset_fft_states"
     ]
   },
   "spec": "doc/specification.rst",

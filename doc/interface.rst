@@ -265,16 +265,17 @@ and loses the first beat of a third. It then cuts the first beat of a final
 repetition after its start checks, and runs a block whose output depends on
 the slot count.
 
-The run reset_fft_states applies rst_fft_n where the core has already read a
-configuration beat. It asserts the reset for two clk_fft cycles while the pads
-of a final repetition stream, 48 pads after a configuration beat cut it, and
-for two clk_fft cycles between edges 2 and 3 after a configuration beat is
-accepted. It also asserts it for 2 to 4 ns between edges 2 and 3 after the
-first beat of a subframe is accepted, so the beat is lost before the subframe
-starts. In each case the block that the core has taken is ended, and the
-FFT's later beats are discarded until the next configuration beat. Each reset
-keeps 2 ns from the edges that bound its window, and its edges keep 1 ns from
-any clock edge.
+The run reset_fft_states, which follows reset_fft_edges in the same bench
+entry, applies rst_fft_n where the core has already read a configuration
+beat. It asserts the reset for two clk_fft cycles while the pads of a final
+repetition stream, 48 pads after a configuration beat cut it, and for two
+clk_fft cycles between edges 2 and 3 after a configuration beat is accepted.
+It also asserts it for 2 to 4 ns between edges 2 and 3 after the first beat of
+a subframe is accepted, so the beat is lost before the subframe starts. In
+each case the block that the core has taken is ended, and the FFT's later
+beats are discarded until the next configuration beat. Each reset keeps 2 ns
+from the edges that bound its window, and its edges keep 1 ns from any clock
+edge.
 
 Where requests meet
 ===================

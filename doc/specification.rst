@@ -832,6 +832,17 @@ reset_fft_states  FFT resets during the pads of a final repetition that a config
                   what the ended block changed
 ================  ==============================================================================
 
+A bench entry can name several runs with commas between them, and they then
+run one after the other in one simulation. Before each run after the first,
+the testbench stops at an instant where both clocks are low, restarts the
+clocks, applies both resets as at time zero and returns all of its own state
+to its start, so that each run behaves as it does alone, shifted in time. The
+simulation prints BENCH PASS only if every run passed, and BENCH FAIL names
+each run that failed. Sign-off allows twelve bench entries, so
+reset_fft_states runs after reset_fft_edges in the entry
+``+test=reset_fft_edges,reset_fft_states``. You can also give either run
+alone (``+test=reset_fft_states``).
+
 The vector generator checks its own streams as it writes them. For
 cell_sequence, decoding the same input with the cell identity, first
 subframe, narrowbands or bandwidth one off, or with a fixed reference,
