@@ -292,11 +292,12 @@ OWN_CHECKS := check-floorplan-final check-floorplan-bad check-clocks check-clock
   check-overflow check-overflow-bad power-report power-report-bad views views-check views-check-bad \
   release21-check release21-check-bad release30-check release30-check-bad check-trunk-rule check-trunk-rule-bad check-cells check-cells-bad check-grid-current check-grid-current-bad
 
-# The frozen comparison's start is release 2.1's final DEF, rebuilt from its commit. Own checks that fail are
+# The frozen comparison's start is release 2.1's final DEF, rebuilt from its commit. Sign-off compares the final
+# netlist with this tree's synthesis, which the layout no longer needs, so it is built here. Own checks that fail are
 # open only where OPEN_CHECKS lists them with a reason, and a listed check that passes fails the target.
 OPEN_CHECKS := signoff/open_checks
 
-signoff: final $(R21_DIR)/final.def
+signoff: final $(R21_DIR)/final.def $(SYNTH_NETLIST)
 	@failed=""; \
 	echo "signoff: the whole sign-off run"; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || failed="$$failed sign-off"; \
