@@ -28,15 +28,15 @@ pdsch_rx_shift.sdc          Constraints of the scan shift mode, every number res
 pdsch_rx_scan_chains.txt    Order of the scan chains: chain, position from scan_in, flip-flop
 ==========================  ===============================================================
 
-Release 3.0 is a new layout of release 2.1's RTL. The outline, the signal pins,
-their order and the supply pins are release 2.1's, which are release 1.1's
-(sign-off's frozen check against release 2.1's final DEF, rebuilt from its
-commit), and the function is release 2.1's at every port in every cycle. The
-cells, their places, the scan chains, the GDS, the parasitics, the timing
-models and the clock insertion are new, so take every view of this release
-together. The LEF's antenna figures follow the new nets behind the pins; the
-read-back compares the LEF with the final DEF (254 pins, no mismatch, run
-r38).
+Release 3.1 is release 3.0's layout with the FFT reset's flush mended by an ECO
+of six cells. The outline, the signal pins, their order and the supply pins
+are release 2.1's, which are release 1.1's (sign-off's frozen check against
+release 2.1's final DEF, rebuilt from its commit). The function is release
+2.1's at every port but after an FFT reset that met the sequencer in a state
+that lost it (the pdsch_rx block specification, FFT reset). One chain has one
+flop more, the ECO's nets and a few repaired cells are new, and so are the
+GDS, the parasitics and the timing models, so take every view of this release
+together. The read-back compares the LEF with the final DEF (run r41).
 
 Outline and placement
 =====================
@@ -233,8 +233,9 @@ Scan
 ====
 
 Full scan uses mux-D flops in eight chains, stitched by location. No chain
-crosses a clock domain, so no lockup latch is needed. Release 3.0 is placed
+crosses a clock domain, so no lockup latch is needed. Release 3.0 was placed
 anew, so the lengths and the order of every chain differ from release 2.1's.
+Release 3.1 adds one flop to chain 3, ahead of u_seq.config_waiting.
 ``make views`` writes the order of every chain
 (``pdsch_rx_scan_chains.txt``: chain, position from scan_in, flip-flop).
 Regenerate your patterns from it.
@@ -242,7 +243,7 @@ Regenerate your patterns from it.
 =======  ===============  =================  ========
 Chain    Ports            Clock              Flops
 =======  ===============  =================  ========
-0 to 5   scan_in[0..5],   clk_core           1,260 to 1,261
+0 to 5   scan_in[0..5],   clk_core           1,260 to 1,262
          scan_out[0..5]
 6 and 7  scan_in[6..7],   clk_fft            654 and 653
          scan_out[6..7]
@@ -252,7 +253,7 @@ For shift, drive test_mode and scan_en high and hold both resets inactive.
 With test_mode high every reset comes straight from its port, and scan_en
 opens every clock gate. Both clocks shift at 20 MHz. In the functional mode
 keep test_mode and scan_en low. The longest chain sets the shift time, and a
-flush of every chain through the routed netlist passes (run r38).
+flush of every chain through the routed netlist passes (run r41).
 
 Spare cells
 ===========

@@ -417,3 +417,34 @@ without the macros. A record of each run stands beside this table.
      - n/a
      - n/a
      - n/a
+   * - `r40 <r40_flush_eco.rst>`_
+     - 7a98cd6, d154e6c, edd4223
+     - the flush mend: the new bench run fails before it and passes after it; a new layout of the mended
+       RTL (623,900 um2, 18 tracks of overflow, not kept); the mend as an ECO of six cells on release
+       3.0's routed database, proved equal to the RTL, with sign-off's timing, layout and logic checks on
+       the working tree
+     - +0.167 / 0
+     - met
+     - +0.113
+     - 0 tracks at every judged route, the flush ECO's included
+     - 0
+     - 619,878 um2, 59,124 cells
+   * - `r41 <r41_release.rst>`_
+     - 396437f
+     - release 3.1: make signoff with --record from a clean clone, SIGNOFF PASS (30 passed), every own check
+       passed and failed on its bad input but the buffer count (listed open), 75 minutes beside r42
+     - +0.167 / 0
+     - met
+     - +0.113
+     - 0 tracks at every judged route
+     - 0
+     - 619,878 um2, 59,124 cells
+   * - `r42 <r42_ci.rst>`_
+     - 3b1e7b2
+     - continuous integration (.ci/run) on a clean clone with an empty HOME: passed, 28 minutes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

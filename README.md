@@ -8,20 +8,29 @@ soft demapper. It is hardened flat on sky130hd at 80 MHz, with eight
 `sky130_sram_1kbyte_1rw1r_32x256_8` macros in place of the withdrawn 512x32 macro, on an L-shaped
 outline whose north-east quarter holds the modem's FFT.
 
-This is release 3.0, a new layout of the same block with the outline, ports, pins and pin order of
-release 2.1 (which are release 1.1's) and release 2.1's RTL. The placer still runs timing-driven and
-keeps its repair while it places, so that it spreads the cells for the buffers that the limits will
-need, but placement then removes its buffers and repairs slew, load, fanout and setup on the legal
-placement, sizing before buffering, as every later stage does. At global route the flow gives back the
-area that these repairs spent where setup has room, sizes up the paths that then fail one cell at a
-time, and anneals the placement until the last route before detailed routing has no overflow; the
-routed ECO evens out each clock's tree on extracted wires and sizes its root to release 1.1's insertion
-(`flow/repair.tcl`). Every clock trunk carries a rule of twice the kit's spacing from the tree's build
-on, 415 of 415 with none named, and the trunk rule check fails a named root or a named trunk above a
-clock gate. The placed cell area is 619,569 um2 against the target of 620,000, all but the macros take
-28.72 mW against 29.5 mW, each clock's mean insertion is within 0.07 ns of release 1.1's and clk_core's
-spread at ss is 0.207 ns. The flow's buffers for timing and limits (15,300) miss the target of
-10,000 and stay open, with the trials behind them (runs r30, r32, r34 and r37).
+This is release 3.1: release 3.0's layout with the FFT reset's flush mended by an ECO of six cells.
+A flush can be as short as two core cycles, and the sequencer lost one that met it in a state that
+did not act on it (the pads of a cut final repetition, the cycles after a configuration beat was read,
+a subframe's phase preparation). It now holds the flush until a state acts on it, and the constraints
+bound rst_fft_n to both reset synchronizers to half a core period, so that the flush stays ahead of
+the cleared write pointer. A new layout of the mended RTL missed the area goal and left overflow
+(run r40), so the mend went in as an ECO on release 3.0's routed database (`flow/flush_eco.tcl`),
+which the flow rebuilds from release 3.0's RTL and constraints and checks equal to release 3.0's
+final DEF (`make release30-check`). The outline, ports, pins and pin order are release 2.1's, which
+are release 1.1's.
+
+Release 3.0 was a new layout of release 2.1's RTL. The placer runs timing-driven and keeps its repair
+while it places, so that it spreads the cells for the buffers that the limits will need, but placement
+then removes its buffers and repairs slew, load, fanout and setup on the legal placement, sizing before
+buffering, as every later stage does. At global route the flow gives back the area that these repairs
+spent where setup has room, sizes up the paths that then fail one cell at a time, and anneals the
+placement until the last route before detailed routing has no overflow; the routed ECO evens out each
+clock's tree on extracted wires and sizes its root to release 1.1's insertion (`flow/repair.tcl`).
+Every clock trunk carries a rule of twice the kit's spacing from the tree's build on, 415 of 415 with
+none named, and the trunk rule check fails a named root or a named trunk above a clock gate. The
+placed cell area of release 3.1 is 619,878 um2 against the target of 620,000. The flow's buffers for
+timing and limits (15,302) miss the target of 10,000 and stay open, with the trials behind them (runs
+r30, r32, r34 and r37).
 
 Release 2.1 was a metal-only ECO of release 2.0 that gave 334 of its 458 clock trunks the double
 spacing. Release 2.0 recovered power at its causes: a clock gate on each port of each macro, opened by
@@ -29,53 +38,55 @@ the port's select, and clock gates by register group in out_stream, phase_acc, e
 rows and register pairs, and the pilot sums, on a floorplan that keeps the block's channels free of
 logic, sized from the pins that must pass them.
 
-Run r38 ran `make signoff SIGNOFF_FLAGS=--record` on commit bfa2e8e from a clean clone, with an
-empty build folder and HOME and the locked limits beside it: `SIGNOFF PASS pdsch_rx: 30 passed`.
-Every own check passed on the final layout and failed on its bad input but the one that
+Run r41 ran `make signoff SIGNOFF_FLAGS=--record` on commit 396437f from a clean clone, with an
+empty build folder and HOME and the locked limits beside it: `SIGNOFF PASS pdsch_rx: 30 passed`, and
+every own check passed on the final layout and failed on its bad input but the one that
 `signoff/open_checks` lists (`make check-cells`, for the buffer count). The continuous integration
-(`.ci/run`) passed on a clean clone of the commit that documents the release (run r39).
+(`.ci/run`) passed on a clean clone of commit 3b1e7b2 (run r42); the commits after 396437f change no
+input of the layout.
 
 ![Routed pdsch_rx](doc/routed.png)
 
-The picture is the layout of release 3.0 (run r38): the four estimate macros in the west arm, the
+The picture is the layout of release 3.1 (run r41): the four estimate macros in the west arm, the
 four accumulator macros along the south edge, the logic between them, and the notch.
 
 ## Targets and results
 
-The figures of release 3.0 are sign-off's on the layout of run r38, release 2.1's on the layout
+The figures of release 3.1 are sign-off's on the layout of run r41, release 3.0's on the layout of run
+r38, release 2.1's on the layout
 of run r27, and release 2.0's on the layout of run r25, unless the row names an own check or another run. Release 1.1's figures are run
 r18's (commit ce0c0db), release 1.0's runs r13 and r14 (commit 3919297).
 
-| Target | Limit | Release 3.0 (r38, bfa2e8e) | Release 2.1 (r27, 66f4953) | Release 2.0 (r25, b3eb352) | Release 1.1 (r18, ce0c0db) | Release 1.0 (r13, r14) |
-|---|---|---|---|---|---|---|
-| clk_core setup, func, ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | slack >= 0 at 12.5 ns | +0.167 ns | +0.205 ns | +0.203 ns | +0.127 ns | +0.152 ns |
-| Hold, every corner and mode, 50 ps uncertainty | slack >= 0 | +0.113 ns (ff_n40C_1v95) | +0.110 ns (ff_n40C_1v95) | +0.126 ns (ff_n40C_1v95) | +0.141 ns | +0.129 ns |
-| Shift mode at 20 MHz | slack >= 0 | setup +3.700 ns, hold +0.113 ns | setup +3.933 ns, hold +0.110 ns | setup +3.934 ns, hold +0.126 ns | setup +3.162 ns, hold +0.141 ns | setup +3.298 ns, hold +0.129 ns |
-| Latency, FIFO read to accumulator write | at most 12 cycles | 12 (`FIGURE latency_cycles`) | 12 (`FIGURE latency_cycles`) | 12 (`FIGURE latency_cycles`) | 12 | 12 |
-| Cycles per subframe at two lanes | at most 560 | 518 (`FIGURE subframe_cycles`) | 518 (`FIGURE subframe_cycles`) | 518 (`FIGURE subframe_cycles`) | 518 | 518 |
-| Function against release 1.1 | bit-exact at every port in every cycle | release 2.1's RTL; the locked bench's twelve runs pass unchanged on the RTL and the netlists; no register differs from release 2.1's RTL | release 2.0's RTL and netlist; the bench's twelve runs pass on the RTL and the netlists | the locked bench's twelve runs pass unchanged on the RTL and the netlists; 179 register words differ inside, each with its reason, no port (`make equiv-release`, observed in simulation) | (the reference) | n/a |
-| Power on the workload at 80 MHz (sign-off's power_mw, goal) | at most 70.0 mW | 62.20 mW (goal 63.8 mW), 33.5 mW of it in the macros (estimate) | 63.8 mW, 33.5 mW of it in the macros (estimate) | 63.7 mW, 33.5 mW of it in the macros (estimate) | 88.1 mW | 87.2 mW |
-| Power of all but the macros (own check, plan's bar) | at most 31.5 mW (29.5 mW for release 3.0) | 28.72 mW against release 3.0's 29.5 mW (`make power-report`) | 30.35 mW (`make power-report`) | 30.25 mW (`make power-report`) | 39.3 mW (r19) | n/a |
-| Withdrawn 512x32 macro | no instance | none | none | none | none | none |
-| Outline, ports, pins, pin order | those of release 1.1 | frozen check against release 2.1's final DEF rebuilt from its commit: 4 of 4 (ports, pins, pin order, outline) | frozen check against release 2.0's routed database: base layers, netlist, ports, pins, pin order, outline, met5 and via4 kept, 8 of 8; no cell added, removed, moved or resized | frozen check against release 1.1's final DEF rebuilt from its commit: 4 of 4 (ports, pins, pin order, outline), no exception | (the reference) | (1.1's start) |
-| Mean register insertion, each clock, ss and ff (own check) | within 0.10 ns of release 1.1's (0.07 ns for release 3.0) | within 0.07 ns: clk_core 4.171 ns at ss (-0.003) and 1.622 ns at ff (-0.031); clk_fft 2.229 ns (+0.039) and 0.871 ns (+0.014) | clk_core 4.255 ns at ss (+0.081) and 1.683 ns at ff (+0.030); clk_fft 2.171 ns (-0.019) and 0.851 ns (-0.006) | clk_core 4.183 ns at ss (+0.009) and 1.653 ns at ff (+0.000); clk_fft 2.149 ns (-0.041) and 0.842 ns (-0.015) | clk_core 4.174 and 1.653 ns, clk_fft 2.190 and 0.857 ns | n/a |
-| Static IR drop, fed at the met5 strap ends, 3 mW a macro | at most 3% per rail | 0.17% (3.07 mV, estimate) | 0.18% (estimate) | 0.18% (estimate) | 0.24% | 0.23% |
-| Slew, capacitance, fanout | Liberty's and 0.5 ns | met | met | met | met | met |
-| DRC, LVS, antennas, router checks | clean | clean (0 DRC markers, LVS clean, 0 router violations, no antenna violation) | clean (0 DRC markers, LVS clean, 0 router violations, no antenna violation); antennas of the rerouted nets cured by layer changes, no diode added | clean (0 DRC markers, LVS clean, 0 router violations, no antenna violation) | clean | clean |
-| Last global route before detailed routing, release 1.0's layer adjustments | no overflow | none at the global-route stage's last route, after three rounds of annealing (`make check-overflow`); none at the routed ECO's | none at the ECO's route (`make check-overflow`, mended); release 2.0's base judged again: none at any of its six routes | none, at each of the stage's three routes and at the routed ECO's incremental routes (`make check-overflow`) | 919 tracks (ECO) | 287 tracks |
-| Clock trunks at twice the kit's spacing (settings check) | every trunk, but those named with a reason | 415 of 415 from the tree on, none named; roots and trunks above gates may not be named (`make check-trunk-rule`) | 334 of 458; 124 named in `flow/trunk_exceptions.txt` (`make check-trunk-rule`) | none (every clock net at the default rule) | the upper half of the tree's levels | the upper half of the tree's levels |
-| Nets rerouted by the ECO (sign-off's frozen figure, goal) | at most the trial's 1,673 | n/a (a new layout) | 1,673 | n/a | n/a | n/a |
-| Grid current against the technology LEF's average ratings (own check) | every segment and via at or under its rating | worst 58%, a VDD via4 next to an east feed point (1.455 of 2.49 mA); all 243,694 elements matched | worst 59%, a VDD via4 next to an east feed point (1.48 of 2.49 mA); all 242,262 elements matched (`make check-grid-current`) | worst 59% (the check on r25's currents, run r26) | not judged | not judged |
-| Wire length; the flow's repair buffers | below release 1.1's | 2.62 m; 15,300 buffers for timing and limits (11,925 repair buffers, 5.12 mW), against 10,000 (`make check-cells`, open) | 2.62 m; the flow's cells unchanged | 2.62 m; 15,815 repair buffers, 7.11 mW | 2.98 m; 18,182 buffers, 7.69 mW | n/a |
-| Clock spread (own check) | within 0.3 ns (0.25 ns at ss for release 3.0) | within 0.25 ns: clk_core 0.207 ns at ss, clk_fft 0.198 ns | clk_core 0.299 ns at ss, clk_fft 0.073 ns | clk_core 0.261 ns at ss, clk_fft 0.060 ns | clk_core 0.210 ns | clk_core 0.199 ns |
-| Scan chains (own checks) | 6 and 2 chains, 10% within a clock, every chain shifts | clk_core 1,260 to 1,261 flops (within 0.2%), clk_fft 654 and 653; flush passes on all 8 | release 2.0's chains; flush passes on all 8 | clk_core 1,260 to 1,261 flops (within 0.2%), clk_fft 654 and 653; flush passes on all 8 | 1,252 to 1,274 and 654, 653 | 1,244 to 1,246, 653 and 654 |
-| Spare cells (own checks) | a few tenths of a percent, recorded | 240 cells in 24 clusters, placed with the design, record matches | release 2.0's 240, record matches | 240 cells in 24 clusters, placed with the design, record matches | 240 cells | none |
-| Hand-off views read back (own check) | LEF equal to the final DEF, model arcs within 10 ps of flat timing | 254 pins, 0 mismatches; worst arc 6.6 ps | 254 pins, 0 mismatches; worst arc 6.7 ps | 254 pins, 0 mismatches; worst arc 7.1 ps | 254 pins, 0 mismatches; 7.7 ps | 254 pins; 7.4 ps |
-| Four-state reset, cells whose output drives nothing (own checks) | none unknown, none but the spares | none unknown; none but the 240 recorded spares | none unknown; none but the 240 recorded spares | none unknown; none but the 240 recorded spares | the same | none, none |
-| Equivalence (own check and sign-off) | synthesized netlist equal to the RTL, final equal to it | synthesized netlist proved equal to the RTL (registers free); sign-off's equivalence of the final netlist with it passes | synthesized netlist proved equal to the RTL (registers free); sign-off's equivalence of the final netlist with it passes | synthesized netlist proved equal to the RTL (registers free); sign-off's equivalence of the final netlist with it passes | passes | 8,793 pairs |
-| Lines and branches covered | at least 90% | 98.4% and 97.2% | 98.4% and 97.2% | 98.4% and 97.0% | 98.3% and 97.8% | 98.3% and 97.8% |
-| Mutants caught | sign-off's bars | 96.7% of the whole draw, 85% control | 96.7% of the whole draw, 85% control | 96.7% of the whole draw, 85% control | 100%, 95% | 100%, 95% |
-| Placed cells, cell area | none | 59,063, 619,569 um2 against 620,000 um2 (sign-off's goal) | 61,287, 656,762 um2 | 61,287, 656,762 um2 | 66,637, 680,947 um2 | 652,568 um2 |
+| Target | Limit | Release 3.1 (r41, 396437f) | Release 3.0 (r38, bfa2e8e) | Release 2.1 (r27, 66f4953) | Release 2.0 (r25, b3eb352) | Release 1.1 (r18, ce0c0db) | Release 1.0 (r13, r14) |
+|---|---|---|---|---|---|---|---|
+| clk_core setup, func, ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | slack >= 0 at 12.5 ns | +0.167 ns | +0.167 ns | +0.205 ns | +0.203 ns | +0.127 ns | +0.152 ns |
+| Hold, every corner and mode, 50 ps uncertainty | slack >= 0 | +0.113 ns (ff_n40C_1v95) | +0.113 ns (ff_n40C_1v95) | +0.110 ns (ff_n40C_1v95) | +0.126 ns (ff_n40C_1v95) | +0.141 ns | +0.129 ns |
+| Shift mode at 20 MHz | slack >= 0 | setup +3.691 ns, hold +0.113 ns | setup +3.700 ns, hold +0.113 ns | setup +3.933 ns, hold +0.110 ns | setup +3.934 ns, hold +0.126 ns | setup +3.162 ns, hold +0.141 ns | setup +3.298 ns, hold +0.129 ns |
+| Latency, FIFO read to accumulator write | at most 12 cycles | 12 (`FIGURE latency_cycles`) | 12 (`FIGURE latency_cycles`) | 12 (`FIGURE latency_cycles`) | 12 (`FIGURE latency_cycles`) | 12 | 12 |
+| Cycles per subframe at two lanes | at most 560 | 518 (`FIGURE subframe_cycles`) | 518 (`FIGURE subframe_cycles`) | 518 (`FIGURE subframe_cycles`) | 518 (`FIGURE subframe_cycles`) | 518 | 518 |
+| Function against release 1.1 | bit-exact at every port in every cycle | release 3.0's RTL with the flush mend; the twelve locked vector sets pass unchanged on the RTL and the netlists, and on them no output port and no register but the new held flush differs from release 2.1's (`make equiv-release`); the new vector set reset_fft_states checks the mend, where release 2.1 and 1.1 lose the flush | release 2.1's RTL; the locked bench's twelve runs pass unchanged on the RTL and the netlists; no register differs from release 2.1's RTL | release 2.0's RTL and netlist; the bench's twelve runs pass on the RTL and the netlists | the locked bench's twelve runs pass unchanged on the RTL and the netlists; 179 register words differ inside, each with its reason, no port (`make equiv-release`, observed in simulation) | (the reference) | n/a |
+| Power on the workload at 80 MHz (sign-off's power_mw, goal) | at most 70.0 mW | 62.22 mW (goal 63.8 mW), 33.5 mW of it in the macros (estimate) | 62.20 mW (goal 63.8 mW), 33.5 mW of it in the macros (estimate) | 63.8 mW, 33.5 mW of it in the macros (estimate) | 63.7 mW, 33.5 mW of it in the macros (estimate) | 88.1 mW | 87.2 mW |
+| Power of all but the macros (own check, plan's bar) | at most 31.5 mW (29.5 mW for release 3.0) | 28.74 mW (power_mw less the macros' 33.48 mW, estimate) against release 3.0's 29.5 mW (`make power-report`) | 28.72 mW against release 3.0's 29.5 mW (`make power-report`) | 30.35 mW (`make power-report`) | 30.25 mW (`make power-report`) | 39.3 mW (r19) | n/a |
+| Withdrawn 512x32 macro | no instance | none | none | none | none | none | none |
+| Outline, ports, pins, pin order | those of release 1.1 | frozen check against release 2.1's final DEF rebuilt from its commit: 4 of 4 (ports, pins, pin order, outline); the ECO's base equals release 3.0's final DEF (`make release30-check`) | frozen check against release 2.1's final DEF rebuilt from its commit: 4 of 4 (ports, pins, pin order, outline) | frozen check against release 2.0's routed database: base layers, netlist, ports, pins, pin order, outline, met5 and via4 kept, 8 of 8; no cell added, removed, moved or resized | frozen check against release 1.1's final DEF rebuilt from its commit: 4 of 4 (ports, pins, pin order, outline), no exception | (the reference) | (1.1's start) |
+| Mean register insertion, each clock, ss and ff (own check) | within 0.10 ns of release 1.1's (0.07 ns for release 3.0) | within 0.07 ns: clk_core 4.171 ns at ss (-0.003) and 1.622 ns at ff (-0.031); clk_fft 2.229 ns (+0.039) and 0.871 ns (+0.014) | within 0.07 ns: clk_core 4.171 ns at ss (-0.003) and 1.622 ns at ff (-0.031); clk_fft 2.229 ns (+0.039) and 0.871 ns (+0.014) | clk_core 4.255 ns at ss (+0.081) and 1.683 ns at ff (+0.030); clk_fft 2.171 ns (-0.019) and 0.851 ns (-0.006) | clk_core 4.183 ns at ss (+0.009) and 1.653 ns at ff (+0.000); clk_fft 2.149 ns (-0.041) and 0.842 ns (-0.015) | clk_core 4.174 and 1.653 ns, clk_fft 2.190 and 0.857 ns | n/a |
+| Static IR drop, fed at the met5 strap ends, 3 mW a macro | at most 3% per rail | 0.17% (3.07 mV, estimate) | 0.17% (3.07 mV, estimate) | 0.18% (estimate) | 0.18% (estimate) | 0.24% | 0.23% |
+| Slew, capacitance, fanout | Liberty's and 0.5 ns | met | met | met | met | met | met |
+| DRC, LVS, antennas, router checks | clean | clean (0 DRC markers, LVS clean, 0 router violations, no antenna violation) | clean (0 DRC markers, LVS clean, 0 router violations, no antenna violation) | clean (0 DRC markers, LVS clean, 0 router violations, no antenna violation); antennas of the rerouted nets cured by layer changes, no diode added | clean (0 DRC markers, LVS clean, 0 router violations, no antenna violation) | clean | clean |
+| Last global route before detailed routing, release 1.0's layer adjustments | no overflow | none at the flush ECO's route, nor at release 3.0's routes below it (`make check-overflow`) | none at the global-route stage's last route, after three rounds of annealing (`make check-overflow`); none at the routed ECO's | none at the ECO's route (`make check-overflow`, mended); release 2.0's base judged again: none at any of its six routes | none, at each of the stage's three routes and at the routed ECO's incremental routes (`make check-overflow`) | 919 tracks (ECO) | 287 tracks |
+| Clock trunks at twice the kit's spacing (settings check) | every trunk, but those named with a reason | 415 of 415 from the tree on, none named (`make check-trunk-rule`) | 415 of 415 from the tree on, none named; roots and trunks above gates may not be named (`make check-trunk-rule`) | 334 of 458; 124 named in `flow/trunk_exceptions.txt` (`make check-trunk-rule`) | none (every clock net at the default rule) | the upper half of the tree's levels | the upper half of the tree's levels |
+| Nets rerouted by the ECO (sign-off's frozen figure, goal) | at most the trial's 1,673 | n/a (an ECO of new cells) | n/a (a new layout) | 1,673 | n/a | n/a | n/a |
+| Grid current against the technology LEF's average ratings (own check) | every segment and via at or under its rating | worst 58%, a VDD via4 next to an east feed point (1.455 of 2.49 mA); all 243,714 elements matched | worst 58%, a VDD via4 next to an east feed point (1.455 of 2.49 mA); all 243,694 elements matched | worst 59%, a VDD via4 next to an east feed point (1.48 of 2.49 mA); all 242,262 elements matched (`make check-grid-current`) | worst 59% (the check on r25's currents, run r26) | not judged | not judged |
+| Wire length; the flow's repair buffers | below release 1.1's | 2.62 m; 15,302 buffers for timing and limits (11,925 repair buffers), against 10,000 (`make check-cells`, open) | 2.62 m; 15,300 buffers for timing and limits (11,925 repair buffers, 5.12 mW), against 10,000 (`make check-cells`, open) | 2.62 m; the flow's cells unchanged | 2.62 m; 15,815 repair buffers, 7.11 mW | 2.98 m; 18,182 buffers, 7.69 mW | n/a |
+| Clock spread (own check) | within 0.3 ns (0.25 ns at ss for release 3.0) | within 0.25 ns: clk_core 0.207 ns at ss, clk_fft 0.198 ns | within 0.25 ns: clk_core 0.207 ns at ss, clk_fft 0.198 ns | clk_core 0.299 ns at ss, clk_fft 0.073 ns | clk_core 0.261 ns at ss, clk_fft 0.060 ns | clk_core 0.210 ns | clk_core 0.199 ns |
+| Scan chains (own checks) | 6 and 2 chains, 10% within a clock, every chain shifts | clk_core 1,260 to 1,262 flops (within 0.2%), clk_fft 654 and 653; flush passes on all 8 | clk_core 1,260 to 1,261 flops (within 0.2%), clk_fft 654 and 653; flush passes on all 8 | release 2.0's chains; flush passes on all 8 | clk_core 1,260 to 1,261 flops (within 0.2%), clk_fft 654 and 653; flush passes on all 8 | 1,252 to 1,274 and 654, 653 | 1,244 to 1,246, 653 and 654 |
+| Spare cells (own checks) | a few tenths of a percent, recorded | release 3.0's 240, record matches | 240 cells in 24 clusters, placed with the design, record matches | release 2.0's 240, record matches | 240 cells in 24 clusters, placed with the design, record matches | 240 cells | none |
+| Hand-off views read back (own check) | LEF equal to the final DEF, model arcs within 10 ps of flat timing | written and read back, every arc within 10 ps (`make views-check`) | 254 pins, 0 mismatches; worst arc 6.6 ps | 254 pins, 0 mismatches; worst arc 6.7 ps | 254 pins, 0 mismatches; worst arc 7.1 ps | 254 pins, 0 mismatches; 7.7 ps | 254 pins; 7.4 ps |
+| Four-state reset, cells whose output drives nothing (own checks) | none unknown, none but the spares | none unknown; none but the 240 recorded spares | none unknown; none but the 240 recorded spares | none unknown; none but the 240 recorded spares | none unknown; none but the 240 recorded spares | the same | none, none |
+| Equivalence (own check and sign-off) | synthesized netlist equal to the RTL, final equal to it | synthesized netlist proved equal to the RTL (registers free); the ECO's netlist proved equal to the RTL (`make equiv`); sign-off's equivalence of the final netlist with the synthesized one passes | synthesized netlist proved equal to the RTL (registers free); sign-off's equivalence of the final netlist with it passes | synthesized netlist proved equal to the RTL (registers free); sign-off's equivalence of the final netlist with it passes | synthesized netlist proved equal to the RTL (registers free); sign-off's equivalence of the final netlist with it passes | passes | 8,793 pairs |
+| Lines and branches covered | at least 90% | 98.4% and 97.2% | 98.4% and 97.2% | 98.4% and 97.2% | 98.4% and 97.0% | 98.3% and 97.8% | 98.3% and 97.8% |
+| Mutants caught | sign-off's bars | 100% of the whole draw (one proved equivalent), 85% control | 96.7% of the whole draw, 85% control | 96.7% of the whole draw, 85% control | 96.7% of the whole draw, 85% control | 100%, 95% | 100%, 95% |
+| Placed cells, cell area | none | 59,124, 619,878 um2 against 620,000 um2 (sign-off's goal) | 59,063, 619,569 um2 against 620,000 um2 (sign-off's goal) | 61,287, 656,762 um2 | 61,287, 656,762 um2 | 66,637, 680,947 um2 | 652,568 um2 |
 
 Power by group on the workload, from sign-off's per-instance table (`make power-report`,
 `scripts/power_report.py`); the macro rows are estimates, since the macro's view charges its clock
@@ -134,7 +145,7 @@ database and read back; the whole sign-off (SIGNOFF PASS, r38) and every own che
 
 Open, each with its best figure and what limits it:
 
-- 15,300 buffers for timing and limits against 10,000 (`make check-cells`, in `signoff/open_checks`;
+- 15,302 buffers for timing and limits against 10,000 (`make check-cells`, in `signoff/open_checks`;
   the best figure in any trial, 8,889 at global route with setup failing, r30). Three lines of attack
   missed it: repair without the placer's spreading (r30: the buffers met the target at placement, but the
   routes overflowed by up to 1,163 tracks and the tree spread to 0.55 ns), the flow's own sizing of the
@@ -145,7 +156,7 @@ Open, each with its best figure and what limits it:
 - Register copies per lane (DR-33) were not made. The widest nets carry under 4% of release 2.1's buffers
   (r29), too few to close the buffer target, and the area target was met without them, so the RTL is
   release 2.1's and no register differs from it; the script that finds joined copies was not written.
-- The placed cell area meets 620,000 um2 by 431 um2, and clk_core's spread at ss (0.207 ns)
+- The placed cell area meets 620,000 um2 by 122 um2 (release 3.1; 431 um2 in release 3.0), and clk_core's spread at ss (0.207 ns)
   meets 0.25 ns with the ECO's evening; both are a layout's figures. Sign-off has no crosstalk check, so
   the coupling onto the trunks is unanalysed.
 - The flow's timing reads no slew on constant nets (tie cells, the scan enable and test mode trees). The
