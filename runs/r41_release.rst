@@ -24,12 +24,11 @@ in control logic (one proved equivalent, 100 and 108 set aside by sign-off's rul
 as in r38. The slack on the new bound of rst_fft_n to its reset synchronizers is +1.173 ns (u_fft_reset) and
 +1.598 ns (u_fft_reset_core) at ss.
 
-The own checks that had reported when this record was written passed on the final layout and failed on their
-bad inputs: check-floorplan-final (chains 1,261/1,261/1,260/1,262/1,260/1,261/654/653), check-clocks
-(insertion clk_core 4.171 ns at ss, -0.003 against release 1.1, and 1.622 ns at ff, -0.031; clk_fft 2.229 ns,
-+0.039, and 0.871 ns, +0.014; spread 0.207 and 0.114 ns for clk_core, 0.198 and 0.080 ns for clk_fft), the
-scan flush of all eight chains, reset-x, check-open-outputs, check-supply-sources, check-spare-record and
-equiv-synth. The rest of the list (equiv-release, check-overflow, power-report, views and their read-back,
-release21-check, release30-check, check-trunk-rule, check-cells, check-grid-current) ran after this record;
-their results on the same layout in the working tree are in r40, and the target's last line is the run's
-verdict on all of them.
+Every own check passed on the final layout and failed on its bad input, but check-cells, which
+``signoff/open_checks`` lists for the buffer count (15,302 against 10,000; the placed cell area of 619,878 um2
+passes). The run ended ``signoff: the sign-off command ran, and every own check passed but those listed open
+in signoff/open_checks: check-cells``. Among them: check-clocks (insertion clk_core 4.171 ns at ss, -0.003
+against release 1.1, and 1.622 ns at ff, -0.031; clk_fft 2.229 ns, +0.039, and 0.871 ns, +0.014; spread 0.207
+and 0.114 ns for clk_core, 0.198 and 0.080 ns for clk_fft), the scan flush of all eight chains, equiv-release,
+check-overflow, power-report (62.224 mW), views and their read-back, release21-check, release30-check,
+check-trunk-rule and check-grid-current (worst 58%, 1.455 of 2.49 mA in a VDD via4).
